@@ -83,7 +83,7 @@ Port                  Dir  Width  Meaning
 ``ren_src2_valid``    out  4      Copy of ``dec_src2_valid``
 ``ren_dst_tag``       out  4x8    New tag of the destination
 ``ren_dst_valid``     out  4      Copy of ``dec_dst_valid``
-``ren_dst``           out  4x5    Architectural destination, for retirement
+``ren_dst``           out  4x5    Copy of ``dec_dst``, for retirement
 ``ren_seq``           out  4x8    Sequence number, for micro-ops with a destination
 ``ren_last``          out  4      Copy of ``dec_last``
 ====================  ===  =====  ===================================================
@@ -226,7 +226,9 @@ The execution side must follow these rules:
 * two ports never present one tag in the same cycle;
 * a refused micro-op is presented again on a port whose bank is not empty;
 * no writeback of a micro-op discarded by a flush is presented from the flush
-  cycle on.
+  cycle on;
+* a tag is read only while it is owned, so no read of a micro-op discarded by
+  a flush is presented from the flush cycle on.
 
 After reset each bank holds 8 committed registers (indices 0 to 7) and 24 free
 ones (indices 8 to 31). Register ``{r mod 4, r div 4}`` holds the value of
@@ -255,6 +257,7 @@ RESERVE register) as follows:
   min(max(F - 1, 0), W) is at least W, or in the last cycle of a flush
   recovery.
 
+After ``rst_n`` the effective depth is 4, and it rises to W by the rule above.
 The term F - 1 allows for a grant in the same cycle, which can take one
 register from each bank. After the raise, at least W free registers that a
 short bank keeps for the window are left even if every port was granted in that
@@ -321,7 +324,7 @@ are low, results presented in cycles 0 to 3 are refused, and reads presented in
 cycles 0 to 3 replay. At its end the speculative map equals the committed map,
 every tag and register that is not committed is free, map entries of tags that
 are not committed are cleared, the sequence counter equals H, and the
-picked-tag buffer is full. ``dec_ready`` can be high again from cycle 5.
+picked-tag buffer holds at least four tags. ``dec_ready`` can be high again from cycle 5.
 
 A beat presented during recovery is ignored and counted as a protocol error.
 
@@ -334,7 +337,7 @@ Each of these is counted in PROTOCOL_ERRORS:
 * an instruction of more than four micro-ops;
 * a retire beat presented during recovery.
 
-After an instruction of more than four micro-ops, the unit's state is undefined
+A beat that shows two of these counts two. After an instruction of more than four micro-ops, the unit's state is undefined
 until the next flush or reset.
 
 Resets
@@ -387,7 +390,7 @@ AXI4-Lite registers
 Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. A write
 is done once both its address and its data have been taken, and is answered on
 ``axi_b``. A write to a read-only or unmapped address, or a write of RESERVE
-outside 4 to 16, answers SLVERR and changes nothing. A read of an unmapped
+whose 32-bit data lies outside 4 to 16, answers SLVERR and changes nothing. A read of an unmapped
 address answers SLVERR with data 0. A write with ``axi_wstrb[0]`` low changes
 nothing and answers OKAY. When a write and a read of one register are taken at
 the same ``aclk`` edge, the read returns the value from before the write.

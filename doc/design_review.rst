@@ -1,0 +1,178 @@
+Rename unit design review
+=========================
+
+The plan of the rename unit was reviewed against its targets by working
+concrete cases through it. Each row below is a case in which the plan failed,
+with the fix now in the specification and the interface description, and the
+run that covers it. The Result column records the outcome of that run.
+
+The review also worked through these cases and found no fault: the same-cycle
+bypass, a read one cycle after allocation, two retiring micro-ops with one
+destination, a tag freed and handed out again, stale map entries of freed
+tags, and a read and a write of one macro word at one edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - R = 1 with every bank at its reserve, and an instruction with two
+       destinations at the head. The first micro-op takes the last reserve
+       register of its bank. The second (sequence number H + 1) lies outside
+       the window and is refused in every bank, so the instruction never
+       retires, nothing is freed and the core hangs.
+     - Serious
+     - R runs from 4 to 16, since an instruction has up to four micro-ops and
+       the window must hold all of the oldest one. A RESERVE write outside that
+       range answers SLVERR and changes nothing.
+     - ``model/messages.m`` (R = 1 must fail, R = 4 must pass).
+       ``+test=reserve``, ``+test=axi``
+     - Not run yet
+   * - R2
+     - R = 4 with free counts of 4, 0, 0 and 0, and RESERVE written to 16.
+       Four micro-ops younger than the head now fall in the window and take
+       the last registers of bank 0, and the head instruction is then refused
+       in every bank.
+     - Serious
+     - The allocators use an effective depth, a ``clk`` register that follows
+       a lower written depth at once and a higher one only when the free
+       registers can back it, or at the end of a flush recovery. ``aresetn``
+       resets only the written depth.
+     - ``model/messages.m`` (raise of R in mid-traffic).
+       ``+test=reserve``
+     - Not run yet
+   * - R3
+     - The clock gates open only on functional enables, so while ``rst_n`` is
+       low the gated map entries, both maps and the counters keep their old
+       contents. After reset the tag free list shows tag 95 free while the
+       speculative map still names it, and the tag gets two owners.
+     - Serious
+     - Every clock gate is held open while the logic behind it is in reset,
+       and the map's gates also during flush recovery.
+     - Four-state Icarus run with every gated flop starting at X.
+       ``+test=reset_core``
+     - Not run yet
+   * - R4
+     - A flush leaves the picked-tag buffer and a renamed group in flight.
+       Their tags become free again in the restored vector and are handed out
+       a second time, so two producers write one map entry.
+     - Serious
+     - Recovery discards every group accepted up to and including the flush
+       cycle and empties the decode input buffer, the rename stage, the
+       renamed output buffer and the picked-tag buffer. The picked-tag buffer
+       refills from the restored vector before ``dec_ready`` rises.
+     - ``model/messages.m`` (flushes in every position).
+       ``+test=flush``
+     - Not run yet
+   * - R5
+     - Beats that carry only whole instructions retire one three-micro-op
+       instruction per cycle. Tags come back at three per cycle while rename
+       takes four, and after about 128 cycles rename falls to 2.4 G
+       renames/s.
+     - Serious
+     - A beat may end inside an instruction. The retire stage holds an
+       unfinished instruction (at most three micro-ops) and applies all of it
+       in the cycle of its ``ret_last``. Frees drain through a queue at four
+       per cycle. A flush discards an unfinished instruction and counts a
+       protocol error.
+     - ``+test=workload3``, ``+test=flush``, ``+test=protocol``
+     - Not run yet
+   * - R6
+     - ``dec_ready`` is registered high when ``rst_n`` falls, so a group is
+       accepted at the edge where the logic enters reset and is lost. Driving
+       the AXI4-Lite readies from ``rst_n`` instead makes a ``clk`` port path
+       end on ``aclk`` registers, which misses timing by more than 500 ps or
+       breaks the port skew.
+     - Serious
+     - Each reset is captured in a register beside its pin. The readies fall
+       first and the ``clk`` logic enters reset a fixed number of cycles
+       later, and on release the order is reversed. The counts are in the
+       interface description, section Resets.
+     - ``+test=reset_core``, ``+test=reset_axi`` (a transfer in the first
+       cycle of reset and in the first cycle after it). Sign-off ``slack`` on
+       the reset paths
+     - Not run yet
+   * - R7
+     - The map, about 1,730 µm² of cells, placed over the 117 µm of the macro
+       row alone would fill the north band to about 70%, and to over 80% once
+       scan insertion and repair add cells, too dense for eight 160-way read
+       multiplexers.
+     - Serious
+     - The map is spread over about 160 µm of the north band at no more than
+       55%. The rename stage and tag free list move to the west end beside
+       the retire stage.
+     - Placement run record with the local density map and the legalization
+       displacement
+     - Not run yet
+   * - R8
+     - Sign-off adds 3 mW per macro to each macro's Liberty power, which is
+       about 4.3 mW at full clock activity (1.345 pJ per edge on two clock
+       pins at 800 MHz). A grid sized for 3 mW per macro sees about 7.3 mW,
+       2.4 times its design load.
+     - Serious
+     - The grid over the macro row is sized for about 7.3 mW per macro, and
+       the flow checks static drop before routing.
+     - The flow's IR analysis before routing. Sign-off ``ir``
+     - Not run yet
+   * - R9
+     - M6 and M8 both run horizontally, so without straps on M7 the supply
+       pins on M9 never reach the cells, and CI fails on an unconnected
+       supply.
+     - Serious
+     - Vertical M7 straps join M6 to M8, and the vias from M6 to M7 use a cut
+       pitch that keeps the V6 spacing.
+     - Unconnected-supply check of the flow through global placement in CI.
+       Sign-off ``grid`` and ``drc``
+     - Not run yet
+   * - R10
+     - An outline of 230 by 58 µm with 6,500 µm² of cells and macros is at
+       48.7% utilization, not 52%, and the 6,500 µm² rest on too small an
+       average cell area.
+     - Minor
+     - The outline is (cell area + 1,873 µm²) / 0.52 at 4:1, taken from the
+       first synthesis. The present estimate is about 240 by 60 µm.
+     - Floorplan and scan check in CI (utilization and aspect ratio)
+     - Not run yet
+   * - R11
+     - If the flow's constraints set ``scan_en`` to 1, its timer passes no
+       clock edge through the clock gates, so the chain hops behind them get
+       no hold repair while sign-off times them.
+     - Minor
+     - The flow's constraints leave ``scan_en`` free, and the committed
+       ``shift`` constraints set it by case analysis.
+     - Sign-off ``slack`` in ``shift`` at FF. Scan shift simulation through
+       every chain
+     - Not run yet
+   * - R12
+     - R = 4 with every bank short. The oldest micro-op presents its sources
+       on slots 6 and 7 and needs bank 0. Younger micro-ops, refused because
+       they lie outside the window, replay through slots 0 and 1 in every
+       cycle and always win both read ports of bank 0. The oldest micro-op
+       replays for ever, nothing retires, and the core hangs with its reserve
+       intact.
+     - Serious
+     - A fourth deadlock rule, under which the execution side presents the
+       sources of the oldest micro-op still waiting for operands on slots 0
+       and 1. These slots always win their bank's read ports.
+     - ``model/messages.m`` (starvation without the rule, none with it).
+       ``+test=starve``
+     - Not run yet
+   * - R13
+     - Effective R = 4, written depth 16, free counts of 5, 5, 5 and 1. The
+       sum of min(F, 16) is 16, so the raise takes effect. In the same cycle
+       ports 0 to 2 are granted to micro-ops younger than the 16 oldest,
+       which leaves 4 + 4 + 4 + 1 = 13 free registers for a window of 16.
+       Younger members of the window can take all 13, the oldest instruction
+       never gets its registers, and nothing retires.
+     - Serious
+     - The raise condition counts each bank as min(max(F − 1, 0), W), which
+       allows for one grant per bank in the same cycle.
+     - ``model/pipeline.m`` (the old rule fails, the new one passes).
+       ``+test=reserve``
+     - Not run yet

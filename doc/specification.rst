@@ -1,0 +1,844 @@
+Rename unit specification
+=========================
+
+The rename unit is the integer rename and late-allocation unit of one core of
+the application processor, which carries eight such cores. It sits between
+decode and the scheduler to the north and the integer execution lanes to the
+south. In every cycle of the 800 MHz core clock it renames up to four micro-ops
+onto virtual tags, turns eight source tags into 64-bit operands, gives up to
+four results a physical register, and releases the tags and registers of up to
+four retiring micro-ops. The block is built on ASAP7 as a 4:1 strip of about
+50,000 placed cells and eight fakeregfile_64x64 macros.
+
+No physical register is assigned at rename. A micro-op gets a virtual tag, and
+its result takes a register from its own bank's free list only when it is
+written back, so registers are held only by results that exist. When a bank
+runs short, its last free registers are kept for the oldest micro-ops, so that
+the oldest instruction can always complete and the core cannot deadlock.
+
+Port names, the cycle timing at the ports, the register map and the reset
+sequence are fixed in the Rename unit interface description. This document
+refers to its sections and does not repeat them. Areas and delays given here
+are first estimates until the first synthesis and placement replace them.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Value
+     - Checked by
+   * - Core clock ``clk``
+     - 800 MHz (1.25 ns), one eighth of the LPDDR5X-6400 data rate and
+       synchronous with the memory controller. Setup at SS (0.63 V, 100 °C)
+       with 5% OCV, hold at SS and FF
+     - Sign-off ``slack`` and ``corners``
+   * - AXI4-Lite clock ``aclk``
+     - 400 MHz, ``clk`` divided by two outside the block, synchronous
+     - Sign-off ``sdc`` and ``slack``
+   * - Scan shift
+     - 100 MHz on both clock ports. No asynchronous clocks
+     - Sign-off ``slack`` in ``shift``
+   * - Clock uncertainty
+     - 37 ps setup, 8 ps hold, every clock in every mode
+     - Sign-off ``sdc``
+   * - Port budgets
+     - See Timing, section Port budgets
+     - Sign-off ``sdc`` and ``clocks``
+   * - Sustained rate
+     - 3.2 G renames/s (four per cycle), eight operand reads and four
+       allocations per cycle without bank conflicts
+     - Testbench run ``workload``, sign-off ``goals``
+   * - Allocation latency
+     - Free-list pick, reserve check and map write of all four ports complete
+       in one cycle from the registered writeback
+     - Testbench, pipeline model
+   * - Operand latency
+     - A source tag becomes a registered operand in at most five cycles
+     - Testbench
+   * - Size
+     - About 50,000 placed cells with ``NUM_TAGS`` = 160
+     - Sign-off ``size``
+   * - Modes
+     - Functional (``func``) and scan shift (``shift``), full scan, clock
+       gating
+     - Scan shift simulation, sign-off
+   * - Vt mix
+     - SLVT cells at most 32% of all cells
+     - Vt mix script
+   * - Outline
+     - 4:1 strip at 52% starting utilization, fixed at RTL freeze
+     - Floorplan and scan check in CI
+   * - Routing layers
+     - Signals on M1 to M7, M8 and M9 carry power only
+     - Sign-off ``routing``, floorplan and scan check in CI
+   * - Static IR drop
+     - Within 3% on each rail, with 3 mW added to every macro's power
+     - Flow check before routing, sign-off ``ir``
+   * - Parasitic correlation
+     - Wire capacitance of each layer class within 10% of OpenRCX
+       extraction, and 90% of nets longer than 20 µm within 15%
+     - Correlation script
+   * - Stage margins
+     - On the final run, every endpoint that meets its stage margin after
+       placement and after CTS also meets timing at sign-off
+     - Margin script
+
+The size estimate moves most with the number of virtual tags. You can set
+``NUM_TAGS`` anywhere from 128 to 192. It sizes the window of micro-ops in
+flight, not the rate, and the map's area follows it roughly in proportion.
+
+Units
+-----
+
+Each module is in a file of its own name under ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``rename_unit``
+     - Top level, scan ports and the unit instances
+   * - ``rename_stage``
+     - Decode input buffer, speculative map (32 tags), dependency check inside
+       the group, destination tags, sequence numbers, renamed output buffer
+   * - ``tag_free_list``
+     - Free vector of ``NUM_TAGS`` bits, a small buffer of tags picked one
+       cycle ahead, up to four frees per cycle, restore and refill after a
+       flush
+   * - ``commit_map``
+     - Retire stage, pending buffer for an unfinished instruction, committed
+       map (32 entries of tag and register id), committed tag and register
+       vectors, free queue, head sequence number H
+   * - ``register_map``
+     - The map from tag to register, its eight read and four write ports, and
+       the clearing of an entry when its tag is handed out
+   * - ``bank_allocator``
+     - One per bank. Free vector of 32 bits and free count, the next free
+       register picked a cycle ahead, reserve check, map and macro writes,
+       grant or refusal
+   * - ``operand_read``
+     - Eight-slot read pipeline, bank arbitration, macro reads, operand select
+       and replay status
+   * - ``bank_sram``
+     - Wrapper around one fakeregfile_64x64 with the top address bit tied low
+   * - ``clock_gate``
+     - Wrapper around ICGx1_ASAP7_75t_R with its test enable on ``scan_en``
+   * - ``reset_control``
+     - Capture registers for ``rst_n`` and ``aresetn`` beside their pins, and
+       the order in which the readies fall and the logic enters reset
+   * - ``axi_regs``
+     - AXI4-Lite slave on ``aclk`` with the configuration and status registers
+   * - ``event_counters``
+     - The 32-bit event counters, on ``clk``
+
+The allocator and the operand read carry the hardest timing and are written
+first, after the protocol models (see Verification).
+
+Storage
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Structure
+     - Size
+     - Built in
+   * - Register banks
+     - 4 banks of 32 registers of 64 bits. Each bank is held twice, one copy
+       for each of its two read ports, in words 0 to 31 of the macro
+     - 8 fakeregfile_64x64
+   * - Map
+     - ``NUM_TAGS`` entries of valid, bank and index (8 bits)
+     - 1,280 flops at 160 tags
+   * - Speculative map
+     - 32 tags of 8 bits
+     - Flops
+   * - Committed map
+     - 32 entries of tag and register id (15 bits)
+     - Flops
+   * - Tag vectors
+     - Free and committed, ``NUM_TAGS`` bits each
+     - Flops
+   * - Register vectors
+     - Free (one per bank) and committed, 128 bits each
+     - Flops
+   * - Event counters
+     - 9 counters of 32 bits
+     - Flops
+
+Of the 128 registers, 32 hold the committed state, so up to 96 results can wait
+for retirement. At most ``NUM_TAGS`` − 32 micro-ops with a destination are in
+flight (160 at the largest tag count), fewer than the 256 values of the 8-bit
+sequence number, so the distance (``wb_seq`` − H) mod 256 orders any two of
+them. Port p of the writeback interface always allocates in bank p, so each
+bank's free list gives at most one register per cycle.
+
+Pipelines
+---------
+
+Cycles are counted as in the interface description. A transfer is presented at
+a port in cycle 0 and captured at the rising edge that ends it.
+
+Rename
+~~~~~~
+
+=====  ==============================================================
+Cycle  Work
+=====  ==============================================================
+0      The group is captured in the two-entry decode input buffer.
+1      Sources read the speculative map. A source that names the
+       destination of an earlier micro-op of the group takes that
+       micro-op's new tag instead. Destinations take tags from the
+       picked-tag buffer, the speculative map is written (the last
+       writer of a register wins), sequence numbers are given out and
+       the map entries of the new tags are cleared.
+2      The group is presented on ``ren_`` from the two-entry renamed
+       output buffer.
+=====  ==============================================================
+
+The tag free list picks free tags a cycle ahead into a small buffer, so the
+rename cycle only takes them. A group is renamed whole, and waits in the decode
+buffer until the picked-tag buffer holds a tag for each of its destinations.
+``dec_ready`` is a register output and ``ren_ready`` arrives from a register,
+so both ends keep two-entry skid buffers to run at full rate.
+
+Writeback and allocation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ==============================================================
+Cycle  Work
+=====  ==============================================================
+0      Port p's result is captured in the writeback input registers.
+1      Bank p's allocator checks the reserve and decides. A grant
+       takes the register picked a cycle ahead, writes the tag's map
+       entry and writes the data into both copies of bank p. The free
+       vector and count are updated and the next register is picked.
+2      The port answers with ``wb_grant`` and ``wb_reg``, or with
+       ``wb_refuse``.
+=====  ==============================================================
+
+All four ports complete within cycle 1, and this is the tightest path of the
+block. The pick of the next register and the decode of the registered tag
+therefore start at the beginning of the cycle, and only the grant steers the
+writes. Its budget is derived under Timing.
+
+Reservation
+~~~~~~~~~~~
+
+A bank is short when its free count F is at most the effective reserve depth
+R. A short bank serves only the R oldest micro-ops with a destination, and a
+bank with no free register serves none. A refused micro-op is replayed by the
+execution side. The exact grant condition is given in the interface
+description, section Writeback and allocation.
+
+Freedom from deadlock rests on four rules, stated for the execution side in the
+interface description, section Reservation. Their reasons are these:
+
+1. R is at least 4, because the oldest instruction can retire only when all of
+   its micro-ops, up to four, hold registers. With R = 1, the second micro-op
+   of a two-destination instruction at the head would be refused in every short
+   bank for ever.
+2. A refused micro-op is replayed on a lane whose bank is not empty
+   (``wb_bank_empty`` shows this for each bank), because an empty bank refuses
+   every port.
+3. The effective depth never rises above what the free registers can back. A
+   lower written depth W takes effect at once. A higher one takes effect only
+   when the free registers, counted less one in each bank for the grant that
+   the bank may give in the same cycle, can serve a window of W, or at the end
+   of a flush recovery.
+4. The execution side presents the sources of the oldest micro-op still
+   waiting for operands on read slots 0 and 1. These two slots always win
+   their bank's read ports, so younger micro-ops replaying through the low
+   slots cannot starve the oldest one.
+
+The written depth W is an ``aclk`` register in ``axi_regs``. The effective
+depth is a ``clk`` register read by all four allocators, and the raise
+condition is computed from the registered free counts.
+
+Operand read
+~~~~~~~~~~~~
+
+=====  ==============================================================
+Cycle  Work
+=====  ==============================================================
+0      Slot k's tag is captured.
+1      The map is read. A tag that an allocator grants in this same
+       cycle takes the granted register instead (the same-cycle
+       bypass, by tag). A tag without a register is marked for replay.
+2      Each bank's two read ports go to the two lowest-numbered slots
+       that need the bank, one port on each copy. The macro read
+       addresses are driven and captured at the end of the cycle.
+3      The macro data is selected for each slot and registered.
+4      ``opr_`` carries the operand with ``opr_valid``, or
+       ``opr_replay``.
+=====  ==============================================================
+
+A result written at the end of cycle 1 of its allocation is read at the
+earliest at the end of cycle 2, so no data bypass around the macros is needed.
+The macro's output when one port reads the word that the other port writes at
+the same edge is undefined, and the design must never depend on it.
+
+Retire and release
+~~~~~~~~~~~~~~~~~~
+
+===========  ==========================================================
+Cycle        Work
+===========  ==========================================================
+0            The beat is captured. The micro-ops of an instruction that
+             the beat leaves unfinished (at most three) go to the
+             pending buffer.
+1            Each instruction that the beat completes is applied in
+             order. Its micro-ops read the committed entries of their
+             destinations, write their own entries, and send the old
+             tags and registers to the free queue. H advances.
+2 and later  The free queue releases up to four tags and four
+             registers per cycle, oldest first.
+===========  ==========================================================
+
+All micro-ops of one instruction change the committed map in the same cycle,
+so the committed map never holds part of an instruction. This follows the
+Pentium Pro's retirement of micro-ops as a group, described in "RISC versus
+CISC: a Tale of Two Chips". A beat may end inside an instruction. Without this,
+a stream of three-micro-op instructions would retire only three micro-ops per
+cycle, tags would come back more slowly than rename takes them, and rename
+would fall to 2.4 G renames/s once the free tags ran out.
+
+Flush
+~~~~~
+
+A flush arrives with a retire beat. The complete instructions of that beat are
+applied in cycle 1, and every other micro-op that has not retired is
+discarded, together with any unfinished instruction in the pending buffer.
+Recovery runs in cycles 1 to 4 and restores this state from the committed
+state as it stands after the beat:
+
+* The speculative map takes the committed map.
+* The tag and register free vectors take the complement of the committed
+  vectors. The free queue drains during recovery and is empty by cycle 3.
+  Its entries are already free in the restored vectors, so their release
+  changes nothing.
+* Map entries of tags that are not committed are cleared.
+* The rename sequence counter takes H.
+* The decode input buffer, the rename stage, the renamed output buffer and the
+  picked-tag buffer are emptied, and the picked-tag buffer refills from the
+  restored vector before ``dec_ready`` rises.
+
+Emptying the picked-tag buffer and every group in flight matters because their
+tags are free again in the restored vector and would otherwise be handed out
+twice. What the ports show during recovery is given in the interface
+description, section Flush.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 20 20
+
+   * - Mode
+     - Clock
+     - Port
+     - Period
+     - ``scan_en``
+   * - ``func``
+     - ``clk``
+     - ``clk``
+     - 1.25 ns
+     - 0
+   * - ``func``
+     - ``aclk``
+     - ``aclk``
+     - 2.5 ns
+     - 0
+   * - ``shift``
+     - ``clk`` and ``aclk``
+     - ``clk`` and ``aclk``
+     - 10 ns
+     - 1
+
+``clk`` enters at the centre of the north edge and ``aclk`` on the east edge.
+``aclk`` is divided by two outside the block from the same source, with its
+rising edges on every second ``clk`` edge, and the port gets that clock with
+its phase at the boundary. The paths between the two clocks are synchronous and
+timed, so the constraints have no clock groups and the design has no
+synchronizers. A path from one clock to the other gets one ``clk`` period.
+
+Both resets arrive already synchronized to their clocks by the core's reset
+controller, and each is captured in ``reset_control`` beside its pin (``rst_n``
+at the west edge, ``aresetn`` at the east edge). No reset reaches logic of the
+other clock as a port path. From the ``rst_n`` capture register, ``dec_ready``
+and the AXI4-Lite readies fall first and the ``clk`` logic enters reset a fixed
+number of cycles later, so no port takes a transfer while the logic behind it
+is in reset. On release the order is reversed. The cycle counts, and what a
+reset of each domain alone does, are given in the interface description,
+section Resets.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. The kit's scan flop (SDFH) has only an inverted
+output, so each hop of a chain inverts. There are eight chains, 0 to 6 on
+``clk`` and 7 on ``aclk``, so no chain crosses clocks. The ``clk`` flops are
+split evenly over chains 0 to 6, about 700 flops each, which loads in about
+7 µs at 100 MHz.
+
+The scan ports stand in the RTL with ``scan_out`` tied low. The flow swaps the
+flops for scan flops after floorplanning and stitches the chains by location
+after global placement.
+
+Clock gates are instances of ``clock_gate``. They gate the map entries in
+groups, both maps, the operand and writeback registers and the counters. Their
+test enable is ``scan_en``, so every register shifts in ``shift`` mode. Each
+gate is held open while the logic behind it is in reset, and the map's gates
+also during flush recovery, because a synchronous reset cannot reach a register
+whose clock is stopped.
+
+The flow's own constraints leave ``scan_en`` free, so that hold repair sees
+every chain hop, including those behind clock gates. The committed ``shift``
+constraints set ``scan_en`` to 1 by case analysis.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 4:1 strip whose area is (cell area + 1,873 µm² of macros) /
+0.52. The macro area is 8 × 8.36 µm × 28.0 µm. Until the first synthesis the
+cell area is estimated as follows.
+
+==========================================  ===========
+Item                                        Area (µm²)
+==========================================  ===========
+5,000 scan flops at 0.3645 µm² (SDFHx1)     1,823
+45,000 other cells at 0.085 µm² on average  3,825
+Cells                                       5,648
+Macros                                      1,873
+Outline at 52%                              14,460
+==========================================  ===========
+
+At 4:1 this is 240.5 by 60.1 µm, taken as 240 by 60 µm. The flow recomputes
+the outline from the synthesized cell area by the same formula, and the
+outline is fixed at RTL freeze. If you change the outline, the band heights
+and the map region below follow from it.
+
+Regions
+~~~~~~~
+
+Coordinates are in µm from the south-west corner of the 240 by 60 µm outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Region
+     - Extent
+     - Contents
+   * - South band
+     - y 0 to 10, full width
+     - Operand select and operand registers under the macro row, writeback
+       input registers on the flanks (ports 0 and 1 to the west, 2 and 3 to
+       the east)
+   * - Macro row
+     - x 61.6 to 178.4, y 10 to 38
+     - Four bank pairs, banks 0 to 3 from west to east, with a 1 µm halo
+   * - North band
+     - x 61.6 to 221.6, y 39 to 60
+     - The map
+   * - West end
+     - x 0 to 61.6, y 10 to 60
+     - Rename stage and tag free list under the ``dec_`` and ``ren_`` pins,
+       retire stage and committed map beside the ``ret_`` pins
+   * - East end
+     - x 221.6 to 240, y 10 to 60
+     - AXI4-Lite slave, configuration, counters and scan ports, about
+       500 µm² of cells (54% of the region)
+
+The other units are placed by the placer without a region.
+
+Macro row
+~~~~~~~~~
+
+The macro's abstract gives these figures. Its Liberty model is typical only
+(0.7 V, 25 °C), and the same figures are used at every corner, so every
+figure that rests on them is an estimate.
+
+=====================  ==============================================
+Item                   fakeregfile_64x64
+=====================  ==============================================
+Size                   8.36 by 28.0 µm, 64 words of 64 bits, 1R1W
+Signal pins            208 on the west edge, on M4, at a 96 nm pitch
+Supply pins            VDD and VSS stripes across the macro on M4
+Blockage               M1 to M4 over the whole macro
+Read delay             218 ps from ``rclk``
+Setup and hold         50 ps each on the inputs
+Clock energy           1.345 pJ per edge on each of ``rclk`` and ``wclk``
+=====================  ==============================================
+
+The two copies of a bank face their pins into a common channel of 8 µm, where
+the write data fans out to both. The western copy is mirrored (orientation FN)
+and the eastern copy is not (N). A pair is 8.36 + 8 + 8.36 = 24.72 µm wide,
+and four pairs with 6 µm between them take 4 × 24.72 + 3 × 6 = 116.9 µm. The
+row is centred, with its lower edge 10 µm above the south edge, and each macro
+has a 1 µm halo. Soft blockages in the pair channels keep cells away from the
+pins.
+
+A channel carries about 210 signals north and south (128 read data, 64 write
+data, the addresses, enables and clocks). Its 8 µm give 222 tracks on M3, 166
+on M5 and 125 on M7, so it is about 40% full before the power straps.
+
+Map region
+~~~~~~~~~~
+
+The map's area is estimated from its cells. Its 1,280 flops take 373 µm²
+(467 µm² once swapped to scan flops). The eight read ports need 64
+multiplexers of 160 inputs, each about 107 AOI22, NAND4 and NOR4 gates of
+0.0875 µm², or about 600 µm² in all. Write selection takes about 400 µm², and
+decoders and buffers the rest, for about 1,730 µm² before scan insertion and
+1,823 µm² after it.
+
+Above the macro row and its halo the north band is 21 µm high. Over the 117 µm
+of the macro row alone the map would sit at 70% (74% after scan insertion),
+too dense for eight 160-way read multiplexers once repair adds buffers. At
+the cap of 55% it needs 1,823 / (0.55 × 21) = 158 µm of the band, so the map
+region runs about 160 µm from the west edge of the macro row, and the rename
+stage and tag free list move to the west end.
+
+Pins
+~~~~
+
+Pins on the north and south edges are on M5, and those on the east and west
+edges on M4. Both layers have a 48 nm track pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 10 24 20
+
+   * - Edge
+     - Ports
+     - Signals
+     - Length used
+     - Tracks used
+   * - North
+     - ``dec_`` and ``ren_``, and ``clk`` at the centre
+     - 253
+     - 61.6 µm above the west end
+     - 20%
+   * - South
+     - ``opr_``
+     - 528
+     - 117 µm under the macro row
+     - 22%
+   * - South
+     - ``iss_`` and ``wb_``
+     - 436
+     - 2 × 61.6 µm on the flanks
+     - 17%
+   * - West
+     - ``ret_`` and ``rst_n``
+     - 94
+     - 60 µm
+     - 8%
+   * - East
+     - ``axi_``, ``aclk``, ``aresetn`` and ``scan_``
+     - 131
+     - 60 µm
+     - 10%
+
+The operand pins are bit-sliced, with bit i of all eight slots together, so
+each of the 64 slices has 1.83 µm of edge. Half of the 512 macro read outputs
+cross the middle of the row to reach their slices. The horizontal tracks across
+that line are M6 over the row and the south band (38 µm, about 590 tracks) and
+M4 in the south band (about 200 tracks, since M4 is blocked over the macros),
+so the 256 crossings take about a third of them before the straps.
+
+Clock entry
+~~~~~~~~~~~
+
+The macros take their clock from the tree ahead of the register leaves, about
+30 ps early at FF, so that the 50 ps hold of their inputs is met by skew
+instead of by buffer chains. The flow derives this skew. At SS the same tree
+puts the macros about 60 ps early, because the kit's clock buffers are about
+twice as slow at SS as at FF, and this is charged to the allocation budget
+below.
+
+Power grid
+----------
+
+========  ==========  =====================================================
+Layer     Direction   Use
+========  ==========  =====================================================
+M1, M2    Horizontal  Cell rails
+M5        Vertical    Straps, and the macro grid over the macros' M4 supply
+                      stripes
+M6        Horizontal  Straps
+M7        Vertical    Straps joining M6 to M8
+M8        Horizontal  Power-only straps
+M9        Vertical    Power-only straps, the block's supply pins
+========  ==========  =====================================================
+
+M7 straps are needed because M6 and M8 both run horizontally, and without them
+the supply pins on M9 never reach the cells. The vias from M6 to M7 use a cut
+pitch that keeps the V6 spacing rule.
+
+The grid over the macro row is sized for 7.3 mW per macro. Each macro's
+Liberty gives 1.345 pJ on both edges of each clock pin, which at 800 MHz is
+2 × 1.345 pJ × 800 MHz = 2.15 mW per pin, or 4.3 mW for its two clock pins at
+full clock activity. Sign-off adds the 3 mW per macro of the targets, which
+gives 7.3 mW per macro and 58 mW for the row (an estimate, from the typical
+model). At 0.7 V that is about 10.4 mA per macro. The limit of 3% is 21 mV on
+each of VDD and VSS at TT. The flow checks static drop before routing, and
+sign-off checks it at the power of the ``workload`` run.
+
+Timing
+------
+
+Corners and derates
+~~~~~~~~~~~~~~~~~~~
+
+============  ===============================  ==============
+Analysis      Corner                           Interconnect
+============  ===============================  ==============
+Setup         SS, 0.63 V, 100 °C               Maximum RC
+Hold          SS, and FF at 0.77 V, 0 °C       Maximum RC at
+                                               SS, minimum at
+                                               FF
+Power and IR  TT, 0.7 V, 25 °C                 Typical
+============  ===============================  ==============
+
+Setup and hold analysis applies 5% OCV and the uncertainty of the targets in
+every mode. The flow repairs setup and hold at SS and FF together.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the delay outside the block, counted from the mean clock arrival
+at the block's registers. Every input is driven by BUFx2_ASAP7_75t_R and every
+output drives 5 fF. The least external delay is 0, so hold at the port
+registers is met inside the block. The time left inside is the period less the
+budget and the setup uncertainty.
+
+===========================  =====  =======  ========  ===========
+Ports                        Clock  Input    Output    Left inside
+===========================  =====  =======  ========  ===========
+``dec_`` and ``dec_ready``   clk    500 ps   500 ps    713 ps
+``ren_`` and ``ren_ready``   clk    500 ps   500 ps    713 ps
+``iss_``                     clk    560 ps             653 ps
+``opr_``                     clk             625 ps    588 ps
+``wb_`` inputs               clk    680 ps             533 ps
+``wb_`` outputs              clk             625 ps    588 ps
+``ret_``                     clk    560 ps             653 ps
+``rst_n``                    clk    500 ps             713 ps
+``axi_`` and ``aresetn``     aclk   1.25 ns  1.25 ns   1.213 ns
+``scan_`` in ``func``        clk    500 ps   500 ps    713 ps
+Every port in ``shift``      both   5 ns     5 ns      4.963 ns
+===========================  =====  =======  ========  ===========
+
+The writeback inputs have the least time inside, so their input registers sit
+on the south flanks right at their pins.
+
+Allocation cycle
+~~~~~~~~~~~~~~~~
+
+The allocation path starts at the writeback input registers and ends at the
+map entry flops and at the write enables of both macros of the bank. The macro
+ends are the tighter ones.
+
+=================================  ========
+Item at SS                         ps
+=================================  ========
+Clock period                       1,250
+Setup uncertainty                  −37
+Macro clock advance                −60
+Macro write setup (typical model)  −50
+OCV, 5% of the path                −50
+Left for logic and wire            1,053
+=================================  ========
+
+The 1,053 ps hold the clock-to-output of the writeback input register, the
+reserve check, the grant and its fan-out to the write enables of two macros and
+to the map entry.
+
+The first estimate leaves about 70 ps of slack on this path at SS. That is
+less than the placement margin below, so this path is the first one that
+placement and repair must improve. No stage can be added to it, since
+allocation must complete in one cycle.
+
+Operand latency
+~~~~~~~~~~~~~~~
+
+A tag presented in cycle 0 is a registered operand at the end of cycle 3 and
+leaves the block in cycle 4. Four cycles against the limit of five leave one
+stage that may be added where timing needs it. Adding it moves the operand to
+cycle 5, which is a change of the interface description, section Operand read.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage of the flow repairs setup to a fixed margin above the constraints,
+so that what meets the margin also meets timing at sign-off. The margins cover
+what a stage cannot see yet.
+
+=====================  =========  =====
+Item not yet seen      Placement  CTS
+=====================  =========  =====
+Clock skew             30 ps
+Wire estimate error    60 ps      60 ps
+Margin                 90 ps      60 ps
+=====================  =========  =====
+
+Placement runs with ideal clocks, so its margin allows 30 ps for the skew of
+the clock tree. Both stages use estimated wires. The correlation target allows
+15% error on long nets, and with wire taking about a third of a long path,
+that is 15% of about 400 ps, or 60 ps.
+
+After routing the margin is zero and the timing is that of sign-off. The
+margin script compares the endpoints that met these margins after placement
+and after CTS with the sign-off timing of the final run.
+
+Flow
+----
+
+The flow is a small Tcl library driven by make, with setup, floorplan, clock
+and ECO files for the block. It reads the ASAP7 kit and the platform files in
+place at run time and copies none of them. A set-up script builds the
+technology view from the installed kit: the layer stack, tracks, routing
+rules, dont-use and Vt lists, and per-layer unit R and C fitted to OpenRCX
+extraction.
+
+===================  ========================================================
+Stage                Work
+===================  ========================================================
+Synthesis            Yosys with ``read_slang``, mapped to the kit's cells
+Floorplan            Outline, macro row, pins, power grid
+Scan insertion       Flops swapped for scan flops
+Global placement     Placement by region
+Scan stitching       Chains ordered by location
+Detailed placement   Legalization and repair at SS and FF to the placement
+                     margin
+Clock tree           ``clk`` and ``aclk`` trees with the macro advance, repair
+                     to the CTS margin
+Routing              Global and detailed routing on M1 to M7, repair
+Extraction           OpenRCX, then timing at every corner
+GDS                  Streamed with KLayout
+===================  ========================================================
+
+The flow saves a database after each stage under ``build/``. It also builds
+the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC). Constraints are
+kept by mode, one file each for ``func`` and ``shift`` under ``constraints/``.
+
+Verification
+------------
+
+The specification and a transaction-level reference model come before the RTL,
+and the two protocol models come before the allocator's RTL.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check ownership of tags and registers, the data that a read
+returns, retirement order and deadlock, at the smallest size at which requests
+collide. You run them with ``make model``, outside CI. It needs the rumur
+package and compiles the generated C with -O2 -mcx16. The models undefine idle
+fields to keep the state count down. A model that runs past five minutes is cut
+down, and this section then states what it leaves out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Model
+     - Contents and required results
+   * - ``model/messages.m``
+     - The messages of rename, writeback with reservation and refusal, replay
+       on another lane, operand read with slot priority, retirement in groups
+       and flush. An unexpected message in a state is an error. It must find
+       the deadlock with R = 1 and none with R = 4, pass a raise of R in
+       mid-traffic and flushes in every position, and find starvation of the
+       oldest micro-op without rule 4 and none with it.
+   * - ``model/pipeline.m``
+     - The allocation and read pipelines cycle by cycle, with all their
+       tables and only the stalls and bypasses stated in this document. It
+       must fail with the raise condition min(F, W) and pass with
+       min(max(F − 1, 0), W).
+
+Each counterexample becomes a testbench case.
+
+Testbench
+~~~~~~~~~
+
+The self-checking top-level testbench drives the ports as the interface
+description states and checks every response against the reference model.
+You select a run with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - ``workload``
+     - Sustained four renames, eight conflict-free reads and four allocations
+       per cycle. Prints ``FIGURE rename_gps``, ``FIGURE reads_per_cycle`` and
+       ``FIGURE allocations_per_cycle``, and gives the activity for power.
+   * - ``workload3``
+     - Three-micro-op instructions with beats that end inside instructions,
+       at four renames per cycle
+   * - ``random``
+     - Random traffic with bank conflicts, refusals, replays and the
+       same-cycle bypass
+   * - ``reserve``
+     - Every bank held at its reserve with multi-destination instructions at
+       the head, and raises of R with banks near empty
+   * - ``flush``
+     - Flushes in every position, with a full picked-tag buffer, a group in
+       each stage and an unfinished instruction pending. No tag or register
+       may have two owners.
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic, with transfers in the first cycle of
+       reset and the first cycle after it. Both maps and the counters are
+       checked against the reset state.
+   * - ``reset_axi``
+     - ``aresetn`` alone in mid-traffic, with the same transfers
+   * - ``protocol``
+     - The protocol errors listed in the interface description
+   * - ``axi``
+     - Every register, the SLVERR cases, write strobes and a read and write
+       of one register at one edge
+   * - ``starve``
+     - Every bank short at R = 4, with younger refused micro-ops replaying
+       every cycle while the oldest micro-op waits for operands in one bank.
+       The testbench keeps rule 4, and the oldest micro-op must get its
+       operands and retire.
+
+The project's own scripts cover a scan shift through every chain, a four-state
+Icarus run that starts every gated flop at X and in which no control output is
+unknown after reset, the Vt mix, utilization and outline, parasitic
+correlation and stage margins. A further script in CI holds the placed design
+and the flow's settings to the floorplan and scan targets (utilization,
+keep-outs, pin sides, macro orientation, chains and routing layers).
+
+Sign-off
+~~~~~~~~
+
+There is one level, ``rename_unit``, signed off with
+``signoff run signoff/rename_unit.toml``. Its configuration includes the
+locked limits, which hold the clocks, modes, port budgets, planned size, IR
+limit, routing layers and the rate goals. The outline joins the limits at RTL
+freeze. A target that is not met yet stands in ``signoff/pending`` with its
+figure.
+
+CI runs ``signoff run --only lock,design,bench`` on every change, with mutants
+once the testbench passes and coverage from RTL freeze on. It also runs the
+flow through global placement, which fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply,
+then ``signoff run --early`` on the placed database and the floorplan and scan
+check. ``make signoff`` builds the block from a clean checkout to GDS and runs
+sign-off and the project's scripts. It takes hours and runs outside CI.
