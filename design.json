@@ -16,24 +16,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "aclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "rename_unit_tb",
-    "files": ["sim/fakeregfile_64x64.sv", "tb/rename_ref.sv", "tb/rename_unit_tb.sv"],
+    "files": [
+      "sim/fakeregfile_64x64.sv",
+      "tb/rename_ref.sv",
+      "tb/rename_unit_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=workload3",
+      "+test=random",
+      "+test=reserve",
+      "+test=flush",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=protocol",
+      "+test=axi",
+      "+test=starve"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/rename_ref.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rename_unit/setup.tcl", "sdc": ["constraints/rename_unit_func.sdc"]},
-  "goal": {"figure": "bench_rename_gps", "claimed": 3.2},
-  "lineage": {"kind": "own", "documents": ["RISC versus CISC: a tale of two chips"]}
+  "flow": {
+    "config": "flow/rename_unit/setup.tcl",
+    "sdc": [
+      "constraints/rename_unit_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rename_gps",
+    "claimed": 3.2
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "RISC versus CISC: a tale of two chips"
+    ]
+  }
 }

@@ -109,13 +109,17 @@ module commit_map (
     packed_tag = '0;
     packed_reg = '0;
     packed_last = '0;
+    // Select by constant position, because Yosys keeps only the first write
+    // through a select whose index changes inside the loop.
     for (int slot = 0; slot < 4; slot++) begin
-      if (ret_valid[slot]) begin
-        packed_dst[5*packed_count[1:0] +: 5] = ret_dst[5*slot +: 5];
-        packed_dst_valid[packed_count[1:0]] = ret_dst_valid[slot];
-        packed_tag[8*packed_count[1:0] +: 8] = ret_tag[8*slot +: 8];
-        packed_reg[7*packed_count[1:0] +: 7] = ret_reg[7*slot +: 7];
-        packed_last[packed_count[1:0]] = ret_last[slot];
+      for (int position = 0; position <= slot; position++) begin
+        if (ret_valid[slot] && packed_count[1:0] == 2'(position)) begin
+          packed_dst[5*position +: 5] = ret_dst[5*slot +: 5];
+          packed_dst_valid[position] = ret_dst_valid[slot];
+          packed_tag[8*position +: 8] = ret_tag[8*slot +: 8];
+          packed_reg[7*position +: 7] = ret_reg[7*slot +: 7];
+          packed_last[position] = ret_last[slot];
+        end
       end
       packed_count = packed_count + {2'b00, ret_valid[slot]};
     end

@@ -25,3 +25,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after floorplanning and chains are stitched after global placement"
+
+# Activity for power from the sustained workload
+[power]
+workload = "test=workload"
