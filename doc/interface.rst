@@ -333,7 +333,7 @@ Protocol errors
 
 Each of these is counted in PROTOCOL_ERRORS:
 
-* a flush that finds an unfinished instruction pending;
+* a flush whose beat leaves an instruction unfinished;
 * an instruction of more than four micro-ops;
 * a retire beat presented during recovery.
 
@@ -391,8 +391,9 @@ Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. A write
 is done once both its address and its data have been taken, and is answered on
 ``axi_b``. A write to a read-only or unmapped address, or a write of RESERVE
 whose 32-bit data lies outside 4 to 16, answers SLVERR and changes nothing. A read of an unmapped
-address answers SLVERR with data 0. A write with ``axi_wstrb[0]`` low changes
-nothing and answers OKAY. When a write and a read of one register are taken at
+address answers SLVERR with data 0. A write of RESERVE with ``axi_wstrb[0]`` low
+changes nothing and answers OKAY, whatever its data. Strobes do not change
+the answer to any other address. When a write and a read of one register are taken at
 the same ``aclk`` edge, the read returns the value from before the write.
 
 =======  ===================  ====  ============================================
