@@ -291,7 +291,9 @@ Retire and release
 ------------------
 
 In cycle 0 a beat of up to four micro-ops arrives on ``ret_``, in program order
-by slot. ``ret_last`` marks the last micro-op of an instruction, and a beat may
+by slot. A slot whose ``ret_valid`` is low is skipped, and may stand between
+valid slots. ``ret_dst``, ``ret_tag`` and ``ret_reg`` are ignored where
+``ret_dst_valid`` is low. ``ret_last`` marks the last micro-op of an instruction, and a beat may
 end inside an instruction. The unit holds the micro-ops of an unfinished
 instruction (at most three) until the beat that brings its last micro-op.
 

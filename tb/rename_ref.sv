@@ -118,6 +118,8 @@ package rename_ref;
     bit flush;
     bit ignored;
     micro_op ops[$];
+    // Slots that carry the micro-ops in order, zero for slots from 0 up
+    bit [3:0] slots;
   endclass
 
   class rename_model;

@@ -115,7 +115,7 @@ module rename_unit_tb;
   // Traffic knobs, set by the test between clock edges
   typedef enum int {GEN_WORKLOAD, GEN_RANDOM, GEN_MULTI, GEN_NODST, GEN_BANK0} gen_mode_e;
   typedef enum int {WB_OFF, WB_SLOT, WB_RANDOM, WB_FORCED} wb_mode_e;
-  typedef enum int {ISS_OFF, ISS_WORKLOAD, ISS_RANDOM, ISS_OLDEST, ISS_YOUNG_FIRST} iss_mode_e;
+  typedef enum int {ISS_OFF, ISS_WORKLOAD, ISS_RANDOM, ISS_OLDEST, ISS_YOUNG_FIRST, ISS_COMMITTED} iss_mode_e;
 
   bit dec_on = 1'b0;
   gen_mode_e gen_mode = GEN_RANDOM;
@@ -146,6 +146,8 @@ module rename_unit_tb;
   bit flush_request = 1'b0;
   bit flush_empty = 1'b0;
   retire_beat beat_force = null;
+  bit shape_on = 1'b0;
+  bit ret_noise = 1'b0;
 
   bit rst_n_next = 1'b0;
   bit aresetn_next = 1'b0;
@@ -171,6 +173,8 @@ module rename_unit_tb;
   micro_op wb_sent[RING][PORTS];
   read_request rd_sent[RING][READ_SLOTS];
   read_request source_queue[BANKS][$];
+  int committed_reads[$];
+  int committed_known = 0;
   int flush_at = -1000;
   int earlier_flush_at = -1000;
 
@@ -184,6 +188,14 @@ module rename_unit_tb;
   int stat_flushes = 0;
   int stat_oldest_served = 0;
   int stat_short_cycles = 0;
+  int stat_shaped_beats = 0;
+
+  // Retire beat shapes seen, by ret_valid mask and by beats per instruction
+  bit shape_last_seen[16][SLOTS];
+  bit shape_open_seen[16];
+  bit shape_spread_seen[SLOTS + 1];
+  int shape_spread = 0;
+  int shape_turn = 0;
   bit measuring = 1'b0;
   int measured_cycles = 0;
   int measured_renamed = 0;
@@ -714,6 +726,112 @@ module rename_unit_tb;
       instr_left = 0;
   endfunction
 
+  // Slot that carries the micro-op at a position of a beat
+  function automatic int beat_slot(retire_beat beat, int position);
+    int seen = 0;
+    if (beat.slots == '0)
+      return position;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (beat.slots[slot]) begin
+        if (seen == position)
+          return slot;
+        seen++;
+      end
+    return position;
+  endfunction
+
+  function automatic int shape_missing(bit report = 1'b0);
+    int missing = 0;
+    for (int mask = 1; mask < 16; mask++) begin
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (mask[slot] && !shape_last_seen[mask][slot]) begin
+          missing++;
+          if (report)
+            $display("[%0d] no beat with ret_valid %4b has a last micro-op in slot %0d", cycle, 4'(mask), slot);
+        end
+      if (!shape_open_seen[mask]) begin
+        missing++;
+        if (report)
+          $display("[%0d] no beat with ret_valid %4b ends inside an instruction", cycle, 4'(mask));
+      end
+    end
+    for (int beats = 1; beats <= SLOTS; beats++)
+      if (!shape_spread_seen[beats]) begin
+        missing++;
+        if (report)
+          $display("[%0d] no instruction retired over %0d beats", cycle, beats);
+      end
+    return missing;
+  endfunction
+
+  // Spread the ready micro-ops over the ret_valid mask that covers the most
+  // new shapes. When none adds one, beats of one micro-op spread the next
+  // instructions over as many beats as they have micro-ops, and once that
+  // is seen too the masks take turns.
+  function automatic void shape_beat(retire_beat beat);
+    int best = 0;
+    int best_score = 0;
+    int first_fit = 0;
+    int position = 0;
+    bit counted = 1'b0;
+    bit spread_done = 1'b1;
+    for (int turn = 0; turn < 15; turn++) begin
+      int mask = (shape_turn + turn) % 15 + 1;
+      int score = 0;
+      if ($countones(4'(mask)) > beat.ops.size())
+        continue;
+      if (first_fit == 0)
+        first_fit = mask;
+      position = 0;
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (mask[slot]) begin
+          if (beat.ops[position].last && !shape_last_seen[mask][slot])
+            score++;
+          position++;
+        end
+      if (!beat.ops[position - 1].last && !shape_open_seen[mask])
+        score++;
+      if (score > best_score) begin
+        best = mask;
+        best_score = score;
+      end
+    end
+    for (int beats = 1; beats <= SLOTS; beats++)
+      spread_done &= shape_spread_seen[beats];
+    if (best == 0)
+      best = spread_done ? first_fit : 1 << (shape_turn % SLOTS);
+    shape_turn++;
+
+    // Keep the micro-ops that the mask carries
+    while (beat.ops.size() > $countones(4'(best)))
+      void'(beat.ops.pop_back());
+    beat.slots = 4'(best);
+    stat_shaped_beats++;
+
+    // Record the shape
+    position = 0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (best[slot]) begin
+        if (beat.ops[position].last)
+          shape_last_seen[best][slot] = 1'b1;
+        position++;
+      end
+    if (!beat.ops[position - 1].last)
+      shape_open_seen[best] = 1'b1;
+    foreach (beat.ops[index]) begin
+      if (!counted) begin
+        shape_spread++;
+        counted = 1'b1;
+      end
+      if (beat.ops[index].last) begin
+        if (shape_spread <= SLOTS)
+          shape_spread_seen[shape_spread] = 1'b1;
+        shape_spread = 0;
+        counted = 1'b0;
+      end
+    end
+  endfunction
+
   // Present this cycle's retire beat
   function automatic void drive_retire(int t);
     retire_beat beat = null;
@@ -727,6 +845,16 @@ module rename_unit_tb;
     ret_flush = 1'b0;
     if (core_quiet(t, 3))
       return;
+
+    // Drive noise where no micro-op or no destination is presented
+    if (ret_noise) begin
+      ret_dst = 20'($urandom());
+      ret_dst_valid = 4'($urandom());
+      ret_tag = $urandom();
+      ret_reg = 28'($urandom());
+      ret_last = 4'($urandom());
+    end
+
     if (beat_force != null) begin
       beat = beat_force;
       beat_force = null;
@@ -745,6 +873,8 @@ module rename_unit_tb;
         if (ret_whole || flush)
           while (beat.ops.size() > 0 && !beat.ops[beat.ops.size() - 1].last)
             void'(beat.ops.pop_back());
+        if (shape_on && !flush && beat.ops.size() > 0)
+          shape_beat(beat);
       end
       beat.flush = flush;
     end
@@ -752,12 +882,15 @@ module rename_unit_tb;
       return;
     foreach (beat.ops[position]) begin
       micro_op op = beat.ops[position];
-      ret_valid[position] = 1'b1;
-      ret_dst_valid[position] = op.has_dst;
-      ret_dst[5*position +: 5] = op.has_dst ? op.dst : 0;
-      ret_tag[8*position +: 8] = op.has_dst ? op.tag : 0;
-      ret_reg[7*position +: 7] = op.has_dst ? op.reg_id : 0;
-      ret_last[position] = op.last;
+      int slot = beat_slot(beat, position);
+      ret_valid[slot] = 1'b1;
+      ret_dst_valid[slot] = op.has_dst;
+      ret_last[slot] = op.last;
+      if (op.has_dst || !ret_noise) begin
+        ret_dst[5*slot +: 5] = op.has_dst ? op.dst : 0;
+        ret_tag[8*slot +: 8] = op.has_dst ? op.tag : 0;
+        ret_reg[7*slot +: 7] = op.has_dst ? op.reg_id : 0;
+      end
     end
     ret_flush = beat.flush;
     model.retire(beat);
@@ -779,6 +912,7 @@ module rename_unit_tb;
       for (int bank = 0; bank < BANKS; bank++)
         source_queue[bank].delete();
       restart_program();
+      shape_spread = 0;
       $display("[%0d] flush, recovery until cycle %0d", t, t + RECOVERY_CYCLES);
     end
   endfunction
@@ -1014,6 +1148,24 @@ module rename_unit_tb;
             present_read(t, slot, request_for(rd_sent[t % RING][slot - 1].tag));
           else if (readable[0].size() > 0)
             present_read(t, slot, request_for(readable[0][$urandom_range(readable[0].size() - 1)]));
+        end
+      end
+      ISS_COMMITTED: begin
+        int taken[BANKS] = '{0, 0, 0, 0};
+        int slot = 0;
+        int position = 0;
+        while (position < committed_reads.size() && slot < READ_SLOTS) begin
+          int arch = committed_reads[position];
+          int bank = model.commit_reg[arch] / BANK_REGS;
+          if (taken[bank] < 2) begin
+            read_request request = request_for(model.commit_tag[arch]);
+            if (request.kind == READ_OP)
+              committed_known++;
+            present_read(t, slot++, request);
+            taken[bank]++;
+            committed_reads.delete(position);
+          end else
+            position++;
         end
       end
       ISS_OLDEST, ISS_YOUNG_FIRST: begin
@@ -1358,6 +1510,7 @@ module rename_unit_tb;
     for (int port = 0; port < PORTS; port++)
       wb_force[port] = null;
     restart_program();
+    shape_spread = 0;
     beat_force = null;
     flush_request = 1'b0;
     flush_at = -1000;
@@ -1881,7 +2034,61 @@ module rename_unit_tb;
     drain();
   endtask
 
+  // Retire beats of every shape in random traffic, then check the committed
+  // map through the counters, a flush, later renames and reads of its tags
+  task automatic retire_shapes();
+    int start = cycle;
+    random_traffic();
+    dec_percent = 70;
+    ret_percent = 100;
+    ret_noise = 1'b1;
+    shape_on = 1'b1;
+    while ((shape_missing() > 0 || cycle - start < 400) && cycle - start < 3000) begin
+      wait_cycles(1);
+      if ((cycle - start) % 250 == 0)
+        $display("[%0d] retire shapes: %0d beats, %0d shapes missing", cycle, stat_shaped_beats, shape_missing());
+    end
+    if (shape_missing(1'b1) > 0)
+      fail($sformatf("%0d retire beat shapes were not presented", shape_missing()));
+    $display("[%0d] every retire beat shape presented in %0d beats, draining", cycle, stat_shaped_beats);
+    drain();
+
+    // Check retired micro-ops, free counts and free tags while idle
+    read_counters();
+    read_levels();
+    axi_wait();
+
+    // Restore the committed map and read back the tag of every register
+    flush_now(1'b1);
+    wait_cycles(6);
+    read_levels();
+    traffic_off();
+    committed_known = 0;
+    for (int arch = 0; arch < ARCH_REGS; arch++)
+      committed_reads.push_back(arch);
+    iss_mode = ISS_COMMITTED;
+    while (committed_reads.size() > 0)
+      @(posedge clk);
+    iss_mode = ISS_OFF;
+    wait_cycles(6);
+    $display("[%0d] committed tags of %0d registers read back, %0d with known values", cycle, ARCH_REGS, committed_known);
+
+    // Rename against the restored map and retire
+    dec_on = 1'b1;
+    probe_groups = 8;
+    while (probe_groups > 0)
+      @(posedge clk);
+    ret_on = 1'b1;
+    drain();
+    read_counters();
+    read_levels();
+    axi_wait();
+    shape_on = 1'b0;
+    ret_noise = 1'b0;
+  endtask
+
   task automatic test_flush();
+    retire_shapes();
     random_traffic();
     dec_percent = 100;
     ren_percent = 100;
