@@ -60,7 +60,8 @@ Targets
      - A source tag becomes a registered operand in at most five cycles
      - Testbench
    * - Size
-     - About 50,000 placed cells with ``NUM_TAGS`` = 160
+     - About 50,000 placed cells, which sets ``NUM_TAGS`` to 136 (see
+       Tag count)
      - Sign-off ``size``
    * - Modes
      - Functional (``func``) and scan shift (``shift``), full scan, clock
@@ -156,7 +157,7 @@ Storage
      - 8 fakeregfile_64x64
    * - Map
      - ``NUM_TAGS`` entries of valid, bank and index (8 bits)
-     - 1,280 flops at 160 tags
+     - 1,088 flops at 136 tags
    * - Speculative map
      - 32 tags of 8 bits
      - Flops
@@ -172,6 +173,16 @@ Storage
    * - Event counters
      - 9 counters of 32 bits
      - Flops
+
+Tag count
+~~~~~~~~~
+
+The tag count sizes the window of micro-ops in flight, not the rate, and it
+moves the cell count most. The first synthesis at the planned 160 tags placed
+54,171 cells (53,327 without taps), and each tag costs about 126 placed
+cells, most of them in the map's read multiplexers. ``NUM_TAGS`` = 136 comes
+nearest 50,000 placed cells and leaves 104 micro-ops with a destination in
+flight. The runs record of the flow gives the figures.
 
 Of the 128 registers, 32 hold the committed state, so up to 96 results can wait
 for retirement. At most ``NUM_TAGS`` − 32 micro-ops with a destination are in
@@ -497,7 +508,8 @@ on M5 and 125 on M7, so it is about 40% full before the power straps.
 Map region
 ~~~~~~~~~~
 
-The map's area is estimated from its cells. Its 1,280 flops take 373 µm²
+The map's area was estimated from its cells at the planned 160 tags, and the
+chosen 136 tags make it about 15% smaller. Its 1,280 flops take 373 µm²
 (467 µm² once swapped to scan flops). The eight read ports need 64
 multiplexers of 160 inputs, each about 107 AOI22, NAND4 and NOR4 gates of
 0.0875 µm², or about 600 µm² in all. Write selection takes about 400 µm², and

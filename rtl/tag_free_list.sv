@@ -1,7 +1,7 @@
 // Virtual tag free list
 
 module tag_free_list #(
-  parameter int NUM_TAGS = 160
+  parameter int NUM_TAGS = 136
 ) (
   input  logic                clk,
   input  logic                clk_reset,
