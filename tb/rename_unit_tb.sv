@@ -2059,9 +2059,11 @@ module rename_unit_tb;
     axi_wait();
 
     // Restore the committed map and read back the tag of every register
+    // Read the levels only once the whole read window lies after recovery
     flush_now(1'b1);
-    wait_cycles(6);
+    wait_cycles(12);
     read_levels();
+    axi_wait();
     traffic_off();
     committed_known = 0;
     for (int arch = 0; arch < ARCH_REGS; arch++)
