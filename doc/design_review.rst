@@ -33,7 +33,7 @@ tags, and a read and a write of one macro word at one edge.
        range answers SLVERR and changes nothing.
      - ``model/messages.m`` (R = 1 must fail, R = 4 must pass).
        ``+test=reserve``, ``+test=axi``
-     - Not run yet
+     - Model: R = 1 deadlocks, R = 4 passes. Runs pass (B2)
    * - R2
      - R = 4 with free counts of 4, 0, 0 and 0, and RESERVE written to 16.
        Four micro-ops younger than the head now fall in the window and take
@@ -46,7 +46,7 @@ tags, and a read and a write of one macro word at one edge.
        resets only the written depth.
      - ``model/messages.m`` (raise of R in mid-traffic).
        ``+test=reserve``
-     - Not run yet
+     - Model: raise at once deadlocks. Run passes (B2)
    * - R3
      - The clock gates open only on functional enables, so while ``rst_n`` is
        low the gated map entries, both maps and the counters keep their old
@@ -57,7 +57,7 @@ tags, and a read and a write of one macro word at one edge.
        and the map's gates also during flush recovery.
      - Four-state Icarus run with every gated flop starting at X.
        ``+test=reset_core``
-     - Not run yet
+     - ``reset_core`` passes (B2). Four-state run not built yet
    * - R4
      - A flush leaves the picked-tag buffer and a renamed group in flight.
        Their tags become free again in the restored vector and are handed out
@@ -69,7 +69,7 @@ tags, and a read and a write of one macro word at one edge.
        refills from the restored vector before ``dec_ready`` rises.
      - ``model/messages.m`` (flushes in every position).
        ``+test=flush``
-     - Not run yet
+     - Model and run pass (B2)
    * - R5
      - Beats that carry only whole instructions retire one three-micro-op
        instruction per cycle. Tags come back at three per cycle while rename
@@ -82,7 +82,7 @@ tags, and a read and a write of one macro word at one edge.
        per cycle. A flush discards an unfinished instruction and counts a
        protocol error.
      - ``+test=workload3``, ``+test=flush``, ``+test=protocol``
-     - Not run yet
+     - Runs pass (B2)
    * - R6
      - ``dec_ready`` is registered high when ``rst_n`` falls, so a group is
        accepted at the edge where the logic enters reset and is lost. Driving
@@ -97,7 +97,7 @@ tags, and a read and a write of one macro word at one edge.
      - ``+test=reset_core``, ``+test=reset_axi`` (a transfer in the first
        cycle of reset and in the first cycle after it). Sign-off ``slack`` on
        the reset paths
-     - Not run yet
+     - Runs pass (B2). Sign-off timing not run yet
    * - R7
      - The map, about 1,730 µm² of cells, placed over the 117 µm of the macro
        row alone would fill the north band to about 70%, and to over 80% once
@@ -109,7 +109,7 @@ tags, and a read and a write of one macro word at one edge.
        the retire stage.
      - Placement run record with the local density map and the legalization
        displacement
-     - Not run yet
+     - P2: map cells 49% of the band, 62% with repair buffers. Open
    * - R8
      - Sign-off adds 3 mW per macro to each macro's Liberty power, which is
        about 4.3 mW at full clock activity (1.345 pJ per edge on two clock
@@ -119,7 +119,7 @@ tags, and a read and a write of one macro word at one edge.
      - The grid over the macro row is sized for about 7.3 mW per macro, and
        the flow checks static drop before routing.
      - The flow's IR analysis before routing. Sign-off ``ir``
-     - Not run yet
+     - P2: flow check 2.3% at a 20% toggle rate. Sign-off not run yet
    * - R9
      - M6 and M8 both run horizontally, so without straps on M7 the supply
        pins on M9 never reach the cells, and CI fails on an unconnected
@@ -129,7 +129,7 @@ tags, and a read and a write of one macro word at one edge.
        pitch that keeps the V6 spacing.
      - Unconnected-supply check of the flow through global placement in CI.
        Sign-off ``grid`` and ``drc``
-     - Not run yet
+     - CI supply check passes (P2). Sign-off not run yet
    * - R10
      - An outline of 230 by 58 µm with 6,500 µm² of cells and macros is at
        48.7% utilization, not 52%, and the 6,500 µm² rest on too small an
@@ -138,7 +138,7 @@ tags, and a read and a write of one macro word at one edge.
      - The outline is (cell area + 1,873 µm²) / 0.52 at 4:1, taken from the
        first synthesis. The present estimate is about 240 by 60 µm.
      - Floorplan and scan check in CI (utilization and aspect ratio)
-     - Not run yet
+     - Floorplan check passes: 51.8%, aspect 3.99 (P2)
    * - R11
      - If the flow's constraints set ``scan_en`` to 1, its timer passes no
        clock edge through the clock gates, so the chain hops behind them get
@@ -160,9 +160,9 @@ tags, and a read and a write of one macro word at one edge.
      - A fourth deadlock rule, under which the execution side presents the
        sources of the oldest micro-op still waiting for operands on slots 0
        and 1. These slots always win their bank's read ports.
-     - ``model/messages.m`` (starvation without the rule, none with it).
+     - ``model/pipeline.m`` (starvation without the rule, none with it).
        ``+test=starve``
-     - Not run yet
+     - Model: fixed priority starves, rule 4 passes. Run passes (B2)
    * - R13
      - Effective R = 4, written depth 16, free counts of 5, 5, 5 and 1. The
        sum of min(F, 16) is 16, so the raise takes effect. In the same cycle
@@ -173,6 +173,20 @@ tags, and a read and a write of one macro word at one edge.
      - Serious
      - The raise condition counts each bank as min(max(F − 1, 0), W), which
        allows for one grant per bank in the same cycle.
-     - ``model/pipeline.m`` (the old rule fails, the new one passes).
+     - ``model/messages.m`` (the old rule fails, the new one passes).
        ``+test=reserve``
-     - Not run yet
+     - Model: old rule deadlocks, new rule passes. Run passes (B2)
+   * - R14
+     - ``NUM_TAGS`` = 128, the lowest accepted tag count. The workload renames
+       two micro-ops a cycle instead of four, and the reserve run stops
+       retiring with 96 micro-ops in flight.
+     - Serious
+     - None yet. The block stays at 136 tags until the cause is found and
+       the bench passes at 128.
+     - Bench at ``NUM_TAGS`` = 128
+     - Fails. Open
+
+Rule 4 of the interface relies on each bank having at least as many read
+ports as a micro-op has sources. The two copies of each bank give it two, so
+an oldest micro-op with both sources in one bank always completes. With one
+port a bank it would never complete.

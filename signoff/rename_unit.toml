@@ -3,9 +3,9 @@ include = "signoff/rename_unit.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/rename_unit.v"
-odb = "build/flow/final/rename_unit.odb"
-gds = "build/flow/final/rename_unit.gds"
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"

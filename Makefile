@@ -1,0 +1,172 @@
+# Rename unit build
+
+DESIGN ?= rename_unit
+THREADS ?= 8
+NUM_TAGS ?= 136
+
+BUILD := build
+TECH_BUILD := $(BUILD)/tech
+FLOW_BUILD ?= $(BUILD)/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export TMPDIR := /tmp
+export THREADS NUM_TAGS FLOW_BUILD RTL_FILES
+export TECH_SETUP := $(TECH_BUILD)/asap7.tcl
+export DESIGN_CONFIG := flow/$(DESIGN)/setup.tcl
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+YOSYS := yosys -q -l
+LIB := flow/lib
+BLOCK := flow/$(DESIGN)
+SDC := constraints/$(DESIGN)_flow.sdc constraints/$(DESIGN)_func.sdc
+
+# Print the sections of the block settings that a stage reads
+settings = awk -v want='$(1)' '/^\# [A-Z][a-z]*( [a-z]+)?$$/{keep = index(want, substr($$0, 3)) > 0} keep' $(DESIGN_CONFIG)
+
+# Stage inputs
+TECH_INPUTS := flow/tech/asap7.tcl
+SYNTH_INPUTS := $(LIB)/synth.tcl $(RTL_FILES) design.json
+FLOORPLAN_INPUTS := $(LIB)/flow.tcl $(LIB)/floorplan.tcl $(LIB)/power_grid.tcl $(LIB)/scan.tcl $(BLOCK)/floorplan.tcl
+GLOBAL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/global_place.tcl $(LIB)/scan.tcl $(SDC)
+REPAIR_INPUTS := $(LIB)/flow.tcl $(LIB)/repair.tcl $(LIB)/report.tcl $(SDC)
+DETAIL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/detail_place.tcl $(LIB)/report.tcl $(SDC)
+
+# A stage that fails leaves no database behind
+.DELETE_ON_ERROR:
+
+.PHONY: all tech synth floorplan global_place repair place ci-flow check-floorplan check-floorplan-fails ir picture clean-flow FORCE
+all: place
+
+# Content stamps
+# A stage's stamp is rewritten only when the hash of its inputs changes, so a
+# stage reruns on a change of content and never on a change of date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; cat $(1); } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: $(@F) changed"; fi
+endef
+
+$(TECH_BUILD)/tech.hash: FORCE
+	$(call stamp,$(TECH_INPUTS))
+
+$(FLOW_BUILD)/synth.hash: $(TECH_BUILD)/tech.hash FORCE
+	$(call stamp,$(TECH_BUILD)/tech.hash $(SYNTH_INPUTS),NUM_TAGS=$(NUM_TAGS) $$($(call settings,Design Synthesis)))
+
+$(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/synth.hash FORCE
+	$(call stamp,$(FLOW_BUILD)/synth.hash $(FLOORPLAN_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Floorplan Power grid Scan)))
+
+$(FLOW_BUILD)/global_place.hash: $(FLOW_BUILD)/floorplan.hash FORCE
+	$(call stamp,$(FLOW_BUILD)/floorplan.hash $(GLOBAL_PLACE_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Scan Placement)))
+
+$(FLOW_BUILD)/repair.hash: $(FLOW_BUILD)/global_place.hash FORCE
+	$(call stamp,$(FLOW_BUILD)/global_place.hash $(REPAIR_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Reports)))
+
+$(FLOW_BUILD)/detail_place.hash: $(FLOW_BUILD)/repair.hash FORCE
+	$(call stamp,$(FLOW_BUILD)/repair.hash $(DETAIL_PLACE_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Reports)))
+
+# Technology
+tech: $(TECH_BUILD)/asap7.tcl
+$(TECH_BUILD)/asap7.tcl: $(TECH_BUILD)/tech.hash
+	tclsh flow/tech/asap7.tcl $(TECH_BUILD)
+
+# Synthesis
+synth: $(FLOW_BUILD)/synth.v
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.hash $(TECH_BUILD)/asap7.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(YOSYS) $(FLOW_BUILD)/logs/synth.log -c $(LIB)/synth.tcl
+	@tail -n 40 $(FLOW_BUILD)/reports/synth_stat.txt
+
+# Floorplan, power grid, taps and scan flops
+floorplan: $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.hash $(FLOW_BUILD)/synth.v
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/floorplan.log $(LIB)/floorplan.tcl
+
+# Global placement and scan stitching
+global_place: $(FLOW_BUILD)/global_place.odb
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.hash $(FLOW_BUILD)/floorplan.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/global_place.log $(LIB)/global_place.tcl
+
+# Electrical and timing repair
+repair: $(FLOW_BUILD)/repair.odb
+$(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/repair.hash $(FLOW_BUILD)/global_place.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/repair.log $(LIB)/repair.tcl
+
+# Detailed placement
+place: $(FLOW_BUILD)/placed.odb
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/detail_place.hash $(FLOW_BUILD)/repair.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/detail_place.log $(LIB)/detail_place.tcl
+
+# Static IR drop before routing
+ir: $(FLOW_BUILD)/placed.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/ir_drop.log $(LIB)/ir_drop.tcl
+
+# Picture of a stage (STAGE=placed by default)
+STAGE ?= placed
+picture: $(FLOW_BUILD)/$(STAGE).odb
+	PICTURE_STAGE=$(STAGE) $(OPENROAD) $(LIB)/picture.tcl
+
+# Clock tree, routing and the final views follow the placed database.
+# cts route final
+
+# Continuous integration through global placement
+ci-flow: $(FLOW_BUILD)/global_place.odb
+	CHECK_SDC=constraints/$(DESIGN)_flow.sdc CHECK_ENDPOINTS=1 \
+	    $(OPENROAD) -log $(FLOW_BUILD)/logs/ci_checks_flow.log $(LIB)/ci_checks.tcl
+	CHECK_SDC=constraints/$(DESIGN)_func.sdc CHECK_ENDPOINTS=1 \
+	    $(OPENROAD) -log $(FLOW_BUILD)/logs/ci_checks_func.log $(LIB)/ci_checks.tcl
+	CHECK_SDC=constraints/$(DESIGN)_shift.sdc CHECK_ENDPOINTS=0 \
+	    $(OPENROAD) -log $(FLOW_BUILD)/logs/ci_checks_shift.log $(LIB)/ci_checks.tcl
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/global_place.odb
+	$(MAKE) check-floorplan
+
+# Floorplan and scan targets
+check-floorplan: $(FLOW_BUILD)/global_place.odb
+	CHECK_ODB=$(FLOW_BUILD)/global_place.odb CHECK_ROUTING=$(TECH_BUILD)/routing.tcl \
+	    $(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# The floorplan check must reject a broken floorplan and a broken layer setting
+check-floorplan-fails: $(FLOW_BUILD)/global_place.odb
+	@mkdir -p $(FLOW_BUILD)/tests
+	CHECK_GOOD_ODB=$(FLOW_BUILD)/global_place.odb CHECK_BAD_ODB=$(FLOW_BUILD)/tests/broken.odb \
+	    $(OPENROAD) tests/cases/floorplan_broken.tcl
+	! CHECK_ODB=$(FLOW_BUILD)/tests/broken.odb CHECK_ROUTING=tests/cases/routing_m9.tcl \
+	    $(OPENROAD) -log $(FLOW_BUILD)/tests/check_floorplan.log scripts/check_floorplan.tcl
+	grep -q "bank 1 orientations R0 and R0" $(FLOW_BUILD)/tests/check_floorplan.log
+	grep -q "pin dec_valid on the south edge" $(FLOW_BUILD)/tests/check_floorplan.log
+	grep -q "signal layers M2 to M9" $(FLOW_BUILD)/tests/check_floorplan.log
+	grep -q "scan flops are on no chain" $(FLOW_BUILD)/tests/check_floorplan.log
+	@echo "check-floorplan-fails: the check rejected every broken rule"
+
+clean-flow:
+	rm -rf $(FLOW_BUILD) $(TECH_BUILD)
+
+FORCE:
+
+# Verification
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+
+.PHONY: ci bench mutants coverage model lint
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out $(BUILD)/signoff/coverage
+
+lint:
+	verilator --lint-only -Wall --top-module $(DESIGN) rtl/lint.vlt \
+	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    -Wno-SPECIFYIGN $(RTL_FILES) sim/fakeregfile_64x64.sv
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Continuous integration
+ci:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan-fails
+	@echo "ci: 4 passed, 0 failed"

@@ -1,0 +1,22 @@
+# Detailed placement stage
+
+set lib_dir [file dirname [info script]]
+source $lib_dir/flow.tcl
+source $lib_dir/report.tcl
+stage_begin detail_place
+load_stage repair
+
+# Legalize and refine
+detailed_placement
+improve_placement
+optimize_mirroring
+
+# Repair the slew that legalization leaves and place the new buffers
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+report_stage placed
+save_stage placed
+stage_end

@@ -1,0 +1,75 @@
+# Synthesis
+
+yosys -import
+source $::env(TECH_SETUP)
+source $::env(DESIGN_CONFIG)
+set build $::env(FLOW_BUILD)
+file mkdir $build/reports
+
+set macro_libs {}
+foreach macro $design(macros) {
+    lappend macro_libs $tech(platform)/lib/NLDM/$macro.lib
+}
+
+# Read cells and macros as black boxes
+read_liberty -lib -overwrite {*}$tech(libs,ss) {*}$macro_libs
+
+# Read the RTL
+set slang_args [list -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design(top)]
+foreach {name value} $design(parameters) {
+    lappend slang_args -G $name=$value
+}
+foreach macro $design(macros) {
+    lappend slang_args --blackboxed-module $macro
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top $design(top)
+
+# Elaborate each module with fast carry chains
+synth -top $design(top) -noabc -extra-map +/choices/kogge-stone.v
+opt_clean -purge
+
+# Name every flop after its register
+# Flops are named inside their own module before flattening, so that each keeps
+# its instance path as well as its register name.
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# Map flops to the first Vt
+set dont_use_args {}
+foreach pattern $tech(dont_use) {
+    lappend dont_use_args -dont_use $pattern
+}
+set flop_lib [lsearch -inline -glob $tech(libs,ss) *SEQ_[lindex $tech(vts) 0]_*]
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+
+# Map logic for delay over every Vt
+setundef -zero
+set liberty_args {}
+foreach lib $tech(libs,ss) {
+    lappend liberty_args -liberty $lib
+}
+abc {*}$liberty_args {*}$dont_use_args -D $design(synth_period)
+opt_clean -purge
+
+# Flatten
+# Each module is mapped on its own and its cells are given public names first,
+# so that every cell keeps its instance path for the fences and the reports.
+yosys rename -enumerate -pattern _%_
+flatten
+opt_clean -purge
+
+# Tie constants and separate ports
+splitnets
+hilomap -hicell {*}$tech(tie_high) -locell {*}$tech(tie_low)
+insbuf -buf {*}$tech(buffer)
+opt_clean -purge
+
+# Check and write
+check -assert -mapped
+foreach lib $macro_libs {
+    lappend liberty_args -liberty $lib
+}
+tee -o $build/reports/synth_stat.txt stat {*}$liberty_args
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v

@@ -1,0 +1,3 @@
+# Rename unit ECO edits
+
+# The placed database needs no edits, so this stage changes nothing.

@@ -1,0 +1,203 @@
+# Rename unit floorplan
+
+set core [[block] getCoreArea]
+set core_x0 [to_um [$core xMin]]
+set core_y0 [to_um [$core yMin]]
+set core_x1 [to_um [$core xMax]]
+set core_y1 [to_um [$core yMax]]
+set die [[block] getDieArea]
+set die_x1 [to_um [$die xMax]]
+set die_y1 [to_um [$die yMax]]
+lassign $design(macro_grid) grid_x grid_y
+
+proc snap {value pitch} {
+    return [expr {round($value / $pitch) * $pitch}]
+}
+
+# Find the register file macros
+set macro_width 0
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {gen_bank\[([0-3])\]\.gen_copy\[([01])\]\.u_bank_sram\.u_macro$} $name -> bank copy]} {
+        error "floorplan: unexpected macro [$inst getName]"
+    }
+    set macro($bank,$copy) $inst
+    set macro_width [to_um [[$inst getMaster] getWidth]]
+    set macro_height [to_um [[$inst getMaster] getHeight]]
+}
+if {[array size macro] != 8} {
+    error "floorplan: found [array size macro] of 8 register file macros"
+}
+
+# Measure the logic of the west end
+# The rename stage, tag free list and retire stage sit at the west end under
+# their pins, so the macro row starts where that logic fits at 55% density.
+set west_area 0.0
+foreach pattern {u_rename_stage.* u_tag_free_list.* u_commit_map.*} {
+    foreach inst [find_insts $pattern] {
+        set master [$inst getMaster]
+        set west_area [expr {$west_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    }
+}
+set west_width [expr {$west_area / 0.55 / ($core_y1 - $core_y0)}]
+puts [format "floorplan: west end logic %.0f um2 needs %.1f um" $west_area $west_width]
+
+# Place the macro row
+# Banks 0 to 3 run west to east. In each pair the copies face their pins (all on
+# the macro's west edge) into one channel between them, where the write data
+# fans out to both, so copy 0 is mirrored.
+set pair_channel 8.0
+set pair_gap 6.0
+set pair_width [expr {2 * $macro_width + $pair_channel}]
+set row_width [expr {4 * $pair_width + 3 * $pair_gap}]
+set row_x0 [expr {$core_x0 + $west_width + $design(macro_halo)}]
+set row_y0 [snap [expr {$core_y0 + 9.0}] $grid_y]
+if {$row_x0 + $row_width > $core_x1 - 20.0} {
+    error "floorplan: the macro row does not fit east of the west end"
+}
+for {set bank 0} {$bank < 4} {incr bank} {
+    set pair_x0 [expr {$row_x0 + $bank * ($pair_width + $pair_gap)}]
+    set west_x [snap $pair_x0 $grid_x]
+    set east_x [expr {$west_x + [snap [expr {$macro_width + $pair_channel}] $grid_x]}]
+    place_macro -macro_name [$macro($bank,0) getName] -location [list $west_x $row_y0] -orientation MY
+    place_macro -macro_name [$macro($bank,1) getName] -location [list $east_x $row_y0] -orientation R0
+    set channel($bank) [list [expr {$west_x + $macro_width}] $row_y0 $east_x [expr {$row_y0 + $macro_height}]]
+}
+set row_x1 [expr {[to_um [[$macro(3,1) getBBox] xMax]]}]
+set row_top [expr {$row_y0 + $macro_height}]
+puts [format "floorplan: macro row %.2f to %.2f um, %.2f to %.2f um" $row_x0 $row_x1 $row_y0 $row_top]
+
+# Keep the pair channels free for pin access
+# Soft blockages keep global placement out and still let repair buffers in.
+for {set bank 0} {$bank < 4} {incr bank} {
+    create_blockage -region $channel($bank) -soft
+}
+
+# Cut rows around the macros and insert taps
+# Short rows beside the macros get taps of their own, since every cell needs one
+# within the kit's distance.
+tapcell -distance $tech(tap_distance) \
+    -tapcell_master $tech(tap_cell) -endcap_master $tech(tap_cell) \
+    -halo_width_x $design(macro_halo) -halo_width_y $design(macro_halo)
+
+# Fence the map into the north band
+# The map spreads over the band above and east of the macro row, so that its
+# eight read muxes do not crowd the middle of the strip.
+set map_x0 [snap $row_x0 $tech(site_width)]
+set map_y0 [expr {$core_y0 + ceil(($row_top + $design(macro_halo) - $core_y0) / $tech(row_height)) * $tech(row_height)}]
+set region [odb::dbRegion_create [block] map]
+odb::dbBox_create $region [to_dbu $map_x0] [to_dbu $map_y0] [to_dbu $core_x1] [to_dbu $core_y1]
+set group [odb::dbGroup_create $region map]
+set map_area 0.0
+set map_cells [find_insts u_register_map.*]
+foreach inst $map_cells {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set map_area [expr {$map_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+}
+set map_density [expr {$map_area / (($core_x1 - $map_x0) * ($core_y1 - $map_y0))}]
+odb::dbStringProperty_create [block] fence_map [list [to_dbu $map_x0] [to_dbu $map_y0] [to_dbu $core_x1] [to_dbu $core_y1] u_register_map.*]
+puts [format "floorplan: map fence holds %d cells, %.0f um2 at %.0f%%" [llength $map_cells] $map_area [expr {100 * $map_density}]]
+if {$map_density > 0.55} {
+    error "floorplan: the map overfills its fence"
+}
+
+# Place one cell at a legal site and hold it there
+proc place_beside {pattern x y} {
+    set insts [find_insts $pattern]
+    if {[llength $insts] != 1} {
+        error "floorplan: [llength $insts] instances match $pattern"
+    }
+    set inst [lindex $insts 0]
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[to_dbu $y] >= [$box yMin] && [to_dbu $y] < [$box yMax] && [to_dbu $x] >= [$box xMin] && [to_dbu $x] < [$box xMax]} {
+            set site [[$row getSite] getWidth]
+            set column [expr {([to_dbu $x] - [$box xMin]) / $site}]
+            $inst setOrient [$row getOrient]
+            $inst setLocation [expr {[$box xMin] + $column * $site}] [$box yMin]
+            $inst setPlacementStatus FIRM
+            puts [format "floorplan: %s placed at %.3f %.3f um" [$inst getName] [to_um [expr {[$box xMin] + $column * $site}]] [to_um [$box yMin]]]
+            return
+        }
+    }
+    error "floorplan: no row at $x $y for $pattern"
+}
+
+# Place the reset capture registers beside their pins
+# The capture flops sit inside the endcaps and clear of the first taps.
+set pin_y [expr {($core_y0 + $core_y1) / 2.0}]
+place_beside {*rst_n_capture*} [expr {$core_x0 + 1.08}] $pin_y
+place_beside {*aresetn_capture*} [expr {$core_x1 - 2.7}] $pin_y
+
+# List the ports of one interface
+proc ports {pattern} {
+    set names {}
+    foreach bterm [[block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    if {![llength $names]} {
+        error "floorplan: no port matches $pattern"
+    }
+    return [lsort -dictionary $names]
+}
+
+# List the writeback and issue ports of some lanes
+proc lane_ports {ports slots} {
+    set names {}
+    foreach port $ports {
+        foreach {field width} {wb_valid 1 wb_tag 8 wb_seq 8 wb_data 64 wb_grant 1 wb_refuse 1 wb_reg 7 wb_bank_empty 1} {
+            for {set bit 0} {$bit < $width} {incr bit} {
+                lappend names "$field\[[expr {$port * $width + $bit}]\]"
+            }
+        }
+    }
+    foreach slot $slots {
+        foreach {field width} {iss_valid 1 iss_tag 8} {
+            for {set bit 0} {$bit < $width} {incr bit} {
+                lappend names "$field\[[expr {$slot * $width + $bit}]\]"
+            }
+        }
+    }
+    return $names
+}
+
+# Place the north pins
+# Decode and renamed micro-ops sit at the west of the north edge, above the rename
+# stage, and the clock enters at the centre.
+set north_west [concat [ports dec_*] [ports ren_*]]
+set_io_pin_constraint -region top:[format %.2f $core_x0]-[format %.2f [expr {$core_x0 + 56.0}]] -pin_names $north_west
+place_pin -pin_name clk -layer M5 -location [list [snap [expr {$die_x1 / 2.0}] 0.048] $die_y1] -pin_size {0.024 0.24} -force_to_die_boundary
+
+# Place the south pins
+# Operand bits lie in slices under the macro row, bit i of all eight slots
+# together, with valid and replay at the west end of the slice order.
+set operand_order {}
+for {set slot 0} {$slot < 8} {incr slot} {
+    lappend operand_order "opr_valid\[$slot\]" "opr_replay\[$slot\]"
+}
+for {set bit 0} {$bit < 64} {incr bit} {
+    for {set slot 0} {$slot < 8} {incr slot} {
+        lappend operand_order "opr_data\[[expr {$slot * 64 + $bit}]\]"
+    }
+}
+if {[llength $operand_order] != [llength [ports opr_*]]} {
+    error "floorplan: operand pin order misses ports"
+}
+set_io_pin_constraint -region bottom:[format %.2f $row_x0]-[format %.2f $row_x1] -pin_names $operand_order -group -order
+set_io_pin_constraint -region bottom:[format %.2f $core_x0]-[format %.2f [expr {$row_x0 - 1.0}]] -pin_names [lane_ports {0 1} {0 1 2 3}]
+set_io_pin_constraint -region bottom:[format %.2f [expr {$row_x1 + 1.0}]]-[format %.2f $core_x1] -pin_names [lane_ports {2 3} {4 5 6 7}]
+
+# Place the west and east pins
+# Each reset pin sits level with its capture register.
+set reset_y [snap $pin_y 0.048]
+place_pin -pin_name rst_n -layer M4 -location [list 0 $reset_y] -pin_size {0.24 0.024} -force_to_die_boundary
+place_pin -pin_name aresetn -layer M4 -location [list $die_x1 $reset_y] -pin_size {0.24 0.024} -force_to_die_boundary
+set_io_pin_constraint -region left:* -pin_names [ports ret_*]
+set_io_pin_constraint -region right:* -pin_names [concat [ports axi_*] aclk [ports scan_*]]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,58 @@
+# Rename unit flow settings
+
+# Design
+set design(name) rename_unit
+set design(top) rename_unit
+set design(parameters) [list NUM_TAGS $::env(NUM_TAGS)]
+set design(macros) {fakeregfile_64x64}
+set design(sdc) constraints/rename_unit_flow.sdc
+
+# Synthesis
+set design(synth_period) 1250
+
+# Floorplan
+set design(utilization) 0.52
+set design(aspect_ratio) 4.0
+set design(core_margin) {1.296 1.08}
+set design(macro_halo) 1.0
+set design(macro_grid) {0.432 2.16}
+
+# Power grid
+# Straps are given as width, spacing between the VDD and VSS strap, pitch and
+# offset in um. The macro straps are sized for 7.3 mW a macro, the Liberty power
+# at full clock activity plus the specification's 3 mW.
+set design(supply_nets) {VDD VSS}
+set design(strap_m5) {0.12 0.072 5.4 0.300}
+set design(strap_m6) {0.288 0.096 5.4 0.513}
+set design(strap_m7) {0.544 0.128 10.8 1.0}
+set design(strap_m8) {1.6 0.4 5.4 2.0}
+set design(strap_m9) {1.6 0.4 10.8 3.0}
+set design(macro_strap_m5) {0.504 0.096 2.16 0.6}
+set design(cut_pitch_m6_m7) {0.34 0.08}
+set design(cut_pitch_m8_m9) 0.114
+
+# Static drop
+# Every net toggles in a fifth of the cycles, and each macro draws 3 mW above
+# its Liberty power.
+set design(ir_limit_pct) 3.0
+set design(ir_activity) 0.2
+set design(macro_power_mw) 3.0
+
+# Scan
+set design(scan_enable) scan_en
+set design(scan_chains) {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 aclk}
+
+# Placement
+set design(place_density) 0.62
+set design(setup_margin) 0
+set design(corners) {ss ff}
+
+# Reports
+set design(path_groups) {
+    map_read {-from [get_cells u_register_map.*]}
+    allocation {-to [get_cells gen_alloc*u_bank_allocator.*]}
+    operand_select {-from [get_cells *u_macro]}
+    rename {-to [get_cells {u_rename_stage.* u_tag_free_list.*}]}
+    retire {-to [get_cells u_commit_map.*]}
+    axi4_lite {-to [get_cells u_axi_regs.*]}
+}

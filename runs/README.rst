@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at SS with 5% OCV and
+the specification's uncertainty, on ideal clocks before the clock tree. Area
+is the standard-cell area without taps and macros. Overflow and DRC columns
+stay empty until a run reaches global and detailed routing.
+
+====  ==========================  ========  ==========  =========  ===========================  ========  =====  ==========
+Run   What                        Stage     WNS (ps)    TNS (ps)   Hold WNS (ps) SS / FF        Overflow  DRC    Area (um2)
+====  ==========================  ========  ==========  =========  ===========================  ========  =====  ==========
+B1    bench, mutants, coverage    RTL       n/a         n/a        n/a                          n/a       n/a    n/a
+P1    first placement, 160 tags   placed    -20.5       -61.7      -7.3 / -8.6                  n/a       n/a    7,404
+P2    placement, 136 tags         placed    -32.4       -211.4     -9.9 / -9.3                  n/a       n/a    7,290
+B2    bench and mutants, 136      RTL       n/a         n/a        n/a                          n/a       n/a    n/a
+====  ==========================  ========  ==========  =========  ===========================  ========  =====  ==========
+
+Records: ``b1-bench.rst``, ``p1-placed-160.rst``, ``p2-placed.rst``.

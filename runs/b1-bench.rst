@@ -1,0 +1,43 @@
+B1 and B2: testbench, mutants and coverage
+==========================================
+
+B1 ran ``signoff run signoff/rename_unit.toml --only lock,design,bench``,
+then ``--only mutants`` and ``--only coverage``, on the RTL at 160 tags. B2
+repeated bench and mutants at ``NUM_TAGS`` = 136 with the strengthened flush
+run. Both use the ten runs of ``design.json``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        14 of 14 items passed, 34 s
+   figures: bench_rename_gps=3.2 bench_reads_per_cycle=8 bench_allocations_per_cycle=4
+            bench_rename3_gps=3.2 bench_reads3_per_cycle=8 bench_allocations3_per_cycle=4
+   PASS  coverage     3 of 3 items passed, 48 s
+   PASS  mutants      2 of 2 items passed, 207 s
+
+Coverage in B1 was 99.7% of lines and 98.5% of branches. Three branches in
+``commit_map`` (free queue over eight entries) and ``tag_free_list`` (the
+quarter bound of the last group) were not reached.
+
+The first mutants run stopped at its baseline because Yosys read a loop in
+the retire beat packing of ``commit_map`` as a write to slot 0 only, while
+Verilator read it as intended. The loop now selects by constant position.
+
+Survivors, listed and not yet caught:
+
+* 22: the bank compare of ``commit_hits`` in the allocator of bank 3, stuck at
+  0. It shows only in the committed register vector, which is read at a
+  flush. The flush run now reads BANK_FREE after recovery, which the earlier
+  read window skipped, and still does not catch it.
+* 26: one term of ``commit_hits`` in ``tag_free_list``, with the same reach.
+* 101: a constant in the valid mask of the retire apply line. A Yosys
+  equivalence check of ``commit_map`` against the mutant proved all 1,968
+  compared signals equal, so no test at the ports can catch it.
+
+The flush run was strengthened to present every one of the fifteen
+``ret_valid`` masks, a last micro-op in every slot and instructions split
+over one to four beats. A packer that ignores gaps, which the earlier bench
+passed, fails it.
+
+Not run: gate-level simulation, which needs the final netlist.

@@ -1,0 +1,1 @@
+set_routing_layers -signal M2-M9 -clock M4-M7
