@@ -267,7 +267,9 @@ interface description, section Reservation. Their reasons are these:
 4. The execution side presents the sources of the oldest micro-op still
    waiting for operands on read slots 0 and 1. These two slots always win
    their bank's read ports, so younger micro-ops replaying through the low
-   slots cannot starve the oldest one.
+   slots cannot starve the oldest one. The rule relies on every bank having
+   two read ports, one for each source, so that an oldest micro-op with both
+   sources in one bank is served in one cycle.
 
 The written depth W is an ``aclk`` register in ``axi_regs``. The effective
 depth is a ``clk`` register read by all four allocators, and the raise
@@ -723,7 +725,9 @@ and ECO files for the block. It reads the ASAP7 kit and the platform files in
 place at run time and copies none of them. A set-up script builds the
 technology view from the installed kit: the layer stack, tracks, routing
 rules, dont-use and Vt lists, and per-layer unit R and C fitted to OpenRCX
-extraction.
+extraction. Until the first routed run gives that fit, the unit R and C of
+M1 to M7 and of the vias are the platform's own RC settings, and those of M8
+and M9 come from the platform's extraction rules.
 
 ===================  ========================================================
 Stage                Work
