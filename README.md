@@ -38,7 +38,7 @@ includes a macro path is an estimate.
 
 Runs B1 and B2 are sign-off runs of the testbench (`--only`), and P1 and P2
 are flow runs through detailed placement. The figures of B2 and P2 come from
-the commit that adds this README.
+commit 899d931, whose `make ci` passed in 25 minutes on a clean checkout.
 
 ## Status
 
