@@ -2,7 +2,7 @@
 
 DESIGN ?= rename_unit
 THREADS ?= 8
-NUM_TAGS ?= 136
+NUM_TAGS ?= 128
 
 BUILD := build
 TECH_BUILD := $(BUILD)/tech

@@ -1,7 +1,7 @@
 // AXI4-Lite configuration and status registers
 
 module axi_regs #(
-  parameter int NUM_TAGS = 136
+  parameter int NUM_TAGS = 128
 ) (
   // AXI4-Lite slave
   input  logic         aclk,

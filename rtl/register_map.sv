@@ -1,7 +1,7 @@
 // Tag to register map
 
 module register_map #(
-  parameter int NUM_TAGS = 136
+  parameter int NUM_TAGS = 128
 ) (
   input  logic                clk,
   input  logic                clk_reset,

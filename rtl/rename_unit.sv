@@ -1,7 +1,7 @@
 // Rename and late-allocation unit
 
 module rename_unit #(
-  parameter int NUM_TAGS = 136
+  parameter int NUM_TAGS = 128
 ) (
   // Clocks, resets and scan
   input  logic         clk,

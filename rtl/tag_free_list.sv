@@ -1,7 +1,7 @@
 // Virtual tag free list
 
 module tag_free_list #(
-  parameter int NUM_TAGS = 136
+  parameter int NUM_TAGS = 128
 ) (
   input  logic                clk,
   input  logic                clk_reset,
@@ -27,8 +27,11 @@ module tag_free_list #(
   localparam int QUARTER = (NUM_TAGS + 3) / 4;
   localparam int GROUPS = (QUARTER + 7) / 8;
 
+  // Quarters interleave by the low two tag bits
+  // The 32 tags committed after reset then leave free tags in every quarter,
+  // so all four picks work from the first cycle at any tag count.
   function automatic logic in_quarter(int quarter, int position);
-    return position < QUARTER && QUARTER * quarter + position < NUM_TAGS;
+    return position < QUARTER && 4 * position + quarter < NUM_TAGS;
   endfunction
 
   logic [NUM_TAGS-1:0] free_vector;
@@ -69,7 +72,7 @@ module tag_free_list #(
         group_any[group] = 1'b0;
         for (int offset = 0; offset < 8; offset++) begin
           if (in_quarter(quarter, 8 * group + offset)) begin
-            group_any[group] = group_any[group] | free_vector[QUARTER * quarter + 8 * group + offset];
+            group_any[group] = group_any[group] | free_vector[4 * (8 * group + offset) + quarter];
           end
         end
       end
@@ -84,11 +87,11 @@ module tag_free_list #(
         seen = 1'b0;
         for (int offset = 0; offset < 8; offset++) begin
           if (in_quarter(quarter, 8 * group + offset)) begin
-            if (group_first[group] && free_vector[QUARTER * quarter + 8 * group + offset] && !seen) begin
-              picked[QUARTER * quarter + 8 * group + offset] = push_enable;
-              pick_tag[8*quarter +: 8] = pick_tag[8*quarter +: 8] | 8'(QUARTER * quarter + 8 * group + offset);
+            if (group_first[group] && free_vector[4 * (8 * group + offset) + quarter] && !seen) begin
+              picked[4 * (8 * group + offset) + quarter] = push_enable;
+              pick_tag[8*quarter +: 8] = pick_tag[8*quarter +: 8] | 8'(4 * (8 * group + offset) + quarter);
             end
-            seen = seen || free_vector[QUARTER * quarter + 8 * group + offset];
+            seen = seen || free_vector[4 * (8 * group + offset) + quarter];
           end
         end
       end

@@ -1,7 +1,7 @@
 // Rename unit reference model
 package rename_ref;
 
-  localparam int NUM_TAGS = 136;
+  localparam int NUM_TAGS = 128;
   localparam int ARCH_REGS = 32;
   localparam int BANKS = 4;
   localparam int BANK_REGS = 32;

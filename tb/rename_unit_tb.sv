@@ -1911,7 +1911,7 @@ module rename_unit_tb;
     wb_mode = WB_FORCED;
     iss_mode = ISS_RANDOM;
     start = cycle;
-    while (window.size() < 104 && cycle - start < 300)
+    while (window.size() < NUM_TAGS - 32 && cycle - start < 300)
       @(posedge clk);
     dec_on = 1'b0;
     wait_cycles(8);
@@ -1940,7 +1940,7 @@ module rename_unit_tb;
     iss_mode = ISS_RANDOM;
     iss_percent = 50;
     ret_on = 1'b0;
-    while (window.size() < 104)
+    while (window.size() < NUM_TAGS - 32)
       @(posedge clk);
     dec_on = 1'b0;
     wait_cycles(8);
