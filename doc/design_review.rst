@@ -177,14 +177,15 @@ tags, and a read and a write of one macro word at one edge.
        ``+test=reserve``
      - Model: old rule deadlocks, new rule passes. Run passes (B2)
    * - R14
-     - ``NUM_TAGS`` = 128, the lowest accepted tag count. The workload renames
-       two micro-ops a cycle instead of four, and the reserve run stops
-       retiring with 96 micro-ops in flight.
+     - ``NUM_TAGS`` = 128, the lowest accepted tag count. The 32 tags that are
+       committed after reset fill the first quarter of the free vector, so
+       the picked-tag buffer gets three picks a cycle and the workload renames
+       two micro-ops a cycle instead of four.
      - Serious
-     - None yet. The block stays at 136 tags until the cause is found and
-       the bench passes at 128.
-     - Bench at ``NUM_TAGS`` = 128
-     - Fails. Open
+     - The quarters of the free vector interleave by the low two tag bits,
+       so the committed tags after reset take 8 of each quarter.
+     - Every bench run at ``NUM_TAGS`` = 128
+     - Runs pass at 128 tags (B3)
 
 Rule 4 of the interface relies on each bank having at least as many read
 ports as a micro-op has sources. The two copies of each bank give it two, so

@@ -17,7 +17,7 @@ Sizes
 Item                                Value
 ==================================  =============================================
 Architectural integer registers     32 (``r0`` to ``r31``, all renamed alike)
-Virtual tags (``NUM_TAGS``)         136 by default, 128 to 192 accepted, 8 bits
+Virtual tags (``NUM_TAGS``)         128 by default, 128 to 192 accepted, 8 bits
 Physical registers                  4 banks of 32, 64 bits wide
 Register id                         7 bits, bank in bits 6:5, index in bits 4:0
 Rename group                        up to 4 micro-ops

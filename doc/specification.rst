@@ -60,7 +60,7 @@ Targets
      - A source tag becomes a registered operand in at most five cycles
      - Testbench
    * - Size
-     - About 50,000 placed cells, which sets ``NUM_TAGS`` to 136 (see
+     - About 50,000 placed cells, which sets ``NUM_TAGS`` to 128 (see
        Tag count)
      - Sign-off ``size``
    * - Modes
@@ -157,7 +157,7 @@ Storage
      - 8 fakeregfile_64x64
    * - Map
      - ``NUM_TAGS`` entries of valid, bank and index (8 bits)
-     - 1,088 flops at 136 tags
+     - 1,024 flops at 128 tags
    * - Speculative map
      - 32 tags of 8 bits
      - Flops
@@ -179,10 +179,15 @@ Tag count
 
 The tag count sizes the window of micro-ops in flight, not the rate, and it
 moves the cell count most. The first synthesis at the planned 160 tags placed
-54,171 cells (53,327 without taps), and each tag costs about 126 placed
-cells, most of them in the map's read multiplexers. ``NUM_TAGS`` = 136 comes
-nearest 50,000 placed cells and leaves 104 micro-ops with a destination in
-flight. The runs record of the flow gives the figures.
+54,171 cells without taps, over the planned 50,000, so ``NUM_TAGS`` is set to
+128, the lowest accepted count. That leaves 96 micro-ops with a destination
+in flight, as many as there are registers outside the committed state. The
+runs records of the flow give the figures.
+
+The picked-tag buffer takes one tag a cycle from each quarter of the free
+vector, and the quarters interleave by the low two tag bits. The 32 tags that
+are committed after reset then take 8 tags of each quarter, and all four
+picks work from the first cycle at any tag count.
 
 Of the 128 registers, 32 hold the committed state, so up to 96 results can wait
 for retirement. At most ``NUM_TAGS`` − 32 micro-ops with a destination are in
@@ -511,7 +516,7 @@ Map region
 ~~~~~~~~~~
 
 The map's area was estimated from its cells at the planned 160 tags, and the
-chosen 136 tags make it about 15% smaller. Its 1,280 flops take 373 µm²
+chosen 128 tags make it 20% smaller. Its 1,280 flops take 373 µm²
 (467 µm² once swapped to scan flops). The eight read ports need 64
 multiplexers of 160 inputs, each about 107 AOI22, NAND4 and NOR4 gates of
 0.0875 µm², or about 600 µm² in all. Write selection takes about 400 µm², and

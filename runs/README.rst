@@ -13,6 +13,9 @@ B1    bench, mutants, coverage    RTL       n/a         n/a        n/a          
 P1    first placement, 160 tags   placed    -20.5       -61.7      -7.3 / -8.6                  n/a       n/a    7,404
 P2    placement, 136 tags         placed    -32.4       -211.4     -9.9 / -9.3                  n/a       n/a    7,290
 B2    bench and mutants, 136      RTL       n/a         n/a        n/a                          n/a       n/a    n/a
+B3    bench, mutants, 128         RTL       n/a         n/a        n/a                          n/a       n/a    n/a
+P3    placement, 128 tags         placed    -12.3       -81.1      -9.0 / -9.1                  n/a       n/a    7,087
 ====  ==========================  ========  ==========  =========  ===========================  ========  =====  ==========
 
-Records: ``b1-bench.rst``, ``p1-placed-160.rst``, ``p2-placed.rst``.
+Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,
+``p2-placed.rst`` and ``p3-placed.rst``.

@@ -1,5 +1,5 @@
-B1 and B2: testbench, mutants and coverage
-==========================================
+B1 to B3: testbench, mutants and coverage
+=========================================
 
 B1 ran ``signoff run signoff/rename_unit.toml --only lock,design,bench``,
 then ``--only mutants`` and ``--only coverage``, on the RTL at 160 tags. B2
@@ -41,3 +41,32 @@ over one to four beats. A packer that ignores gaps, which the earlier bench
 passed, fails it.
 
 Not run: gate-level simulation, which needs the final netlist.
+
+B3 repeated bench, mutants and coverage at ``NUM_TAGS`` = 128, after the tag
+free list's quarters were interleaved. Before that change the bench failed
+at 128 tags:
+
+.. code-block:: text
+
+   FIGURE rename_gps 1.600
+   ERROR cycle 1705: sustained rate 2.000 renames, 8.000 reads, 2.000 allocations
+         per cycle, 4, 8 and 4 are expected
+   ERROR cycle 801: no micro-op retired for 800 cycles, 96 in flight, oldest tag 32 seq 0
+
+The first error was the design's: the committed tags after reset filled the
+first quarter, which left three picks a cycle. The second was the bench's:
+the reserve run waited for 104 micro-ops in flight, more than 128 tags
+allow, and now waits for ``NUM_TAGS`` - 32. After both changes:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 15 s
+   PASS  bench        14 of 14 items passed, 40 s
+   figures: bench_rename_gps=3.2 bench_reads_per_cycle=8 bench_allocations_per_cycle=4
+   PASS  coverage     3 of 3 items passed, 49 s
+   PASS  mutants      2 of 2 items passed, 206 s
+
+Mutants caught 28 of 30 in the whole draw and 19 of 20 in control logic.
+Coverage is 99.7% of lines and 98.5% of branches. The survivors are the
+same three as in B2, renumbered 23, 28 and 101.
+

@@ -5,9 +5,6 @@ P2: placement at 136 tags
 this record. Stage times on the shared machine: synthesis 130 s, floorplan
 84 s, global placement 543 s, repair 236 s, detailed placement 175 s.
 
-.. image:: p2-placed.png
-   :width: 100%
-
 .. code-block:: text
 
    stage placed
@@ -53,12 +50,11 @@ tag costs far fewer cells than the first estimate, so the tag count cannot
 bring the block to 50,000. It stays 9% over the planned size.
 
 ``NUM_TAGS`` = 128, the nearest accepted value, was tried on the bench and
-fails: the workload run renames 2.0 micro-ops a cycle (1.6 G renames/s) and
+failed: the workload run renames 2.0 micro-ops a cycle (1.6 G renames/s) and
 the reserve run stops retiring with 96 micro-ops in flight. At 128 tags the 32
 tags that are committed after reset fill the first quarter of the free vector,
-which leaves the picked-tag buffer three picks a cycle, but that alone does
-not explain a rate of two. The fault is not analysed further yet. It is
-listed open, and the block stays at 136 tags until it is fixed.
+which leaves the picked-tag buffer three picks a cycle. B3 in the bench record gives the cause and the fix, and P3 places
+the block at 128 tags.
 
 Floorplan
 ---------

@@ -8,7 +8,7 @@ registers of four retiring micro-ops. It is built on ASAP7 at 800 MHz as a 4:1
 strip with eight fakeregfile_64x64 macros, two for each of the four register
 banks, and the map in flops.
 
-![Placed layout, run P2](runs/p2-placed.png)
+![Placed layout, run P3](runs/p3-placed.png)
 
 The block is **not signed off**. The RTL, the testbench and the flow through
 detailed placement are in place; the clock tree, routing, GDS and a whole
@@ -22,23 +22,24 @@ includes a macro path is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock at SS, after placement | 1.25 ns, WNS no worse than -62 ps (5%) | WNS -32.4 ps, TNS -211 ps (ideal clocks, estimate) | P2 |
-| Hold at SS and FF | met | -9.9 ps SS, -9.3 ps FF before hold repair | P2 |
-| Sustained rename rate | 3.2 G renames/s | 3.2 | B2 (`+test=workload`) |
-| Operand reads per cycle | 8 | 8.0 | B2 |
-| Allocations per cycle | 4 | 4.0 | B2 |
-| Placed cells | about 50,000 | 54,456 with `NUM_TAGS` = 136 (taps excluded: see P2) | P2 |
-| Outline | 4:1 at 52% starting utilization | core 246.6 x 61.8 um, 51.8% | P2 |
-| Vt mix | SLVT at most 32% of cells | 0.8% SLVT | P2 |
-| Static IR drop | within 3% per rail | 2.3% VDD, 2.2% VSS (flow estimate at 20% toggle rate) | P2 |
+| Core clock at SS, after placement | 1.25 ns, WNS no worse than -62 ps (5%) | WNS -12.3 ps, TNS -81 ps (ideal clocks, estimate) | P3 |
+| Hold at SS and FF | met | -9.0 ps SS, -9.1 ps FF before hold repair | P3 |
+| Sustained rename rate | 3.2 G renames/s | 3.2 | B3 (`+test=workload`) |
+| Operand reads per cycle | 8 | 8.0 | B3 |
+| Allocations per cycle | 4 | 4.0 | B3 |
+| Placed cells | about 50,000 | 52,969 without taps, `NUM_TAGS` = 128 | P3 |
+| Outline | 4:1 at 52% starting utilization | core 244.7 x 61.3 um, 51.9% | P3 |
+| Vt mix | SLVT at most 32% of cells | 0.6% SLVT | P3 |
+| Static IR drop | within 3% per rail | 2.3% VDD, 2.1% VSS (flow estimate at 20% toggle rate) | P3 |
 | Routing layers | signals M1 to M7 | set; not routed yet | - |
-| Mutants | 26 of 30, 14 of 20 control | bars met, 3 survivors listed | B2 |
-| Coverage | 90% lines and branches | 99.7% lines, 98.5% branches | B1 |
-| Uncertainty, OCV, port budgets | as the limits file | in the SDC, `signoff --early` in CI | P2 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20, survivors listed | B3 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.5% branches | B3 |
+| Uncertainty, OCV, port budgets | as the limits file | in the SDC, `signoff --early` in CI | P3 |
 
-Runs B1 and B2 are sign-off runs of the testbench (`--only`), and P1 and P2
-are flow runs through detailed placement. The figures of B2 and P2 come from
-commit 899d931, whose `make ci` passed in 25 minutes on a clean checkout.
+Runs B1 to B3 are sign-off runs of the testbench (`--only`), and P1 to P3
+are flow runs through detailed placement. The figures of B3 and P3 come from
+commit 16d9543. `make ci` of commit 899d931 passed in 25 minutes on a clean
+checkout.
 
 ## Status
 
@@ -56,10 +57,10 @@ Open:
   correlation and margin scripts.
 - A trial global route of P2 overflows by 71,531 on M2, M4 and M6, so the
   floorplan must change before routing.
-- `NUM_TAGS` = 128 fails the bench (rename rate 2 per cycle, a retire stall):
-  see `runs/p2-placed.rst`.
-- Mutants 22 and 26 survive and need a test that retires a full seven-wide
-  apply line into bank 3; mutant 101 is shown equivalent by a Yosys proof.
+- Placed cells stay 6% over the planned 50,000 at the lowest accepted tag
+  count.
+- Mutants 23 and 28 (B3 numbering) survive and need a better test of the
+  committed vectors; mutant 101 is shown equivalent by a Yosys proof.
 
 Every miss stands in `signoff/pending`.
 
@@ -84,4 +85,5 @@ The project needs these tools, as installed on the machine:
 
 `build/` holds every result. Make it a link to a folder under `/var/cache`
 on a working machine. Every stage reruns when the content of its inputs
-changes. `THREADS` (8 by default) is pinned so that runs repeat exactly.
+changes. `THREADS` (8 by default) is part of each stage's stamp, so that runs
+repeat exactly, and a different count rebuilds from the floorplan.
