@@ -38,7 +38,7 @@ includes a macro path is an estimate.
 
 Runs B1 to B3 are sign-off runs of the testbench (`--only`), and P1 to P3
 are flow runs through detailed placement. The figures of B3 and P3 come from
-commit 16d9543. `make ci` of commit 899d931 passed in 25 minutes on a clean
+commit 16d9543. `make ci` of commit c820b5a passed in 19 minutes on a clean
 checkout.
 
 ## Status
