@@ -24,18 +24,22 @@ SDC := constraints/$(DESIGN)_flow.sdc constraints/$(DESIGN)_func.sdc
 settings = awk -v want='$(1)' '/^\# [A-Z][a-z]*( [a-z]+)?$$/{keep = index(want, substr($$0, 3)) > 0} keep' $(DESIGN_CONFIG)
 
 # Stage inputs
-TECH_INPUTS := flow/tech/asap7.tcl
+TECH_INPUTS := flow/tech/asap7.tcl $(wildcard flow/tech/asap7_rc_fit.tcl)
 SYNTH_INPUTS := $(LIB)/synth.tcl $(RTL_FILES) design.json
 FLOORPLAN_INPUTS := $(LIB)/flow.tcl $(LIB)/floorplan.tcl $(LIB)/power_grid.tcl $(LIB)/scan.tcl $(BLOCK)/floorplan.tcl
 GLOBAL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/global_place.tcl $(LIB)/scan.tcl $(SDC)
 REPAIR_INPUTS := $(LIB)/flow.tcl $(LIB)/repair.tcl $(LIB)/report.tcl $(SDC)
-DETAIL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/detail_place.tcl $(LIB)/report.tcl $(SDC)
+DETAIL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/detail_place.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(SDC)
+CTS_INPUTS := $(LIB)/flow.tcl $(LIB)/cts.tcl $(LIB)/clock.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(BLOCK)/clock.tcl $(SDC)
+GLOBAL_ROUTE_INPUTS := $(LIB)/flow.tcl $(LIB)/global_route.tcl $(LIB)/report.tcl $(SDC)
+DETAIL_ROUTE_INPUTS := $(LIB)/flow.tcl $(LIB)/detail_route.tcl
+FINAL_INPUTS := $(LIB)/flow.tcl $(LIB)/final.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(LIB)/stream.py $(SDC)
 
 # A stage that fails leaves no database behind
 .DELETE_ON_ERROR:
 
-.PHONY: all tech synth floorplan global_place repair place ci-flow check-floorplan check-floorplan-fails ir picture clean-flow FORCE
-all: place
+.PHONY: all tech synth floorplan global_place repair place cts global_route route final ci-flow check-floorplan check-floorplan-fails ir picture clean-flow FORCE
+all: final
 
 # Content stamps
 # A stage's stamp is rewritten only when the hash of its inputs changes, so a
@@ -63,6 +67,18 @@ $(FLOW_BUILD)/repair.hash: $(FLOW_BUILD)/global_place.hash FORCE
 
 $(FLOW_BUILD)/detail_place.hash: $(FLOW_BUILD)/repair.hash FORCE
 	$(call stamp,$(FLOW_BUILD)/repair.hash $(DETAIL_PLACE_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Reports)))
+
+$(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/detail_place.hash FORCE
+	$(call stamp,$(FLOW_BUILD)/detail_place.hash $(CTS_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Clock tree Reports)))
+
+$(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/cts.hash FORCE
+	$(call stamp,$(FLOW_BUILD)/cts.hash $(GLOBAL_ROUTE_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Clock tree Reports)))
+
+$(FLOW_BUILD)/detail_route.hash: $(FLOW_BUILD)/global_route.hash FORCE
+	$(call stamp,$(FLOW_BUILD)/global_route.hash $(DETAIL_ROUTE_INPUTS),THREADS=$(THREADS) $$($(call settings,Design)))
+
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/detail_route.hash FORCE
+	$(call stamp,$(FLOW_BUILD)/detail_route.hash $(FINAL_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Clock tree Reports)))
 
 # Technology
 tech: $(TECH_BUILD)/asap7.tcl
@@ -96,17 +112,34 @@ place: $(FLOW_BUILD)/placed.odb
 $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/detail_place.hash $(FLOW_BUILD)/repair.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/detail_place.log $(LIB)/detail_place.tcl
 
+# Clock tree, hold repair and the macro clock advance
+cts: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash $(FLOW_BUILD)/placed.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/cts.log $(LIB)/cts.tcl
+
+# Global route and repair on its parasitics
+global_route: $(FLOW_BUILD)/global_route.odb
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.hash $(FLOW_BUILD)/cts.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/global_route.log $(LIB)/global_route.tcl
+
+# Detailed route
+route: $(FLOW_BUILD)/routed.odb
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/detail_route.hash $(FLOW_BUILD)/global_route.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/detail_route.log $(LIB)/detail_route.tcl
+
+# Fill, extraction, final netlist and GDS
+final: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/routed.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/final.log $(LIB)/final.tcl
+
 # Static IR drop before routing
-ir: $(FLOW_BUILD)/placed.odb
+ir: $(FLOW_BUILD)/cts.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/ir_drop.log $(LIB)/ir_drop.tcl
 
 # Picture of a stage (STAGE=placed by default)
 STAGE ?= placed
 picture: $(FLOW_BUILD)/$(STAGE).odb
 	PICTURE_STAGE=$(STAGE) $(OPENROAD) $(LIB)/picture.tcl
-
-# Clock tree, routing and the final views follow the placed database.
-# cts route final
 
 # Continuous integration through global placement
 ci-flow: $(FLOW_BUILD)/global_place.odb
@@ -145,7 +178,7 @@ FORCE:
 # Verification
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: ci bench mutants coverage model lint
+.PHONY: ci bench mutants coverage model lint signoff
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
 
@@ -163,6 +196,10 @@ lint:
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
+
+# Whole sign-off
+signoff: final
+	$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN)
 
 # Continuous integration
 ci:

@@ -3,6 +3,7 @@
 set lib_dir [file dirname [info script]]
 source $lib_dir/flow.tcl
 source $lib_dir/report.tcl
+source $lib_dir/endpoints.tcl
 stage_begin detail_place
 load_stage repair
 
@@ -18,5 +19,6 @@ detailed_placement
 check_placement -verbose
 
 report_stage placed
+write_endpoint_slacks $flow(reports)/placed.endpoints
 save_stage placed
 stage_end

@@ -12,7 +12,7 @@ buffer_ports
 # Place for timing
 # The timing-driven passes keep no buffers, since a jump in cell area late in
 # placement made the placer diverge. The repair stage buffers for real.
-global_placement -timing_driven -density $design(place_density) -keep_resize_below_overflow 0
+global_placement -timing_driven -routability_driven -density $design(place_density) -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
 # Release the fences

@@ -6,7 +6,7 @@ stage_begin ir_drop
 
 # Read the placed design at the typical corner
 set design(corners) tt
-load_stage placed
+load_stage cts
 estimate_parasitics -placement
 set corner [sta::find_scene tt]
 set supply $tech(supply,tt)

@@ -9,9 +9,11 @@ proc corner_slack {corner kind} {
 }
 
 # Report timing, area and placement of a stage
-proc report_stage {name} {
+proc report_stage {name {parasitics placement}} {
     global flow design tech
-    estimate_parasitics -placement
+    if {$parasitics ne "extracted"} {
+        estimate_parasitics -$parasitics
+    }
     set path $flow(reports)/$name.rpt
     set channel [open $path w]
 

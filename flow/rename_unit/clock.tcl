@@ -5,9 +5,18 @@ set clock(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock(root_buffer) BUFx12f_ASAP7_75t_L
 set clock(wire_layer) M5
 
+# Leaf clusters
+# Small clusters keep the leaf slew under the 60 ps that sign-off allows at TT.
+set clock(cluster_size) 20
+set clock(cluster_diameter) 25
+
 # Macro clock advance
 # The register file macros take their clock about 30 ps ahead of the register
 # leaves at FF, so that the 50 ps hold of their inputs is met by skew rather
-# than by buffer chains.
+# than by buffer chains. Each bank pair has one buffer, whose delay is first
+# guessed and then measured.
 set clock(macro_advance_ps) 30
 set clock(macro_pins) {rclk wclk}
+set clock(macro_buffer) BUFx4_ASAP7_75t_L
+set clock(macro_buffer_ps) 15
+set clock(macro_ps_per_um) 0.2

@@ -54,7 +54,8 @@ set pair_gap 6.0
 set pair_width [expr {2 * $macro_width + $pair_channel}]
 set row_width [expr {4 * $pair_width + 3 * $pair_gap}]
 set row_x0 [expr {$core_x0 + $west_width + $design(macro_halo)}]
-set row_y0 [snap [expr {$core_y0 + 9.0}] $grid_y]
+# Raise the row to leave the operand read about 11 um under it
+set row_y0 [snap [expr {$core_y0 + 11.0}] $grid_y]
 if {$row_x0 + $row_width > $core_x1 - 20.0} {
     error "floorplan: the macro row does not fit east of the west end"
 }
@@ -103,6 +104,35 @@ odb::dbStringProperty_create [block] fence_map [list [to_dbu $map_x0] [to_dbu $m
 puts [format "floorplan: map fence holds %d cells, %.0f um2 at %.0f%%" [llength $map_cells] $map_area [expr {100 * $map_density}]]
 if {$map_density > 0.55} {
     error "floorplan: the map overfills its fence"
+}
+
+# Fence the operand read under the middle of the macro row
+# The read data of all eight macros meets in the operand select, and the operand
+# pins lie under the row, so the select is held there. Left free, it went east
+# of the row and pulled the read data of banks 0 and 1 through the east half,
+# where the trial global route overflowed on M2 and M4. The ends of the row stay
+# open for the allocators, which write their own banks.
+set operand_x0 [snap [expr {$row_x0 + 0.75 * $pair_width}] $tech(site_width)]
+set operand_x1 [snap [expr {$row_x1 - 0.75 * $pair_width}] $tech(site_width)]
+# The fence reaches up to the top of the row, since the placer takes the area of
+# every tap in the core off each fence (GPL-0301 on a fence of the south band
+# alone). The macros are fixed inside it, and the select stays near its pins.
+set operand_y1 [expr {$core_y0 + ceil(($row_top + $design(macro_halo) - $core_y0) / $tech(row_height)) * $tech(row_height)}]
+set region [odb::dbRegion_create [block] operands]
+odb::dbBox_create $region [to_dbu $operand_x0] [to_dbu $core_y0] [to_dbu $operand_x1] [to_dbu $operand_y1]
+set group [odb::dbGroup_create $region operands]
+set operand_area 0.0
+set operand_cells [find_insts u_operand_read.*]
+foreach inst $operand_cells {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set operand_area [expr {$operand_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+}
+set operand_density [expr {$operand_area / (($operand_x1 - $operand_x0) * ($operand_y1 - $core_y0) - 8 * $macro_width * $macro_height)}]
+odb::dbStringProperty_create [block] fence_operands [list [to_dbu $operand_x0] [to_dbu $core_y0] [to_dbu $operand_x1] [to_dbu $operand_y1] u_operand_read.*]
+puts [format "floorplan: operand fence holds %d cells, %.0f um2 at %.0f%%" [llength $operand_cells] $operand_area [expr {100 * $operand_density}]]
+if {$operand_density > 0.55} {
+    error "floorplan: the operand read overfills its fence"
 }
 
 # Place one cell at a legal site and hold it there

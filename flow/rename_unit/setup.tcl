@@ -47,6 +47,11 @@ set design(place_density) 0.62
 set design(setup_margin) 0
 set design(corners) {ss ff}
 
+# Clock tree
+# Hold is repaired 10 ps beyond zero, since flat timing of the block inside a
+# larger design has read hold 4 to 6 ps worse than the block alone.
+set design(hold_margin) 10
+
 # Reports
 set design(path_groups) {
     map_read {-from [get_cells u_register_map.*]}

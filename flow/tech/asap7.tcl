@@ -129,6 +129,15 @@ foreach metal {M8 M9} {
     # Convert pF per um to fF per um
     set rc($metal) [list $resistance [number [expr {(2 * $coupling + $fringe) * 1000.0}]]]
 }
+
+# Read the fitted values
+set fit_path [file join [file dirname [info script]] asap7_rc_fit.tcl]
+if {[file exists $fit_path]} {
+    foreach {line name resistance capacitance} [regexp -all -inline -line {^set_layer_rc -layer (M[0-9]) -resistance (\S+) -capacitance (\S+)} [slurp $fit_path]] {
+        set rc($name) [list $resistance $capacitance]
+    }
+    puts "tech: unit RC of the metals from $fit_path"
+}
 foreach metal $metals {
     if {![info exists rc($metal)]} {
         error "tech: no unit RC for $metal"

@@ -1,0 +1,179 @@
+# Clock tree procedures
+
+# Latest rising arrival of a propagated clock at a pin, in ps
+proc clock_arrival {pin corner} {
+    set vertex [lindex [$pin vertices] 0]
+    set iterator [$vertex path_iterator rise max]
+    set arrival ""
+    while {[$iterator has_next]} {
+        set path [$iterator next]
+        set tag [$path tag]
+        if {[lindex $tag 1] ne $corner || ![string match "*(clock prop)*" $tag]} {
+            continue
+        }
+        set time [expr {[$path arrival] * 1e12}]
+        if {$arrival eq "" || $time > $arrival} {
+            set arrival $time
+        }
+    }
+    $iterator finish
+    if {$arrival eq ""} {
+        error "clock: no propagated clock reaches [get_full_name $pin] at $corner"
+    }
+    return $arrival
+}
+
+# Mean, minimum and maximum arrival over the register clock pins of a clock
+proc leaf_arrivals {clock corner} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match ICG* [[[$pin instance] cell] name]]} {
+            continue
+        }
+        lappend times [clock_arrival $pin $corner]
+    }
+    if {![llength $times]} {
+        error "clock: clock $clock reaches no register"
+    }
+    set sum 0.0
+    foreach time $times {
+        set sum [expr {$sum + $time}]
+    }
+    return [list [expr {$sum / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+# Disconnect the macro clock pins and return them with their nets
+proc detach_macro_clocks {pin_names} {
+    set detached {}
+    foreach inst [[block] getInsts] {
+        if {![is_macro $inst]} {
+            continue
+        }
+        foreach pin_name $pin_names {
+            set iterm [$inst findITerm $pin_name]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "clock: [$inst getName]/$pin_name is on no net"
+            }
+            lappend detached [list $inst $pin_name [$net getName]]
+            $iterm disconnect
+        }
+    }
+    puts "clock: detached [llength $detached] macro clock pins"
+    return $detached
+}
+
+# Hang each bank pair's macro clocks on the register tree
+# Each pair gets one buffer in its channel, driven from the tree net whose
+# arrival, with the buffer, comes closest to the register leaves' mean arrival
+# less the advance at FF. A second pass corrects the pick by the measured error.
+proc attach_macro_clocks {detached advance_ps} {
+    global clock
+    sta::worst_slack_cmd max
+    lassign [leaf_arrivals clk ff] mean
+    set target [expr {$mean - $advance_ps}]
+    puts [format "clock: register leaves of clk at %.1f ps at FF, macro target %.1f ps" $mean $target]
+
+    # Group the pins by bank pair
+    array set pair_pins {}
+    foreach entry $detached {
+        lassign $entry inst pin_name net_name
+        if {![regexp {gen_bank\[([0-3])\]} [string map {\\ {}} [$inst getName]] -> bank]} {
+            error "clock: macro [$inst getName] belongs to no bank"
+        }
+        if {$net_name ne "clk"} {
+            error "clock: macro clock pin on net $net_name, expected clk"
+        }
+        lappend pair_pins($bank) [$inst findITerm $pin_name]
+    }
+
+    # List the tree's buffer outputs with their FF arrival and place
+    set taps {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ni $clock(buffers)} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set pin [get_pins [string map {\\ {}} [$inst getName]]/Y]
+        lassign [$output getAvgXY] found x y
+        lappend taps [list $net [clock_arrival $pin ff] [to_um $x] [to_um $y]]
+    }
+    puts "clock: [llength $taps] tree nets to choose from"
+
+    foreach bank [lsort [array names pair_pins]] {
+        set pins $pair_pins($bank)
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + [to_um $x]}]
+            set sum_y [expr {$sum_y + [to_um $y]}]
+        }
+        set pin_x [expr {$sum_x / [llength $pins]}]
+        set pin_y [expr {$sum_y / [llength $pins]}]
+
+        # Pick, buffer and measure twice
+        set correction 0.0
+        set buffer ""
+        for {set pass 0} {$pass < 2} {incr pass} {
+            set best ""
+            set best_cost 0.0
+            foreach tap $taps {
+                lassign $tap net arrival x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                set estimate [expr {$arrival + $clock(macro_buffer_ps) + $correction}]
+                set cost [expr {abs($estimate - $target) + $clock(macro_ps_per_um) * $distance}]
+                if {$best eq "" || $cost < $best_cost} {
+                    set best $tap
+                    set best_cost $cost
+                }
+            }
+            lassign $best net arrival
+            if {$buffer eq ""} {
+                set buffer [odb::dbInst_create [block] [odb::dbDatabase_findMaster [ord::get_db] $clock(macro_buffer)] macro_clock_buffer_$bank]
+                set buffer_net [odb::dbNet_create [block] macro_clock_$bank]
+                $buffer_net setSigType CLOCK
+                [$buffer findITerm Y] connect $buffer_net
+                foreach iterm $pins {
+                    $iterm connect $buffer_net
+                }
+                $buffer setLocation [to_dbu $pin_x] [to_dbu $pin_y]
+                $buffer setPlacementStatus PLACED
+            } else {
+                [$buffer findITerm A] disconnect
+            }
+            [$buffer findITerm A] connect $net
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            set measured [clock_arrival [get_pins [string map {\\ {}} [[[lindex $pins 0] getInst] getName]]/[[[lindex $pins 0] getMTerm] getName]] ff]
+            set correction [expr {$measured - $arrival - $clock(macro_buffer_ps)}]
+            puts [format "clock: bank %d pass %d from %s at %.1f ps, macro clock at %.1f ps, %.1f ps ahead of the leaves" \
+                $bank $pass [$net getName] $arrival $measured [expr {$mean - $measured}]]
+        }
+    }
+}
+
+# Report the arrival at the register leaves and the macros
+proc report_clock_sinks {path} {
+    set channel [open $path w]
+    foreach corner {ss ff} {
+        foreach clock_name {clk aclk} {
+            lassign [leaf_arrivals $clock_name $corner] mean low high count
+            puts $channel [format "%s %s registers: %d pins, mean %.1f ps, from %.1f to %.1f ps" \
+                $corner $clock_name $count $mean $low $high]
+        }
+        foreach inst [[block] getInsts] {
+            if {![is_macro $inst]} {
+                continue
+            }
+            set name [string map {\\ {}} [$inst getName]]
+            puts $channel [format "%s macro %s rclk at %.1f ps" $corner $name [clock_arrival [get_pins $name/rclk] $corner]]
+        }
+    }
+    close $channel
+    puts [exec cat $path]
+}

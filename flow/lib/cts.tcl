@@ -1,0 +1,50 @@
+# Clock tree stage
+
+set lib_dir [file dirname [info script]]
+source $lib_dir/flow.tcl
+source $lib_dir/report.tcl
+source $lib_dir/clock.tcl
+source $lib_dir/endpoints.tcl
+source [file join [file dirname $::env(DESIGN_CONFIG)] clock.tcl]
+stage_begin cts
+load_stage placed
+
+# Take the macros off the clock before the tree is built
+# The tree builder puts macros on a tree of their own, out of step with the
+# registers. They are hung on the register tree afterwards, ahead of the leaves.
+set macro_clock_pins [detach_macro_clocks $clock(macro_pins)]
+
+# Build the trees for clk and aclk
+set_wire_rc -clock -layer $clock(wire_layer)
+clock_tree_synthesis -buf_list $clock(buffers) -root_buf $clock(root_buffer) \
+    -sink_clustering_enable -sink_clustering_size $clock(cluster_size) \
+    -sink_clustering_max_diameter $clock(cluster_diameter) -balance_levels -apply_ndr none
+repair_clock_nets
+
+# Time the tree
+# The port budgets follow the tree, so the constraints are read again now.
+set ::clock_tree_built 1
+read_sdc $design(sdc)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock the macros ahead of the register leaves
+attach_macro_clocks $macro_clock_pins $clock(macro_advance_ps)
+estimate_parasitics -placement
+report_clock_sinks $flow(reports)/cts_clock.rpt
+
+# Legalize the tree
+detailed_placement
+
+# Repair setup, then hold at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $design(setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $design(hold_margin) -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+
+report_stage cts
+write_endpoint_slacks $flow(reports)/cts.endpoints
+save_stage cts
+stage_end

@@ -1,0 +1,20 @@
+# Detailed route stage
+
+set lib_dir [file dirname [info script]]
+source $lib_dir/flow.tcl
+stage_begin detail_route
+load_stage global_route
+
+# Route on M2 to M7
+# M8 and M9 carry the supply straps only.
+lassign $tech(signal_layers) bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $flow(reports)/route_drc.rpt -save_guide_updates -verbose 1
+
+# Check the antenna rules on the routed wires
+# The kit's technology LEF gives no antenna rules and the library no diode, so
+# the check finds nothing to repair.
+check_antennas -report_file $flow(reports)/antenna.rpt
+
+save_stage routed
+stage_end

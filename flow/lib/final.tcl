@@ -1,0 +1,44 @@
+# Final stage: fill, extraction, reports and GDS
+
+set lib_dir [file dirname [info script]]
+source $lib_dir/flow.tcl
+source $lib_dir/report.tcl
+source $lib_dir/endpoints.tcl
+stage_begin final
+load_stage routed
+set ::clock_tree_built 1
+read_sdc $design(sdc)
+set_propagated_clock [all_clocks]
+
+# Fill the rows
+filler_placement $tech(fill_cells)
+global_connect
+check_placement
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
+write_spef $flow(build)/final.spef
+foreach corner $design(corners) {
+    read_spef -corner $corner $flow(build)/final.spef
+}
+
+# Report on extracted parasitics
+report_stage final extracted
+write_endpoint_slacks $flow(reports)/final.endpoints
+
+# Write the views
+save_stage final
+write_verilog $flow(build)/final.v
+write_def $flow(build)/final.def
+stage_end
+
+# Stream the GDS
+set ::env(STREAM_DESIGN) $design(top)
+set ::env(STREAM_DEF) $flow(build)/final.def
+set ::env(STREAM_GDS) $flow(build)/final.gds
+set ::env(STREAM_LYT) $tech(platform)/KLayout/asap7.lyt
+set ::env(STREAM_LEFS) [concat $tech(tech_lef) $tech(cell_lefs) [macro_views lef]]
+set ::env(STREAM_CELL_GDS) [glob $tech(platform)/gds/asap7sc7p5t_28_*_220121a.gds]
+set ::env(STREAM_ALLOW_EMPTY) {^fakeregfile_64x64$}
+exec klayout -zz -r [file join $lib_dir stream.py] >@ stdout 2>@ stderr
