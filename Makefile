@@ -197,9 +197,62 @@ lint:
 model:
 	$(MAKE) -C model
 
+# Scan shift through every chain of a netlist
+SCAN_BUILD := $(BUILD)/scan_check
+NETLIST ?= $(FLOW_BUILD)/final.v
+.PHONY: scan-shift scan-shift-fails xcheck xcheck-fails
+
+scan-shift: $(FLOW_BUILD)/final.odb
+	NETLIST=$(NETLIST) python3 scripts/scan_shift.py
+
+$(SCAN_BUILD)/placed.v: $(FLOW_BUILD)/placed.odb scripts/scan_shift_netlist.tcl
+	@mkdir -p $(SCAN_BUILD)
+	SCAN_ODB=$< SCAN_NETLIST=$@ $(OPENROAD) scripts/scan_shift_netlist.tcl
+
+# The scan check must reject a broken chain and a flop that does not shift
+scan-shift-fails: $(SCAN_BUILD)/placed.v
+	python3 tests/cases/scan_broken.py si-swap $< $(SCAN_BUILD)/broken_si-swap.v
+	! NETLIST=$(SCAN_BUILD)/broken_si-swap.v python3 scripts/scan_shift.py > $(SCAN_BUILD)/broken_si-swap.log
+	grep -q "ends at scan_out" $(SCAN_BUILD)/broken_si-swap.log
+	python3 tests/cases/scan_broken.py si-constant $< $(SCAN_BUILD)/broken_si-constant.v
+	! NETLIST=$(SCAN_BUILD)/broken_si-constant.v python3 scripts/scan_shift.py > $(SCAN_BUILD)/broken_si-constant.log
+	grep -q "leads to nothing" $(SCAN_BUILD)/broken_si-constant.log
+	python3 tests/cases/scan_broken.py se-constant $< $(SCAN_BUILD)/broken_se-constant.v
+	! NETLIST=$(SCAN_BUILD)/broken_se-constant.v python3 scripts/scan_shift.py > $(SCAN_BUILD)/broken_se-constant.log
+	grep -q "of 8 chains fail" $(SCAN_BUILD)/broken_se-constant.log
+	@echo "scan-shift-fails: the check rejected every broken netlist"
+
+# Four-state reset run of the RTL
+xcheck:
+	python3 scripts/xcheck.py
+
+# The four-state run must reject a gate closed in reset, a lost reset and an initial value
+xcheck-fails:
+	@mkdir -p $(SCAN_BUILD)
+	for fault in map-gate counter-gate lost-reset initial-value; do \
+	    python3 tests/cases/xcheck_broken.py $$fault $(SCAN_BUILD)/xcheck_$$fault || exit 1; \
+	    if XCHECK_RTL=$(SCAN_BUILD)/xcheck_$$fault python3 scripts/xcheck.py > $(SCAN_BUILD)/xcheck_$$fault.log; then exit 1; fi; \
+	done
+	grep -q "replays a committed tag of the reset state" $(SCAN_BUILD)/xcheck_map-gate.log
+	grep -q "FAIL axi_rdata is" $(SCAN_BUILD)/xcheck_counter-gate.log
+	grep -q "FAIL axi_bvalid is" $(SCAN_BUILD)/xcheck_lost-reset.log
+	grep -q "declaration with a value" $(SCAN_BUILD)/xcheck_initial-value.log
+	@echo "xcheck-fails: the check rejected every broken copy"
+
 # Whole sign-off
+# Every own check runs even when another fails, and a failure counts only
+# where signoff/pending lists it under the check's name.
+OWN_CHECKS := scan-shift xcheck
 signoff: final
-	$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN)
+	@failed=""; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	for check in $$failed; do \
+	    if grep -q "^$$check " signoff/pending; then echo "signoff: $$check failed, listed in signoff/pending"; \
+	    else echo "signoff: $$check FAILED"; unlisted=1; fi; \
+	done; \
+	test -z "$$unlisted"
 
 # Continuous integration
 ci:

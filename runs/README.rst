@@ -15,7 +15,8 @@ P2    placement, 136 tags         placed    -32.4       -211.4     -9.9 / -9.3  
 B2    bench and mutants, 136      RTL       n/a         n/a        n/a                          n/a       n/a    n/a
 B3    bench, mutants, 128         RTL       n/a         n/a        n/a                          n/a       n/a    n/a
 P3    placement, 128 tags         placed    -12.3       -81.1      -9.0 / -9.1                  n/a       n/a    7,087
+P4    operand fence, whole row    placed    -67.2       -1,251.9   -9.0 / -9.1                  n/a       n/a    7,157
 ====  ==========================  ========  ==========  =========  ===========================  ========  =====  ==========
 
 Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,
-``p2-placed.rst`` and ``p3-placed.rst``.
+``p2-placed.rst``, ``p3-placed.rst`` and ``p4-operand-fence.rst``.

@@ -63,10 +63,38 @@ proc detach_macro_clocks {pin_names} {
     return $detached
 }
 
+# Tell whether a tree buffer is fed from the clk port without a clock gate
+proc on_free_clock_tree {inst root} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $root} {
+                return 1
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm A] eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
 # Hang each bank pair's macro clocks on the register tree
-# Each pair gets one buffer in its channel, driven from the tree net whose
-# arrival, with the buffer, comes closest to the register leaves' mean arrival
-# less the advance at FF. A second pass corrects the pick by the measured error.
+# Each pair gets one buffer in its channel, driven from the ungated tree net
+# whose arrival, with the buffer, comes closest to the register leaves' mean
+# arrival less the advance at FF. A second pass corrects the pick by the
+# measured error, which the buffer's wire to the channel makes large.
 proc attach_macro_clocks {detached advance_ps} {
     global clock
     sta::worst_slack_cmd max
@@ -95,7 +123,7 @@ proc attach_macro_clocks {detached advance_ps} {
         }
         set output [$inst findITerm Y]
         set net [$output getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![on_free_clock_tree $inst clk]} {
             continue
         }
         set pin [get_pins [string map {\\ {}} [$inst getName]]/Y]
