@@ -205,11 +205,27 @@ module bank_allocator #(
   // Restore from committed registers
   assign restored_vector = ~committed_vector | release_hits;
 
+  // Count the restored registers in a tree of adders
+  // A chain of 32 increments was the longest path after placement, from the
+  // released registers of the free queue to free_count.
   always_comb begin
-    restored_count = '0;
-    for (int index = 0; index < 32; index++) begin
-      restored_count = restored_count + {5'b00000, restored_vector[index]};
+    logic [1:0] pair_count [16];
+    logic [2:0] quad_count [8];
+    logic [3:0] octet_count [4];
+    logic [4:0] half_count [2];
+    for (int index = 0; index < 16; index++) begin
+      pair_count[index] = {1'b0, restored_vector[2*index]} + {1'b0, restored_vector[2*index + 1]};
     end
+    for (int index = 0; index < 8; index++) begin
+      quad_count[index] = {1'b0, pair_count[2*index]} + {1'b0, pair_count[2*index + 1]};
+    end
+    for (int index = 0; index < 4; index++) begin
+      octet_count[index] = {1'b0, quad_count[2*index]} + {1'b0, quad_count[2*index + 1]};
+    end
+    for (int index = 0; index < 2; index++) begin
+      half_count[index] = {1'b0, octet_count[2*index]} + {1'b0, octet_count[2*index + 1]};
+    end
+    restored_count = {1'b0, half_count[0]} + {1'b0, half_count[1]};
   end
 
   // Update free list
@@ -226,7 +242,7 @@ module bank_allocator #(
       free_vector <= restored_vector;
       staged_valid <= 1'b0;
       free_count <= restored_count;
-      wb_bank_empty <= restored_count == 6'd0;
+      wb_bank_empty <= ~|restored_vector;
     end else begin
       free_vector <= load ? available & ~pick_onehot : available;
       if (load) begin
