@@ -24,7 +24,10 @@ proc clock_arrival {pin corner} {
 }
 
 # Mean, minimum and maximum arrival over the register clock pins of a clock
+# The arrivals are brought up to date first, since a path iterator on a stale
+# graph searches again for each pin.
 proc leaf_arrivals {clock corner} {
+    sta::worst_slack_cmd max
     set times {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         if {[string match ICG* [[[$pin instance] cell] name]]} {
@@ -187,6 +190,7 @@ proc attach_macro_clocks {detached advance_ps} {
 
 # Report the arrival at the register leaves and the macros
 proc report_clock_sinks {path} {
+    sta::worst_slack_cmd max
     set channel [open $path w]
     foreach corner {ss ff} {
         foreach clock_name {clk aclk} {
