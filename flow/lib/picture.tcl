@@ -46,5 +46,8 @@ close $channel
 # Draw it with KLayout
 set ::env(PICTURE_BOXES) $boxes
 set ::env(PICTURE_PNG) $build/$stage.png
+if {[info exists ::env(PICTURE_CONGESTION)]} {
+    set ::env(PICTURE_PNG) $build/${stage}_congestion.png
+}
 exec klayout -zz -r [file join [file dirname [info script]] picture.py] >@ stdout 2>@ stderr
 file delete $boxes

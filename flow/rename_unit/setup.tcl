@@ -52,6 +52,12 @@ set design(corners) {ss ff}
 # larger design has read hold 4 to 6 ps worse than the block alone.
 set design(hold_margin) 10
 
+# Margins
+# Setup margins of the stages in ps, from the specification's stage margins.
+# The margin script checks that every endpoint that met them meets at the end.
+set design(margin,placed) 90
+set design(margin,cts) 60
+
 # Reports
 set design(path_groups) {
     map_read {-from [get_cells u_register_map.*]}
