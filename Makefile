@@ -256,7 +256,9 @@ signoff: final
 
 # Continuous integration
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+	$(MAKE) xcheck
+	$(MAKE) xcheck-fails
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-fails
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"

@@ -31,9 +31,15 @@ tags, and a read and a write of one macro word at one edge.
      - R runs from 4 to 16, since an instruction has up to four micro-ops and
        the window must hold all of the oldest one. A RESERVE write outside that
        range answers SLVERR and changes nothing.
-     - ``model/messages.m`` (R = 1 must fail, R = 4 must pass).
-       ``+test=reserve``, ``+test=axi``
-     - Model: R = 1 deadlocks, R = 4 passes. Runs pass (B2)
+     - ``model/messages.m``, runs ``messages-reserve-1`` (must deadlock)
+       and ``messages-reserve-4`` (must pass). ``+test=reserve`` (every
+       bank short at R = 16 and R = 4 with four-destination instructions at
+       the head, some of which must retire while every bank is short),
+       ``+test=axi`` (RESERVE writes of 0, 1, 3, 17 and 31 answer SLVERR)
+     - Model: R = 1 deadlocks, R = 4 passes. Sign-off ``bench``:
+       ``reserve`` passes with 147 (R = 16) and 123 (R = 4) instructions
+       of two or more destinations retired while every bank was short,
+       ``axi`` passes
    * - R2
      - R = 4 with free counts of 4, 0, 0 and 0, and RESERVE written to 16.
        Four micro-ops younger than the head now fall in the window and take
@@ -44,9 +50,14 @@ tags, and a read and a write of one macro word at one edge.
        a lower written depth at once and a higher one only when the free
        registers can back it, or at the end of a flush recovery. ``aresetn``
        resets only the written depth.
-     - ``model/messages.m`` (raise of R in mid-traffic).
-       ``+test=reserve``
-     - Model: raise at once deadlocks. Run passes (B2)
+     - ``model/messages.m``, runs ``messages-raise-at-once`` (must
+       deadlock) and ``messages-raise-new`` (must pass). ``+test=reserve``
+       (RESERVE written to 16 with banks near empty), ``+test=reset_axi``
+       (the effective depth follows ``aresetn`` down to 4)
+     - Model: raise at once deadlocks, the rule passes. Sign-off
+       ``bench``: ``reserve`` passes, R stays 4 at free counts 5 5 5 1,
+       4 4 4 1, 5 5 5 4 and 4 5 5 5 with 16 written and rises once backed.
+       ``reset_axi`` passes
    * - R3
      - The clock gates open only on functional enables, so while ``rst_n`` is
        low the gated map entries, both maps and the counters keep their old
@@ -57,7 +68,11 @@ tags, and a read and a write of one macro word at one edge.
        and the map's gates also during flush recovery.
      - Four-state Icarus run with every gated flop starting at X.
        ``+test=reset_core``
-     - ``reset_core`` passes (B2). Four-state run not built yet
+     - Sign-off ``bench``: ``reset_core`` passes. Four-state run
+       (``make xcheck``) passes with 456 ``clk`` and 227 ``aclk`` cycles
+       checked after reset and no control output unknown. A copy of the
+       RTL whose map gates are not held open in reset fails it, since the
+       committed tags then read back as replays
    * - R4
      - A flush leaves the picked-tag buffer and a renamed group in flight.
        Their tags become free again in the restored vector and are handed out
@@ -67,9 +82,13 @@ tags, and a read and a write of one macro word at one edge.
        cycle and empties the decode input buffer, the rename stage, the
        renamed output buffer and the picked-tag buffer. The picked-tag buffer
        refills from the restored vector before ``dec_ready`` rises.
-     - ``model/messages.m`` (flushes in every position).
-       ``+test=flush``
-     - Model and run pass (B2)
+     - ``model/messages.m`` (flushes in every position, in every run).
+       ``+test=flush`` (flushes in every position, then a flush after every
+       tag and every register has been committed from each held place and
+       each order in the beat)
+     - Model passes (``messages-reserve-4``). Sign-off ``bench``: ``flush``
+       passes, 91 flushes, with every tag and register restored from each
+       of the 7 places
    * - R5
      - Beats that carry only whole instructions retire one three-micro-op
        instruction per cycle. Tags come back at three per cycle while rename
@@ -82,7 +101,9 @@ tags, and a read and a write of one macro word at one edge.
        per cycle. A flush discards an unfinished instruction and counts a
        protocol error.
      - ``+test=workload3``, ``+test=flush``, ``+test=protocol``
-     - Runs pass (B2)
+     - Sign-off ``bench``: ``workload3`` sustains 4 renames, 8 reads and 4
+       allocations a cycle (3.2 G renames/s). ``flush`` and ``protocol``
+       pass
    * - R6
      - ``dec_ready`` is registered high when ``rst_n`` falls, so a group is
        accepted at the edge where the logic enters reset and is lost. Driving
@@ -95,9 +116,12 @@ tags, and a read and a write of one macro word at one edge.
        later, and on release the order is reversed. The counts are in the
        interface description, section Resets.
      - ``+test=reset_core``, ``+test=reset_axi`` (a transfer in the first
-       cycle of reset and in the first cycle after it). Sign-off ``slack`` on
-       the reset paths
-     - Runs pass (B2). Sign-off timing not run yet
+       cycle of reset and in the first ready cycle after it, which the runs
+       count and require). Sign-off ``slack`` on the reset paths
+     - Sign-off ``bench``: both pass. Each ``rst_n`` reset has decode and
+       AXI4-Lite transfers in both cycles, and results, beats and reads
+       presented in the first. ``aresetn`` has an AXI4-Lite transfer in
+       both. Sign-off timing not run yet
    * - R7
      - The map, about 1,730 µm² of cells, placed over the 117 µm of the macro
        row alone would fill the north band to about 70%, and to over 80% once
@@ -109,7 +133,9 @@ tags, and a read and a write of one macro word at one edge.
        the retire stage.
      - Placement run record with the local density map and the legalization
        displacement
-     - P2: map cells 49% of the band, 62% with repair buffers. Open
+     - P4 record: map band 53.2% of its own cells, 67.7% of all. P3: 48.3%
+       and 59.8%, legalization displacement 0.2 µm on average and 5.8 µm
+       at most. Open
    * - R8
      - Sign-off adds 3 mW per macro to each macro's Liberty power, which is
        about 4.3 mW at full clock activity (1.345 pJ per edge on two clock
@@ -119,7 +145,8 @@ tags, and a read and a write of one macro word at one edge.
      - The grid over the macro row is sized for about 7.3 mW per macro, and
        the flow checks static drop before routing.
      - The flow's IR analysis before routing. Sign-off ``ir``
-     - P2: flow check 2.3% at a 20% toggle rate. Sign-off not run yet
+     - P3: flow check 2.27% (VDD) and 2.12% (VSS) at a 20% toggle rate.
+       Sign-off not run yet
    * - R9
      - M6 and M8 both run horizontally, so without straps on M7 the supply
        pins on M9 never reach the cells, and CI fails on an unconnected
@@ -129,7 +156,8 @@ tags, and a read and a write of one macro word at one edge.
        pitch that keeps the V6 spacing.
      - Unconnected-supply check of the flow through global placement in CI.
        Sign-off ``grid`` and ``drc``
-     - CI supply check passes (P2). Sign-off not run yet
+     - CI supply check passes on the P3 placement, 103,382 supply pins.
+       Sign-off not run yet
    * - R10
      - An outline of 230 by 58 µm with 6,500 µm² of cells and macros is at
        48.7% utilization, not 52%, and the 6,500 µm² rest on too small an
@@ -138,7 +166,8 @@ tags, and a read and a write of one macro word at one edge.
      - The outline is (cell area + 1,873 µm²) / 0.52 at 4:1, taken from the
        first synthesis. The present estimate is about 240 by 60 µm.
      - Floorplan and scan check in CI (utilization and aspect ratio)
-     - Floorplan check passes: 51.8%, aspect 3.99 (P2)
+     - Floorplan check passes on the P3 placement: 51.9%, 244.67 by
+       61.29 µm, aspect 3.99
    * - R11
      - If the flow's constraints set ``scan_en`` to 1, its timer passes no
        clock edge through the clock gates, so the chain hops behind them get
@@ -148,7 +177,7 @@ tags, and a read and a write of one macro word at one edge.
        ``shift`` constraints set it by case analysis.
      - Sign-off ``slack`` in ``shift`` at FF. Scan shift simulation through
        every chain
-     - Not run yet
+     - Not run yet, both need the routed database
    * - R12
      - R = 4 with every bank short. The oldest micro-op presents its sources
        on slots 6 and 7 and needs bank 0. Younger micro-ops, refused because

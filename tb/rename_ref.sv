@@ -11,7 +11,7 @@ package rename_ref;
   localparam int MAX_DEPTH = 16;
   localparam int RELEASE_WIDTH = 4;
   localparam int RECOVERY_CYCLES = 4;
-  localparam int MAX_CYCLES = 8192;
+  localparam int MAX_CYCLES = 32768;
 
   // The written depth reaches the clk domain at an edge that the interface
   // leaves open by a few cycles, so every lag up to this one is accepted.
@@ -98,6 +98,12 @@ package rename_ref;
     bit refused;
     bit retired;
     bit discarded;
+    // Place from which it commits, -1 when it has none
+    int place = -1;
+    // Left out of writeback, to be discarded by a flush
+    bit parked;
+    // Port that a steered writeback presents it on
+    int wb_port;
   endclass
 
   // One operand read as presented on iss_

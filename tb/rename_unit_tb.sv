@@ -10,6 +10,8 @@ module rename_unit_tb;
   localparam int RING = 8;
   localparam int NEVER = 1 << 30;
   localparam int JUDGE_FROM = 6;
+  localparam int HELD = 3;
+  localparam int PLACES = HELD + SLOTS;
 
   localparam bit [11:0] ADDR_CONFIG = 12'h000;
   localparam bit [11:0] ADDR_RESERVE = 12'h004;
@@ -114,7 +116,7 @@ module rename_unit_tb;
 
   // Traffic knobs, set by the test between clock edges
   typedef enum int {GEN_WORKLOAD, GEN_RANDOM, GEN_MULTI, GEN_NODST, GEN_BANK0} gen_mode_e;
-  typedef enum int {WB_OFF, WB_SLOT, WB_RANDOM, WB_FORCED} wb_mode_e;
+  typedef enum int {WB_OFF, WB_SLOT, WB_RANDOM, WB_FORCED, WB_STEERED} wb_mode_e;
   typedef enum int {ISS_OFF, ISS_WORKLOAD, ISS_RANDOM, ISS_OLDEST, ISS_YOUNG_FIRST, ISS_COMMITTED} iss_mode_e;
 
   bit dec_on = 1'b0;
@@ -136,6 +138,7 @@ module rename_unit_tb;
   int wb_window_limit = 256;
   bit wb_needs_operands = 1'b0;
   micro_op wb_force[PORTS];
+  int wb_avoid = -1;
 
   iss_mode_e iss_mode = ISS_OFF;
   int iss_percent = 100;
@@ -148,6 +151,8 @@ module rename_unit_tb;
   retire_beat beat_force = null;
   bit shape_on = 1'b0;
   bit ret_noise = 1'b0;
+  bit ret_hold = 1'b0;
+  bit ret_gaps = 1'b0;
 
   bit rst_n_next = 1'b0;
   bit aresetn_next = 1'b0;
@@ -158,9 +163,16 @@ module rename_unit_tb;
   int axi_low = 0;
   int axi_high = NEVER;
 
+  // Transfers in the first cycle of a reset and in the first ready cycle after it
+  int edge_transfers[string];
+  bit dec_after_core = 1'b0;
+  bit axi_after_core = 1'b0;
+  bit axi_after_axi = 1'b0;
+
   // Decode and rename state
   decode_group presented = null;
   decode_group accepted[$];
+  decode_group script[$];
   int group_count = 0;
   int instr_left = 0;
   int probe_next = 0;
@@ -188,6 +200,7 @@ module rename_unit_tb;
   int stat_flushes = 0;
   int stat_oldest_served = 0;
   int stat_short_cycles = 0;
+  int stat_short_retired = 0;
   int stat_shaped_beats = 0;
 
   // Retire beat shapes seen, by ret_valid mask and by beats per instruction
@@ -201,6 +214,14 @@ module rename_unit_tb;
   int measured_renamed = 0;
   int measured_reads = 0;
   int measured_grants = 0;
+
+  // Position and destinations so far of the instruction that is retiring
+  int retire_position = 0;
+  int retire_dsts = 0;
+
+  // Tags and registers committed from each place and restored by a flush
+  bit tag_place_seen[NUM_TAGS][PLACES];
+  bit reg_place_seen[BANKS * BANK_REGS][PLACES];
 
   // AXI4-Lite master state
   typedef struct {
@@ -281,6 +302,17 @@ module rename_unit_tb;
   // runs until edge 4, so results answered by then are judged.
   function automatic bit core_quiet(int t, int after = 1);
     return t >= core_low + after && t <= core_high_now() + 1;
+  endfunction
+
+  // Every bank is short for each depth that the effective depth may hold
+  function automatic bit every_bank_short(int t);
+    if (!model.free_known || core_unjudged(t))
+      return 1'b0;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int depth = 0; depth <= MAX_DEPTH; depth++)
+        if (model.depth_set[depth] && model.free_count[bank] > depth)
+          return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic bit judge(int t);
@@ -661,6 +693,27 @@ module rename_unit_tb;
       fail("an AXI4-Lite response is valid while aresetn holds the slave in reset");
   endfunction
 
+  // Count a transfer in the first cycle of a reset, and one in the first
+  // cycle after the reset in which the port is ready
+  function automatic void note_edge(string name, int t, int low, int high, bit ready, bit transfer, ref bit waiting);
+    if (t == low && transfer)
+      edge_transfers[{name, " in the first cycle of reset"}]++;
+    if (waiting && t > high && ready) begin
+      waiting = 1'b0;
+      if (transfer)
+        edge_transfers[{name, " in the first ready cycle after reset"}]++;
+    end
+  endfunction
+
+  task automatic check_edges(string names[$]);
+    foreach (names[position]) begin
+      int count = edge_transfers.exists(names[position]) ? edge_transfers[names[position]] : 0;
+      $display("[%0d] transfers of %s: %0d", cycle, names[position], count);
+      if (count == 0)
+        fail($sformatf("no transfer: %s", names[position]));
+    end
+  endtask
+
   // Rename a group taken on ren_
   function automatic void take_renamed(int t);
     decode_group group = null;
@@ -832,6 +885,53 @@ module rename_unit_tb;
     end
   endfunction
 
+  // Start a beat at every last micro-op that follows one of its own
+  // instruction, so the unit holds the earlier ones
+  function automatic void hold_beat(retire_beat beat);
+    int size = beat.ops.size();
+    for (int position = 1; position < beat.ops.size(); position++)
+      if (beat.ops[position].last && !beat.ops[position - 1].last) begin
+        size = position;
+        break;
+      end
+    while (beat.ops.size() > size)
+      void'(beat.ops.pop_back());
+  endfunction
+
+  // Spread the micro-ops over a random ret_valid mask of their number
+  function automatic void gap_beat(retire_beat beat);
+    int mask;
+    do
+      mask = $urandom_range(15, 1);
+    while ($countones(4'(mask)) != beat.ops.size());
+    beat.slots = 4'(mask);
+  endfunction
+
+  // Note the place from which each micro-op of the beat commits, and count
+  // instructions of two or more destinations retired while every bank is
+  // short. A micro-op that the beat leaves unfinished takes its place among
+  // the held ones (0 to 2), and any other its order among the valid slots of
+  // the beat plus 3.
+  function automatic void mark_places(retire_beat beat);
+    int final_last = -1;
+    foreach (beat.ops[position])
+      if (beat.ops[position].last)
+        final_last = position;
+    foreach (beat.ops[position]) begin
+      micro_op op = beat.ops[position];
+      if (position <= final_last)
+        op.place = HELD + position;
+      else
+        op.place = retire_position < HELD ? retire_position : -1;
+      retire_position = op.last ? 0 : retire_position + 1;
+      retire_dsts += op.has_dst;
+      if (op.last && retire_dsts >= 2 && every_bank_short(cycle))
+        stat_short_retired++;
+      if (op.last)
+        retire_dsts = 0;
+    end
+  endfunction
+
   // Present this cycle's retire beat
   function automatic void drive_retire(int t);
     retire_beat beat = null;
@@ -866,13 +966,17 @@ module rename_unit_tb;
       if ((flush && !flush_empty) || (!flush && ret_on && draw)) begin
         foreach (window[position]) begin
           micro_op op = window[position];
-          if (beat.ops.size() == SLOTS || (op.has_dst && !op.granted))
+          if (beat.ops.size() == SLOTS || (op.has_dst && !op.granted) || op.parked)
             break;
           beat.ops.push_back(op);
         end
         if (ret_whole || flush)
           while (beat.ops.size() > 0 && !beat.ops[beat.ops.size() - 1].last)
             void'(beat.ops.pop_back());
+        if (ret_hold && !flush && beat.ops.size() > 0)
+          hold_beat(beat);
+        if (ret_gaps && !flush && beat.ops.size() > 0)
+          gap_beat(beat);
         if (shape_on && !flush && beat.ops.size() > 0)
           shape_beat(beat);
       end
@@ -896,6 +1000,7 @@ module rename_unit_tb;
     model.retire(beat);
     if (beat.ignored)
       return;
+    mark_places(beat);
     foreach (beat.ops[position]) begin
       if (window.size() > 0 && window[0] == beat.ops[position])
         void'(window.pop_front());
@@ -913,15 +1018,20 @@ module rename_unit_tb;
         source_queue[bank].delete();
       restart_program();
       shape_spread = 0;
+      retire_position = 0;
+      retire_dsts = 0;
       $display("[%0d] flush, recovery until cycle %0d", t, t + RECOVERY_CYCLES);
     end
   endfunction
 
   function automatic void drive_dec(int t);
     bit draw = chance(dec_percent);
-    if (!present(presented) && dec_on && draw)
+    if (!present(presented) && script.size() > 0)
+      presented = script.pop_front();
+    else if (!present(presented) && dec_on && draw)
       presented = make_group();
     drive_decode(presented);
+    note_edge("rst_n decode", t, core_low, core_high, dec_ready, present(presented) && dec_ready, dec_after_core);
     if (present(presented) && dec_ready) begin
       model.add_event(EV_DECODED, 1, t, t);
       for (int slot = 0; slot < SLOTS; slot++)
@@ -947,7 +1057,7 @@ module rename_unit_tb;
 
   // Present results on the four ports
   function automatic bit eligible(micro_op op, int t);
-    return op.has_dst && !op.granted && !op.at_port && !op.discarded && op.rename_cycle < t
+    return op.has_dst && !op.granted && !op.at_port && !op.discarded && !op.parked && op.rename_cycle < t
            && head_distance(op) < wb_window_limit && (!wb_needs_operands || (op.operand_ok[0] && op.operand_ok[1]));
   endfunction
 
@@ -958,6 +1068,40 @@ module rename_unit_tb;
     wb_tag[8*port +: 8] = op.tag;
     wb_seq[8*port +: 8] = op.seq;
     wb_data[64*port +: 64] = op.value;
+  endfunction
+
+  // Present each port's youngest result steered to it that has not been
+  // refused, else its oldest refused one. A result steered to an empty bank
+  // moves to the next port whose bank is not empty, oldest first, and never
+  // to the bank that the next steered round fills.
+  function automatic int overflow_port(int port);
+    for (int step = 1; step < PORTS; step++)
+      if (!wb_bank_empty[(port + step) % PORTS] && (port + step) % PORTS != wb_avoid)
+        return (port + step) % PORTS;
+    return port;
+  endfunction
+
+  function automatic void steer_writeback(int t, micro_op candidates[$]);
+    for (int port = 0; port < PORTS; port++) begin
+      micro_op pick = null;
+      if (wb_valid[port])
+        continue;
+      for (int position = candidates.size() - 1; position >= 0; position--)
+        if (pick == null && !candidates[position].at_port && candidates[position].wb_port == port
+            && !candidates[position].refused)
+          pick = candidates[position];
+      foreach (candidates[position])
+        if (pick == null && !candidates[position].at_port && candidates[position].wb_port == port
+            && !wb_bank_empty[port])
+          pick = candidates[position];
+      foreach (candidates[position])
+        if (pick == null && !candidates[position].at_port && candidates[position].wb_port != port
+            && wb_bank_empty[candidates[position].wb_port] && overflow_port(candidates[position].wb_port) == port
+            && !wb_bank_empty[port])
+          pick = candidates[position];
+      if (pick != null)
+        present_result(t, port, pick);
+    end
   endfunction
 
   function automatic void drive_writeback(int t);
@@ -984,6 +1128,10 @@ module rename_unit_tb;
     foreach (window[position])
       if (eligible(window[position], t))
         candidates.push_back(window[position]);
+    if (wb_mode == WB_STEERED) begin
+      steer_writeback(t, candidates);
+      return;
+    end
     if (wb_mode == WB_SLOT) begin
       for (int port = 0; port < PORTS; port++) begin
         if (wb_valid[port])
@@ -1430,6 +1578,13 @@ module rename_unit_tb;
       if (!axi_rvalid && (axi_rdata != 0 || axi_rresp != 0))
         fail($sformatf("axi_rdata %h axi_rresp %0d while axi_rvalid is low", axi_rdata, axi_rresp));
     end
+    begin
+      bit ready = axi_awready || axi_wready || axi_arready;
+      bit transfer = (axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready);
+      int first = rst_n && !rst_n_next ? t : core_low | 1;
+      note_edge("rst_n AXI4-Lite", t, first, core_high, ready, transfer, axi_after_core);
+      note_edge("aresetn AXI4-Lite", t, axi_low | 1, axi_high, ready, transfer, axi_after_axi);
+    end
     if (axi_awvalid && axi_awready) begin
       aw_done = 1'b1;
       aw_edge = t;
@@ -1478,6 +1633,8 @@ module rename_unit_tb;
         $display("[%0d] rst_n low", t);
       end else begin
         core_high = t;
+        dec_after_core = 1'b1;
+        axi_after_core = 1'b1;
         $display("[%0d] rst_n high", t);
       end
     end
@@ -1494,6 +1651,7 @@ module rename_unit_tb;
         $display("[%0d] aresetn low", t);
       end else begin
         axi_high = t;
+        axi_after_axi = 1'b1;
         $display("[%0d] aresetn high", t);
       end
     end
@@ -1511,6 +1669,8 @@ module rename_unit_tb;
       wb_force[port] = null;
     restart_program();
     shape_spread = 0;
+    retire_position = 0;
+    retire_dsts = 0;
     beat_force = null;
     flush_request = 1'b0;
     flush_at = -1000;
@@ -1536,15 +1696,8 @@ module rename_unit_tb;
     check_readies(t);
     if (t % 2 == 1)
       monitor_axi(t);
-    if (model.free_known && !core_unjudged(t)) begin
-      bit all_short = 1'b1;
-      for (int bank = 0; bank < BANKS; bank++)
-        for (int depth = 0; depth <= MAX_DEPTH; depth++)
-          if (model.depth_set[depth] && model.free_count[bank] > depth)
-            all_short = 1'b0;
-      if (all_short)
-        stat_short_cycles++;
-    end
+    if (every_bank_short(t))
+      stat_short_cycles++;
     if (measuring)
       measured_cycles++;
   endfunction
@@ -1561,6 +1714,14 @@ module rename_unit_tb;
     drive_issue(t);
     if (t % 2 == 0)
       drive_axi(t);
+
+    // Count results, beats and reads presented in the first cycle of a core reset
+    if (t == core_low && |wb_valid)
+      edge_transfers["rst_n writeback in the first cycle of reset"]++;
+    if (t == core_low && |ret_valid)
+      edge_transfers["rst_n retire in the first cycle of reset"]++;
+    if (t == core_low && |iss_valid)
+      edge_transfers["rst_n operand read in the first cycle of reset"]++;
   endfunction
 
   // Test sequencing, at rising edges
@@ -1721,6 +1882,49 @@ module rename_unit_tb;
     rst_n_next = 1'b0;
     wait_cycles(length);
     rst_n_next = 1'b1;
+  endtask
+
+  function automatic bit result_waiting(int t);
+    foreach (window[position])
+      if (eligible(window[position], t))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Drop rst_n in a cycle in which decode and the AXI4-Lite slave both take
+  // a transfer and a result, a retire beat and reads are presented, and keep
+  // a group waiting on dec_ for the release. The wait runs at falling edges,
+  // where the cycle that the drive is about to act on is cycle + 1, and a
+  // read is taken at the aclk edge that ends an odd cycle.
+  task automatic core_reset_busy(int length);
+    int start = cycle;
+    int dec_before = dec_percent;
+    int ren_before = ren_percent;
+    int wb_before = wb_percent;
+    int ret_before = ret_percent;
+    int iss_before = iss_percent;
+    dec_on = 1'b1;
+    dec_percent = 100;
+    ren_percent = 100;
+    wb_percent = 100;
+    ret_percent = 100;
+    iss_percent = 100;
+    do begin
+      if (axi_queue.size() == 0)
+        read_counters();
+      @(negedge clk);
+      if (cycle - start > 400) begin
+        fail("the ports were never busy together before the core reset");
+        break;
+      end
+    end while (!(dec_ready && axi_arvalid && axi_arready && cycle % 2 == 0 && result_waiting(cycle + 1)
+                 && window.size() > 0 && (!window[0].has_dst || window[0].granted)));
+    core_reset(length);
+    dec_percent = dec_before;
+    ren_percent = ren_before;
+    wb_percent = wb_before;
+    ret_percent = ret_before;
+    iss_percent = iss_before;
   endtask
 
   task automatic start_measure();
@@ -1998,6 +2202,7 @@ module rename_unit_tb;
     dec_on = 1'b1;
     for (int phase = 0; phase < 2; phase++) begin
       int depth = phase == 0 ? 16 : RESET_DEPTH;
+      int retired = stat_short_retired;
       if (phase == 1)
         set_depth(RESET_DEPTH);
       for (int step = 0; step < 500; step++) begin
@@ -2017,6 +2222,10 @@ module rename_unit_tb;
       read_counters();
       $display("[%0d] reserve %0d: %0d grants, %0d refusals, %0d cycles with every bank short",
                cycle, depth, stat_grants, stat_refusals, stat_short_cycles);
+      $display("[%0d] reserve %0d: %0d instructions with two or more destinations retired while every bank was short",
+               cycle, depth, stat_short_retired - retired);
+      if (stat_short_retired == retired)
+        fail($sformatf("no instruction with two or more destinations retired while every bank was short at depth %0d", depth));
     end
 
     // Empty every bank, then restore the free lists with a flush
@@ -2148,6 +2357,240 @@ module rename_unit_tb;
     read_levels();
     read_counters();
     drain();
+    place_sweep();
+  endtask
+
+  // Queue micro-ops for decode in full groups, with destinations that
+  // take the registers in turn
+  function automatic void queue_program(bit has_dst[$], bit last[$], int first_reg);
+    int next_reg = first_reg;
+    decode_group group = null;
+    foreach (has_dst[position]) begin
+      int slot = position % SLOTS;
+      if (slot == 0) begin
+        group = new();
+        group.id = group_count++;
+        script.push_back(group);
+      end
+      group.uop_valid[slot] = 1'b1;
+      group.last[slot] = last[position];
+      if (has_dst[position]) begin
+        group.dst_valid[slot] = 1'b1;
+        group.dst[slot] = next_reg;
+        next_reg = (next_reg + 1) % ARCH_REGS;
+      end
+      for (int source = 0; source < 2; source++) begin
+        group.src_valid[slot][source] = chance(50);
+        group.src[slot][source] = group.src_valid[slot][source] ? $urandom_range(ARCH_REGS - 1) : 0;
+      end
+    end
+  endfunction
+
+  function automatic int tags_missing(int first, int last);
+    int missing = 0;
+    for (int place = first; place <= last; place++)
+      for (int tag = 0; tag < NUM_TAGS; tag++)
+        missing += !tag_place_seen[tag][place];
+    return missing;
+  endfunction
+
+  function automatic int registers_missing(int first, int last, int bank);
+    int missing = 0;
+    for (int place = first; place <= last; place++)
+      for (int index = 0; index < BANK_REGS; index++)
+        missing += !reg_place_seen[reg_of(bank, index)][place];
+    return missing;
+  endfunction
+
+  function automatic int places_missing(bit report = 1'b0);
+    int missing = 0;
+    for (int place = 0; place < PLACES; place++) begin
+      int tags = tags_missing(place, place);
+      int registers = 0;
+      for (int bank = 0; bank < BANKS; bank++)
+        registers += registers_missing(place, place, bank);
+      if (report && tags + registers > 0)
+        $display("[%0d] place %0d: %0d tags and %0d registers not committed from it before a flush",
+                 cycle, place, tags, registers);
+      missing += tags + registers;
+    end
+    return missing;
+  endfunction
+
+  // Note the tags and registers that the flush restores as committed from each place
+  function automatic void note_places();
+    for (int arch = 0; arch < ARCH_REGS; arch++) begin
+      micro_op op = model.commit_op[arch];
+      if (op == null)
+        continue;
+      if (op.place >= 0) begin
+        tag_place_seen[op.tag][op.place] = 1'b1;
+        reg_place_seen[op.reg_id][op.place] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Retire the micro-ops up to the first parked one, then restore with an
+  // empty flush beat and check the free lists
+  task automatic retire_and_restore(bit held, string what, int start);
+    ret_hold = held;
+    ret_whole = !held;
+    ret_on = 1'b1;
+    while (window.size() > 0 && !window[0].parked) begin
+      @(posedge clk);
+      if (cycle - start > 800) begin
+        fail($sformatf("%s did not retire, %0d micro-ops in flight", what, window.size()));
+        break;
+      end
+    end
+    wb_mode = WB_OFF;
+    ret_on = 1'b0;
+    ret_hold = 1'b0;
+    ret_whole = 1'b0;
+    flush_now(1'b1);
+    note_places();
+    wait_cycles(12);
+    read_levels();
+    axi_wait();
+  endtask
+
+  task automatic wait_renamed(string what, int start);
+    while (script.size() > 0 || present(presented) || accepted.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 400) begin
+        fail($sformatf("%s did not rename its instructions", what));
+        break;
+      end
+    end
+  endtask
+
+  // Commit every register of a bank from one place. Each of 32
+  // four-micro-op instructions has one destination, at the place, and
+  // together they write every register once. Their results go to the bank
+  // youngest first, so that it hands out all its free registers, the last
+  // four to the oldest micro-ops under the reserve. A result that finds the
+  // bank empty moves to another bank but never to the next round's, so that
+  // bank starts with no committed register and all 32 free.
+  task automatic register_round(int bank, int place);
+    bit held = place < HELD;
+    int offset = held ? place : place - HELD;
+    bit has_dst[$];
+    bit last[$];
+    int start = cycle;
+    string what = $sformatf("register round of bank %0d at place %0d", bank, place);
+    for (int arch = 0; arch < ARCH_REGS; arch++)
+      for (int position = 0; position < SLOTS; position++) begin
+        has_dst.push_back(position == offset);
+        last.push_back(position == SLOTS - 1);
+      end
+    queue_program(has_dst, last, $urandom_range(ARCH_REGS - 1));
+    wait_renamed(what, start);
+    foreach (window[position])
+      window[position].wb_port = bank;
+    wb_mode = WB_STEERED;
+    wb_avoid = (bank + 1) % BANKS;
+    retire_and_restore(held, what, start);
+    wb_avoid = -1;
+    $display("[%0d] %s: %0d of its registers committed from the place, %0d places missing", cycle, what,
+             BANK_REGS - registers_missing(place, place, bank), places_missing());
+  endtask
+
+  // Commit tags from several places. A round renames destinations for every
+  // free tag, writing the registers in turn, so any 32 destinations in a row
+  // are the last writers of their registers. It retires the prefix whose
+  // last 32 destinations add the most new tag places and flushes the rest.
+  // Held rounds put destinations in the held places of four-micro-op
+  // instructions, and whole rounds retire one four-micro-op instruction a
+  // beat, each with four destinations.
+  task automatic tag_round(int round);
+    bit held = tags_missing(0, HELD - 1) >= tags_missing(HELD, PLACES - 1);
+    int width = held ? HELD : SLOTS;
+    int lead = $urandom_range(width - 1);
+    bit has_dst[$];
+    bit last[$];
+    int total = 0;
+    int place = 0;
+    micro_op batch[$];
+    int places[$];
+    int ends[$];
+    int best_end = 0;
+    int best_gain = -1;
+    int start = cycle;
+    string what = $sformatf("tag round %0d", round);
+
+    // Rename destinations for every free tag, with nothing retired. The
+    // first instruction starts at a random place.
+    while (total < NUM_TAGS - ARCH_REGS) begin
+      bit with_dst = place >= lead;
+      bit closing = place == width - 1 || total + with_dst == NUM_TAGS - ARCH_REGS;
+      has_dst.push_back(with_dst);
+      last.push_back(!held && closing);
+      total += with_dst;
+      place++;
+      if (held && closing) begin
+        has_dst.push_back(1'b0);
+        last.push_back(1'b1);
+      end
+      if (closing) begin
+        lead = 0;
+        place = 0;
+      end
+    end
+    queue_program(has_dst, last, $urandom_range(ARCH_REGS - 1));
+    wait_renamed(what, start);
+
+    // Pick the prefix to retire
+    foreach (window[position]) begin
+      if (window[position].has_dst) begin
+        batch.push_back(window[position]);
+        places.push_back(held ? place : HELD + place);
+      end
+      place = window[position].last ? 0 : place + 1;
+      if (window[position].last)
+        ends.push_back(batch.size());
+    end
+    foreach (ends[instruction]) begin
+      int gain = 0;
+      int first = ends[instruction] > ARCH_REGS ? ends[instruction] - ARCH_REGS : 0;
+      for (int position = first; position < ends[instruction]; position++)
+        gain += !tag_place_seen[batch[position].tag][places[position]];
+      if (gain > best_gain) begin
+        best_gain = gain;
+        best_end = ends[instruction];
+      end
+    end
+
+    // Retire everything when no prefix adds a place, so that the next round
+    // starts with the first tags handed out in this one free
+    if (best_gain == 0)
+      best_end = ends[ends.size() - 1];
+    foreach (batch[position])
+      batch[position].parked = position >= best_end;
+    wb_mode = WB_RANDOM;
+    retire_and_restore(held, what, start);
+    $display("[%0d] %s (%s): %0d destinations retired for %0d new tag places, %0d places missing",
+             cycle, what, held ? "held" : "whole", best_end, best_gain, places_missing());
+  endtask
+
+  // Commit every tag and every register from each place, then flush and
+  // check the restored free lists
+  task automatic place_sweep();
+    traffic_off();
+    wb_percent = 100;
+    wb_window_limit = 256;
+    port_percent = '{100, 100, 100, 100};
+    ret_percent = 100;
+    ret_gaps = 1'b1;
+    for (int pass = 0; pass < 2; pass++)
+      for (int place = 0; place < PLACES; place++)
+        for (int bank = 0; bank < BANKS; bank++)
+          if (registers_missing(place, place, bank) > 0)
+            register_round(bank, place);
+    for (int round = 0; round < 100 && tags_missing(0, PLACES - 1) > 0; round++)
+      tag_round(round);
+    ret_gaps = 1'b0;
+    if (places_missing(1'b1) > 0)
+      fail($sformatf("%0d tag and register places were not committed before a flush", places_missing()));
   endtask
 
   task automatic test_reset_core();
@@ -2157,7 +2600,7 @@ module rename_unit_tb;
     read_counters();
     axi_wait();
     axi_read(ADDR_COUNTERS);
-    core_reset(12);
+    core_reset_busy(12);
     axi_read(ADDR_BANK_FREE);
     axi_read(ADDR_COUNTERS + 4 * EV_DECODED);
     probe_groups = 8;
@@ -2168,11 +2611,15 @@ module rename_unit_tb;
     flush_now();
     probe_groups = 8;
     wait_cycles(300);
-    core_reset(9);
+    core_reset_busy(9);
     wait_cycles(200);
     read_levels();
     read_counters();
     drain();
+    check_edges('{"rst_n decode in the first cycle of reset", "rst_n decode in the first ready cycle after reset",
+                  "rst_n AXI4-Lite in the first cycle of reset", "rst_n AXI4-Lite in the first ready cycle after reset",
+                  "rst_n writeback in the first cycle of reset", "rst_n retire in the first cycle of reset",
+                  "rst_n operand read in the first cycle of reset"});
   endtask
 
   task automatic test_reset_axi();
@@ -2197,6 +2644,7 @@ module rename_unit_tb;
     read_levels();
     read_counters();
     drain();
+    check_edges('{"aresetn AXI4-Lite in the first cycle of reset", "aresetn AXI4-Lite in the first ready cycle after reset"});
   endtask
 
   task automatic test_protocol();
@@ -2291,6 +2739,7 @@ module rename_unit_tb;
     // Written depth, bounds and refusals
     axi_write(ADDR_RESERVE, 10);
     axi_read(ADDR_RESERVE);
+    axi_write(ADDR_RESERVE, 1);
     axi_write(ADDR_RESERVE, 3);
     axi_write(ADDR_RESERVE, 17);
     axi_write(ADDR_RESERVE, 0);
@@ -2399,7 +2848,11 @@ module rename_unit_tb;
       "workload3": test_workload(3);
       "random": test_random();
       "reserve": test_reserve();
-      "flush": test_flush();
+      "flush": begin
+        // Allow for the place sweep, about 10,000 cycles
+        cycle_limit = 20000;
+        test_flush();
+      end
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "protocol": test_protocol();
