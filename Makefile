@@ -239,10 +239,56 @@ xcheck-fails:
 	grep -q "declaration with a value" $(SCAN_BUILD)/xcheck_initial-value.log
 	@echo "xcheck-fails: the check rejected every broken copy"
 
+# Vt share, outline and stage margins of the final database
+.PHONY: check-vt check-outline check-margins check-parasitics fit-rc checks-fail
+check-vt: $(FLOW_BUILD)/final.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/vt_share.log scripts/vt_share.tcl
+
+check-outline: $(FLOW_BUILD)/final.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/outline.log scripts/outline.tcl
+
+check-margins: $(FLOW_BUILD)/final.odb
+	tclsh scripts/stage_margins.tcl $(FLOW_BUILD)/reports
+
+# Parasitic correlation on the routed database
+check-parasitics: $(FLOW_BUILD)/routed.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/parasitics.log scripts/parasitics.tcl
+
+# Unit RC fit to extraction
+# The correlation check writes its net table before it judges, so a failed
+# check still feeds the fit.
+fit-rc: $(FLOW_BUILD)/routed.odb
+	-$(OPENROAD) -log $(FLOW_BUILD)/logs/parasitics.log scripts/parasitics.tcl
+	tclsh scripts/fit_rc.tcl $(FLOW_BUILD)/parasitics/nets.txt flow/tech/asap7_rc_fit.tcl
+
+# The project's physical checks must reject their bad inputs
+checks-fail: $(FLOW_BUILD)/routed.odb
+	@mkdir -p $(FLOW_BUILD)/tests
+	CHECK_GOOD_ODB=$(FLOW_BUILD)/placed.odb CHECK_BAD_ODB=$(FLOW_BUILD)/tests/vt_share_slvt.odb \
+	    $(OPENROAD) tests/cases/vt_share_slvt.tcl
+	! CHECK_ODB=$(FLOW_BUILD)/tests/vt_share_slvt.odb \
+	    $(OPENROAD) -log $(FLOW_BUILD)/tests/vt_share.log scripts/vt_share.tcl
+	grep -q "FAIL SLVT" $(FLOW_BUILD)/tests/vt_share.log
+	CHECK_GOOD_ODB=$(FLOW_BUILD)/placed.odb CHECK_BAD_ODB=$(FLOW_BUILD)/tests/outline_square.odb \
+	    $(OPENROAD) tests/cases/outline_square.tcl
+	! CHECK_ODB=$(FLOW_BUILD)/tests/outline_square.odb \
+	    $(OPENROAD) -log $(FLOW_BUILD)/tests/outline.log scripts/outline.tcl
+	grep -q "from a quarter of the width" $(FLOW_BUILD)/tests/outline.log
+	grep -q "FAIL starting utilization" $(FLOW_BUILD)/tests/outline.log
+	! tclsh scripts/stage_margins.tcl tests/cases/stage_margins > $(FLOW_BUILD)/tests/stage_margins.log
+	grep -q "release_reg.*placed 210.0 ps, cts 150.0 ps, final -6.5 ps" $(FLOW_BUILD)/tests/stage_margins.log
+	grep -q "ren_uop_valid.3. placed 300.0 ps, cts 200.0 ps, untimed" $(FLOW_BUILD)/tests/stage_margins.log
+	CHECK_GOOD_RC=$(TECH_BUILD)/rc.tcl CHECK_BAD_RC=$(FLOW_BUILD)/tests/parasitics_rc.tcl \
+	    tclsh tests/cases/parasitics_rc.tcl
+	! FLOW_BUILD=$(FLOW_BUILD)/tests CHECK_ODB=$(FLOW_BUILD)/routed.odb CHECK_RC=$(FLOW_BUILD)/tests/parasitics_rc.tcl \
+	    $(OPENROAD) -log $(FLOW_BUILD)/tests/parasitics.log scripts/parasitics.tcl
+	grep -q "parasitics: M2-M3 .* FAIL" $(FLOW_BUILD)/tests/parasitics.log
+	@echo "checks-fail: every check rejected its bad input"
+
 # Whole sign-off
 # Every own check runs even when another fails, and a failure counts only
 # where signoff/pending lists it under the check's name.
-OWN_CHECKS := scan-shift xcheck
+OWN_CHECKS := scan-shift scan-shift-fails xcheck xcheck-fails check-vt check-outline check-margins check-parasitics checks-fail
 signoff: final
 	@failed=""; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
