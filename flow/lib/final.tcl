@@ -15,6 +15,13 @@ filler_placement $tech(fill_cells)
 global_connect
 check_placement
 
+# Write the views
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+save_stage final
+write_verilog $flow(build)/final.v
+write_def $flow(build)/final.def
+
 # Extract the routed wires
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
@@ -26,11 +33,6 @@ foreach corner $design(corners) {
 # Report on extracted parasitics
 report_stage final extracted
 write_endpoint_slacks $flow(reports)/final.endpoints
-
-# Write the views
-save_stage final
-write_verilog $flow(build)/final.v
-write_def $flow(build)/final.def
 stage_end
 
 # Stream the GDS
