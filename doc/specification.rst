@@ -583,7 +583,10 @@ Clock entry
 
 The macros take their clock from the tree ahead of the register leaves, about
 30 ps early at FF, so that the 50 ps hold of their inputs is met by skew
-instead of by buffer chains. The flow derives this skew. At SS the same tree
+instead of by buffer chains. The flow derives this skew. The macro clock pins
+are taken off the clock before the tree is built, and each bank pair then gets
+one buffer in its channel, driven from the ungated tree net whose arrival
+comes closest to the leaves' mean arrival less 30 ps at FF. At SS the same tree
 puts the macros about 60 ps early, because the kit's clock buffers are about
 twice as slow at SS as at FF, and this is charged to the allocation budget
 below.
@@ -701,9 +704,10 @@ cycle 5, which is a change of the interface description, section Operand read.
 Stage margins
 ~~~~~~~~~~~~~
 
-Each stage of the flow repairs setup to a fixed margin above the constraints,
-so that what meets the margin also meets timing at sign-off. The margins cover
-what a stage cannot see yet.
+Each stage of the flow has a fixed setup margin above the constraints, so that
+what meets the margin also meets timing at sign-off. The margins cover what a
+stage cannot see yet. The flow repairs to zero slack at every stage, and the
+margin script checks the margins afterwards.
 
 =====================  =========  =====
 Item not yet seen      Placement  CTS
@@ -717,6 +721,13 @@ Placement runs with ideal clocks, so its margin allows 30 ps for the skew of
 the clock tree. Both stages use estimated wires. The correlation target allows
 15% error on long nets, and with wire taking about a third of a long path,
 that is 15% of about 400 ps, or 60 ps.
+
+Measurements on the placed databases bear both figures out. Raising every
+unit R and C by 15% cost the 771 endpoints within 100 ps of failing a median
+of 59 ps (90th percentile 73 ps) on the P3 placement. From placement to the
+end of the clock tree stage of run F1, with propagated clocks and repair, the
+endpoints within 100 ps of failing lost a median of 6 ps (95th percentile
+30 ps, at most 58 ps).
 
 After routing the margin is zero and the timing is that of sign-off. The
 margin script compares the endpoints that met these margins after placement

@@ -148,7 +148,8 @@ foreach net [[block] getNets] {
     $net clearGuides
 }
 puts "parasitics: estimating from a new global route with $rc_path"
-global_route -allow_congestion
+# Route with the flow's own rounds of rip-up, so the estimate is the flow's.
+global_route -congestion_iterations 10 -allow_congestion
 
 # With several scenes, each gets a file of its own, and the slow one is read.
 estimate_parasitics -global_routing -spef_file $work/estimated.spef
