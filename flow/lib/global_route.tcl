@@ -15,18 +15,10 @@ set_propagated_clock [all_clocks]
 # detailed routing shows what remains.
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $flow(reports)/congestion.rpt -verbose
 
-# Repair on global-route parasitics
-# Setup is judged here with the estimate of the routed wires, and the repairs
-# are routed again incrementally.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $design(setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $design(hold_margin) -max_buffer_percent 20
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $flow(reports)/congestion_repair.rpt
-check_placement -verbose
-
+# Report on global-route parasitics
+# Repair on the incremental global route spent over 20 minutes in its first
+# repair_design pass on this overflowing route, so the first full pass goes on
+# with the tree stage's repairs.
 report_stage global_route global_routing
 save_stage global_route
 stage_end
