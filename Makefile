@@ -178,7 +178,7 @@ FORCE:
 # Verification
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: ci bench mutants coverage model lint signoff
+.PHONY: ci bench mutants coverage model lint signoff checks-fail-all
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
 
@@ -286,19 +286,26 @@ checks-fail: $(FLOW_BUILD)/routed.odb
 	@echo "checks-fail: every check rejected its bad input"
 
 # Whole sign-off
-# Every own check runs even when another fails, and a failure counts only
-# where signoff/pending lists it under the check's name.
-OWN_CHECKS := scan-shift scan-shift-fails xcheck xcheck-fails check-vt check-outline check-margins check-parasitics checks-fail
+# The command runs beside the project's own checks. Every own check runs even
+# when another fails, and a failure counts only where signoff/pending lists it
+# under the check's name.
+OWN_CHECKS := scan-shift xcheck check-vt check-outline check-margins check-parasitics
 signoff: final
-	@failed=""; for check in $(OWN_CHECKS); do \
+	@mkdir -p $(BUILD)/signoff
+	@$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & run=$$!; \
+	failed=""; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	wait $$run || failed="$$failed signoff"; \
+	tail -n 2 $(BUILD)/signoff/$(DESIGN).log; \
 	for check in $$failed; do \
 	    if grep -q "^$$check " signoff/pending; then echo "signoff: $$check failed, listed in signoff/pending"; \
 	    else echo "signoff: $$check FAILED"; unlisted=1; fi; \
 	done; \
 	test -z "$$unlisted"
+
+# Every check of the project's own must reject its bad inputs
+checks-fail-all: scan-shift-fails xcheck-fails checks-fail check-floorplan-fails
 
 # Continuous integration
 ci:
