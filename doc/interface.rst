@@ -429,3 +429,5 @@ Every flip-flop is a scan flip-flop. The chain cells have only an inverted
 output, so each hop inverts. A chain of n flip-flops returns its input after n
 shift cycles, inverted when n is odd. Chains 0 to 6 are clocked by ``clk`` and
 chain 7 by ``aclk``, and all clock gates are open while ``scan_en`` is high.
+The reset capture registers of both domains are on the chains, so after a
+shift both resets must be applied before functional use.
