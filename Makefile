@@ -286,13 +286,14 @@ checks-fail: $(FLOW_BUILD)/routed.odb
 	@echo "checks-fail: every check rejected its bad input"
 
 # Whole sign-off
-# The command runs beside the project's own checks. Every own check runs even
+# The command runs beside the project's own checks, and RECORD=1 renews
+# runs/signoff.csv with this run's figures. Every own check runs even
 # when another fails, and a failure counts only where signoff/pending lists it
 # under the check's name.
 OWN_CHECKS := scan-shift xcheck check-vt check-outline check-margins check-parasitics
 signoff: final
 	@mkdir -p $(BUILD)/signoff
-	@$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & run=$$!; \
+	@$(SIGNOFF) $(if $(RECORD),--record) --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & run=$$!; \
 	failed=""; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -16,6 +16,7 @@ B2    bench and mutants, 136      RTL       n/a         n/a        n/a          
 B3    bench, mutants, 128         RTL       n/a         n/a        n/a                          n/a       n/a    n/a
 P3    placement, 128 tags         placed    -12.3       -81.1      -9.0 / -9.1                  n/a       n/a    7,087
 P4    operand fence, whole row    placed    -67.2       -1,251.9   -9.0 / -9.1                  n/a       n/a    7,157
+B4    bench at RTL freeze         RTL       n/a         n/a        n/a                          n/a       n/a    n/a
 ====  ==========================  ========  ==========  =========  ===========================  ========  =====  ==========
 
 Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,

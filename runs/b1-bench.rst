@@ -70,3 +70,24 @@ Mutants caught 28 of 30 in the whole draw and 19 of 20 in control logic.
 Coverage is 99.7% of lines and 98.5% of branches. The survivors are the
 same three as in B2, renumbered 23, 28 and 101.
 
+
+B4 is the testbench at RTL freeze (RTL of commit 7443591, testbench of
+commit 26f5500). The flush run now commits every tag and every register from
+each of the seven places of the retire stage (three held micro-ops of an
+unfinished instruction and four positions of a beat) and then flushes, which
+catches the two surviving mutants of B3. The reserve and reset runs now
+require the cases of review rows R1 and R6 to occur, and fail otherwise.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        14 of 14 items passed, 68 s
+   PASS  coverage     3 of 3 items passed, 78 s
+   PASS  mutants      2 of 2 items passed, 245 s
+
+Figures are from the clean-checkout ``make ci`` of commit df89133. Mutants
+caught 30 of 30 in the whole draw and 19 of 20 in control logic. The one
+survivor, 101, is the equivalent mutant of B1. Coverage is 99.7% of lines and
+98.5% of branches. All ten runs take 4.8 s of simulation, the flush run
+11,300 cycles of it. The same runs on the synthesized netlist of F1 passed
+from three random starts and from all ones (sign-off ``gatesim``, 179 s).
