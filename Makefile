@@ -290,7 +290,7 @@ checks-fail: $(FLOW_BUILD)/routed.odb
 # runs/signoff.csv with this run's figures. Every own check runs even
 # when another fails, and a failure counts only where signoff/pending lists it
 # under the check's name.
-OWN_CHECKS := scan-shift xcheck check-vt check-outline check-margins check-parasitics
+OWN_CHECKS := ir scan-shift xcheck check-vt check-outline check-margins check-parasitics
 signoff: final
 	@mkdir -p $(BUILD)/signoff
 	@$(SIGNOFF) $(if $(RECORD),--record) --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & run=$$!; \
