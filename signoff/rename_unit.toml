@@ -2,6 +2,9 @@
 include = "signoff/rename_unit.limits.toml"
 design = "design.json"
 
+# aclk is clk divided by two outside the block, with rising edges aligned
+related_clocks = [["aclk", "clk"]]
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
@@ -29,3 +32,15 @@ reason = "flops are swapped to scan flops after floorplanning and chains are sti
 # Activity for power from the sustained workload
 [power]
 workload = "test=workload"
+
+# Outputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]", "wb_reg[5]", "wb_reg[6]", "wb_reg[13]", "wb_reg[19]"]
+reason = "responses are OKAY or SLVERR only, and port p grants only in bank p, so the bank bits that are 0 in p stay 0"
+
+# Inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "registers are 32-bit words with address bits 1:0 ignored, protection is ignored, and only RESERVE reads a strobe, bit 0"
