@@ -133,9 +133,10 @@ tags, and a read and a write of one macro word at one edge.
        the retire stage.
      - Placement run record with the local density map and the legalization
        displacement
-     - P4 record: map band 53.2% of its own cells, 67.7% of all. P3: 48.3%
-       and 59.8%, legalization displacement 0.2 µm on average and 5.8 µm
-       at most. Open
+     - F1 record: map band 53.2% of its own cells and 68.9% of all after
+       the clock tree, and the global route overflows by 89,790, mostly in
+       and beside the map band. P3: 48.3% and 59.8%, legalization
+       displacement 0.2 µm on average and 5.8 µm at most. Open
    * - R8
      - Sign-off adds 3 mW per macro to each macro's Liberty power, which is
        about 4.3 mW at full clock activity (1.345 pJ per edge on two clock
@@ -145,8 +146,9 @@ tags, and a read and a write of one macro word at one edge.
      - The grid over the macro row is sized for about 7.3 mW per macro, and
        the flow checks static drop before routing.
      - The flow's IR analysis before routing. Sign-off ``ir``
-     - P3: flow check 2.27% (VDD) and 2.12% (VSS) at a 20% toggle rate.
-       Sign-off not run yet
+     - F1: flow check on the clock tree database 2.28% (VDD) and 2.15%
+       (VSS) at a 20% toggle rate, with 7.47 mW a macro. Sign-off ``ir``
+       not run yet
    * - R9
      - M6 and M8 both run horizontally, so without straps on M7 the supply
        pins on M9 never reach the cells, and CI fails on an unconnected
@@ -177,7 +179,10 @@ tags, and a read and a write of one macro word at one edge.
        ``shift`` constraints set it by case analysis.
      - Sign-off ``slack`` in ``shift`` at FF. Scan shift simulation through
        every chain
-     - Not run yet, both need the routed database
+     - Scan shift simulation passes on the clock tree netlist of F1, eight
+       chains of 679, 680 and 66 flops, hold buffers included. Sign-off
+       ``slack`` in ``shift`` not run yet, since it needs the routed
+       database
    * - R12
      - R = 4 with every bank short. The oldest micro-op presents its sources
        on slots 6 and 7 and needs bank 0. Younger micro-ops, refused because

@@ -2,22 +2,31 @@ Runs
 ====
 
 Each row is one run that decided something. Timing is at SS with 5% OCV and
-the specification's uncertainty, on ideal clocks before the clock tree. Area
+the specification's uncertainty, on ideal clocks before the clock tree and on
+the built tree after it, with estimated wires. Area
 is the standard-cell area without taps and macros. Overflow and DRC columns
 stay empty until a run reaches global and detailed routing.
 
-====  ==========================  ========  ==========  =========  ===========================  ========  =====  ==========
-Run   What                        Stage     WNS (ps)    TNS (ps)   Hold WNS (ps) SS / FF        Overflow  DRC    Area (um2)
-====  ==========================  ========  ==========  =========  ===========================  ========  =====  ==========
-B1    bench, mutants, coverage    RTL       n/a         n/a        n/a                          n/a       n/a    n/a
-P1    first placement, 160 tags   placed    -20.5       -61.7      -7.3 / -8.6                  n/a       n/a    7,404
-P2    placement, 136 tags         placed    -32.4       -211.4     -9.9 / -9.3                  n/a       n/a    7,290
-B2    bench and mutants, 136      RTL       n/a         n/a        n/a                          n/a       n/a    n/a
-B3    bench, mutants, 128         RTL       n/a         n/a        n/a                          n/a       n/a    n/a
-P3    placement, 128 tags         placed    -12.3       -81.1      -9.0 / -9.1                  n/a       n/a    7,087
-P4    operand fence, whole row    placed    -67.2       -1,251.9   -9.0 / -9.1                  n/a       n/a    7,157
-B4    bench at RTL freeze         RTL       n/a         n/a        n/a                          n/a       n/a    n/a
-====  ==========================  ========  ==========  =========  ===========================  ========  =====  ==========
+====  ==========================  ========  ==========  =========  ===========================  ========  =======  ==========
+Run   What                        Stage     WNS (ps)    TNS (ps)   Hold WNS (ps) SS / FF        Overflow  DRC      Area (um2)
+====  ==========================  ========  ==========  =========  ===========================  ========  =======  ==========
+B1    bench, mutants, coverage    RTL       n/a         n/a        n/a                          n/a       n/a      n/a
+P1    first placement, 160 tags   placed    -20.5       -61.7      -7.3 / -8.6                  n/a       n/a      7,404
+P2    placement, 136 tags         placed    -32.4       -211.4     -9.9 / -9.3                  n/a       n/a      7,290
+B2    bench and mutants, 136      RTL       n/a         n/a        n/a                          n/a       n/a      n/a
+B3    bench, mutants, 128         RTL       n/a         n/a        n/a                          n/a       n/a      n/a
+P3    placement, 128 tags         placed    -12.3       -81.1      -9.0 / -9.1                  n/a       n/a      7,087
+P4    operand fence, whole row    placed    -67.2       -1,251.9   -9.0 / -9.1                  n/a       n/a      7,157
+B4    bench at RTL freeze         RTL       n/a         n/a        n/a                          n/a       n/a      n/a
+F1    first full pass, placed     placed    -23.2       -92.6      +0.6 / -5.8                  n/a       n/a      7,170
+F1    clock tree                  cts       -0.4        -0.4       +14.1 / +9.6                 n/a       n/a      7,578
+F1    global route                grt       -287.7      -101,198   -65.7 / -81.8                89,790    n/a      7,578
+F1    detailed route, round 0     drt       n/a         n/a        n/a                          89,790    437,315  7,578
+P6    rename fence (trial)        grt       -136.7      -9,695     -53.3 / -72.9                86,238    n/a      7,527
+P7    45% utilization (trial)     grt       -295.2      -27,582    -91.0 / -124.5               61,407    n/a      7,443
+====  ==========================  ========  ==========  =========  ===========================  ========  =======  ==========
 
 Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,
-``p2-placed.rst``, ``p3-placed.rst`` and ``p4-operand-fence.rst``.
+``p2-placed.rst``, ``p3-placed.rst``, ``p4-operand-fence.rst``,
+``f1-first-pass.rst``, ``p6-rename-fence.rst`` and
+``p7-lower-utilization.rst``.
