@@ -93,32 +93,9 @@ proc on_free_clock_tree {inst root} {
     return 0
 }
 
-# Hang each bank pair's macro clocks on the register tree
-# Each pair gets one buffer in its channel, driven from the ungated tree net
-# whose arrival, with the buffer, comes closest to the register leaves' mean
-# arrival less the advance at FF. A second pass corrects the pick by the
-# measured error, which the buffer's wire to the channel makes large.
-proc attach_macro_clocks {detached advance_ps} {
+# List the ungated tree's buffer outputs with their FF arrival and place
+proc clock_taps {} {
     global clock
-    sta::worst_slack_cmd max
-    lassign [leaf_arrivals clk ff] mean
-    set target [expr {$mean - $advance_ps}]
-    puts [format "clock: register leaves of clk at %.1f ps at FF, macro target %.1f ps" $mean $target]
-
-    # Group the pins by bank pair
-    array set pair_pins {}
-    foreach entry $detached {
-        lassign $entry inst pin_name net_name
-        if {![regexp {gen_bank\[([0-3])\]} [string map {\\ {}} [$inst getName]] -> bank]} {
-            error "clock: macro [$inst getName] belongs to no bank"
-        }
-        if {$net_name ne "clk"} {
-            error "clock: macro clock pin on net $net_name, expected clk"
-        }
-        lappend pair_pins($bank) [$inst findITerm $pin_name]
-    }
-
-    # List the tree's buffer outputs with their FF arrival and place
     set taps {}
     foreach inst [[block] getInsts] {
         if {[[$inst getMaster] getName] ni $clock(buffers)} {
@@ -133,30 +110,70 @@ proc attach_macro_clocks {detached advance_ps} {
         lassign [$output getAvgXY] found x y
         lappend taps [list $net [clock_arrival $pin ff] [to_um $x] [to_um $y]]
     }
-    puts "clock: [llength $taps] tree nets to choose from"
+    return $taps
+}
 
-    foreach bank [lsort [array names pair_pins]] {
-        set pins $pair_pins($bank)
+# Hang each bank pair's macro clocks on the register tree
+# Each pair gets one buffer in its channel, driven from the ungated tree net
+# whose arrival, with the buffer, comes closest to the register leaves' mean
+# arrival less the advance at FF. The pairs load the tree nets they hang on,
+# so every pair is picked again twice against the arrivals measured with all
+# four in place, each time corrected by its own measured error.
+proc attach_macro_clocks {detached advance_ps} {
+    global clock
+
+    # Group the pins by bank pair
+    array set pair_pins {}
+    foreach entry $detached {
+        lassign $entry inst pin_name net_name
+        if {![regexp {gen_bank\[([0-3])\]} [string map {\\ {}} [$inst getName]] -> bank]} {
+            error "clock: macro [$inst getName] belongs to no bank"
+        }
+        if {$net_name ne "clk"} {
+            error "clock: macro clock pin on net $net_name, expected clk"
+        }
+        lappend pair_pins($bank) [$inst findITerm $pin_name]
+    }
+    set banks [lsort [array names pair_pins]]
+
+    # Place one buffer in each pair's channel, by its clock pins
+    foreach bank $banks {
         set sum_x 0.0
         set sum_y 0.0
-        foreach iterm $pins {
+        foreach iterm $pair_pins($bank) {
             lassign [$iterm getAvgXY] found x y
             set sum_x [expr {$sum_x + [to_um $x]}]
             set sum_y [expr {$sum_y + [to_um $y]}]
         }
-        set pin_x [expr {$sum_x / [llength $pins]}]
-        set pin_y [expr {$sum_y / [llength $pins]}]
+        set pin_x($bank) [expr {$sum_x / [llength $pair_pins($bank)]}]
+        set pin_y($bank) [expr {$sum_y / [llength $pair_pins($bank)]}]
+        set buffer($bank) [odb::dbInst_create [block] [odb::dbDatabase_findMaster [ord::get_db] $clock(macro_buffer)] macro_clock_buffer_$bank]
+        set buffer_net [odb::dbNet_create [block] macro_clock_$bank]
+        $buffer_net setSigType CLOCK
+        [$buffer($bank) findITerm Y] connect $buffer_net
+        foreach iterm $pair_pins($bank) {
+            $iterm connect $buffer_net
+        }
+        $buffer($bank) setLocation [to_dbu $pin_x($bank)] [to_dbu $pin_y($bank)]
+        $buffer($bank) setPlacementStatus PLACED
+        set correction($bank) 0.0
+    }
 
-        # Pick, buffer and measure twice
-        set correction 0.0
-        set buffer ""
-        for {set pass 0} {$pass < 2} {incr pass} {
+    # Pick every pair's tree net, then measure with all four in place
+    for {set pass 0} {$pass < 3} {incr pass} {
+        sta::worst_slack_cmd max
+        lassign [leaf_arrivals clk ff] mean
+        set target [expr {$mean - $advance_ps}]
+        set taps [clock_taps]
+        puts [format "clock: pass %d, register leaves of clk at %.1f ps at FF, macro target %.1f ps, %d tree nets" \
+            $pass $mean $target [llength $taps]]
+        foreach bank $banks {
             set best ""
             set best_cost 0.0
             foreach tap $taps {
                 lassign $tap net arrival x y
-                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                set estimate [expr {$arrival + $clock(macro_buffer_ps) + $correction}]
+                set distance [expr {abs($x - $pin_x($bank)) + abs($y - $pin_y($bank))}]
+                set estimate [expr {$arrival + $clock(macro_buffer_ps) + $correction($bank)}]
                 set cost [expr {abs($estimate - $target) + $clock(macro_ps_per_um) * $distance}]
                 if {$best eq "" || $cost < $best_cost} {
                     set best $tap
@@ -164,26 +181,25 @@ proc attach_macro_clocks {detached advance_ps} {
                 }
             }
             lassign $best net arrival
-            if {$buffer eq ""} {
-                set buffer [odb::dbInst_create [block] [odb::dbDatabase_findMaster [ord::get_db] $clock(macro_buffer)] macro_clock_buffer_$bank]
-                set buffer_net [odb::dbNet_create [block] macro_clock_$bank]
-                $buffer_net setSigType CLOCK
-                [$buffer findITerm Y] connect $buffer_net
-                foreach iterm $pins {
-                    $iterm connect $buffer_net
-                }
-                $buffer setLocation [to_dbu $pin_x] [to_dbu $pin_y]
-                $buffer setPlacementStatus PLACED
-            } else {
-                [$buffer findITerm A] disconnect
+            set input [$buffer($bank) findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
             }
-            [$buffer findITerm A] connect $net
-            estimate_parasitics -placement
-            sta::worst_slack_cmd max
-            set measured [clock_arrival [get_pins [string map {\\ {}} [[[lindex $pins 0] getInst] getName]]/[[[lindex $pins 0] getMTerm] getName]] ff]
-            set correction [expr {$measured - $arrival - $clock(macro_buffer_ps)}]
-            puts [format "clock: bank %d pass %d from %s at %.1f ps, macro clock at %.1f ps, %.1f ps ahead of the leaves" \
-                $bank $pass [$net getName] $arrival $measured [expr {$mean - $measured}]]
+            $input connect $net
+            set picked($bank) [list $net $arrival]
+        }
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        lassign [leaf_arrivals clk ff] mean
+        foreach bank $banks {
+            lassign $picked($bank) net arrival
+            set first [lindex $pair_pins($bank) 0]
+            set measured [clock_arrival [get_pins [string map {\\ {}} [[$first getInst] getName]]/[[$first getMTerm] getName]] ff]
+            set driver [[$net getFirstOutput] getInst]
+            set tap_now [clock_arrival [get_pins [string map {\\ {}} [$driver getName]]/Y] ff]
+            set correction($bank) [expr {$measured - $tap_now - $clock(macro_buffer_ps)}]
+            puts [format "clock: pass %d bank %d from %s at %.1f ps, macro clock at %.1f ps, %.1f ps ahead of the leaves" \
+                $pass $bank [$net getName] $tap_now $measured [expr {$mean - $measured}]]
         }
     }
 }

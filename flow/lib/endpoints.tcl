@@ -1,13 +1,5 @@
 # Endpoint slacks
 
-# Stage setup margins in ps
-if {![info exists design(margin,placed)]} {
-    set design(margin,placed) 110
-}
-if {![info exists design(margin,cts)]} {
-    set design(margin,cts) 50
-}
-
 # Write the worst setup slack of every timed endpoint, worst first
 # The caller sets the parasitics, so the file shows the stage's own view of the
 # wires (placement estimate, global route or extraction).
