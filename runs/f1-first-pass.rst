@@ -80,7 +80,10 @@ groups, whose 70 registers each lie up to 70 um apart, are the late ones.
 The macro clocks were placed 31 to 37 ps ahead of the leaves at FF, one bank
 pair at a time, but banks 2 and 3 hang on tree nets that later pairs loaded
 again, so in the report after all four they are only 24 and 12 ps ahead. The
-pick must be made against the final loads, all pairs at once.
+pick must be made against the final loads, all pairs at once. The flow now
+does so (commit 21e42c3). On the F1 placement, in a trial of the tree stage
+alone with 6 threads, the four pairs came out 32.9, 34.6, 24.3 and 43.0 ps
+ahead at FF, limited by the few ungated tree nets between 53 and 73 ps.
 
 Congestion
 ----------

@@ -86,8 +86,10 @@ Open:
   project's own checks on it: stage margins and parasitic correlation, and
   the per-layer unit R and C fit into the technology set-up.
 - Repair at global route, which stalled on the overflowing route.
-- The macro clock advance comes out 12 to 39 ps at FF rather than an even
-  30 ps, and the register leaves spread over 71 ps at FF.
+- The macro clock advance came out 12 to 39 ps at FF in F1 rather than an
+  even 30 ps. The flow now picks the taps of all bank pairs together, which
+  gave 24 to 43 ps on the F1 placement in a trial, not yet in a full run. The
+  register leaves spread over 71 ps at FF.
 - Placed cells stand 7% over the planned 50,000 after placement, and 15%
   after the clock tree and hold repair.
 - The hand-off views (LEF abstract and Liberty timing views).
