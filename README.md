@@ -68,13 +68,17 @@ Closed:
 - Full-size RTL, frozen, with the macro model; the self-checking testbench
   with its reference model (ten runs, `BENCH PASS`); mutants, coverage and
   the four-state reset run in CI.
-- The project's own Tcl flow from synthesis to GDS: floorplan, power grid,
-  scan insertion and stitching, placement, clock tree with the macro clock
-  advance, global and detailed routing on M2 to M7, fill, OpenRCX
-  extraction and KLayout stream-out, with a database saved after each stage.
+- The project's own Tcl flow through detailed routing: floorplan, power
+  grid, scan insertion and stitching, placement, clock tree with the macro
+  clock advance, and global and detailed routing on M2 to M7, with a
+  database saved after each stage. The final stage (fill, OpenRCX
+  extraction, final netlist and KLayout stream-out) is written but has not
+  run yet.
 - The project's own checks: scan shift through the eight chains, four-state
-  reset run, Vt share, outline, stage margins and parasitic correlation,
-  each seen to fail on its bad input (`make checks-fail-all`).
+  reset run, Vt share, outline, stage margins and parasitic correlation.
+  Each rejected its bad input when it was written, and
+  `make checks-fail-all` repeats that. The stage margin and parasitic checks
+  have not run on the block yet, since they need the final database.
 
 Open:
 - Routing. The global route overflows by 89,790 (M2, M4 and M6), in and
