@@ -36,7 +36,8 @@ Figures come from the run named in the last column (records in `runs/`).
 F1 was built by `make final` in a fresh clone with an empty `build/`, from
 the RTL of commit 7443591; its global route and detailed route stages were
 rerun from commits b4b4e30 and ffe13a5 (see `runs/f1-first-pass.rst`). B4
-comes from the clean-checkout `make ci` of commit df89133. There is one level, so the flat
+comes from the clean-checkout `make ci` of commit df89133, and `make ci` of
+commit 21e42c3 passed on a clean checkout in 28 minutes. There is one level, so the flat
 timing of the sign-off command is the sign-off timing. The macro has a
 typical-only Liberty view, so every timing figure that includes a macro
 path is an estimate.
