@@ -39,7 +39,7 @@ FINAL_INPUTS := $(LIB)/flow.tcl $(LIB)/final.tcl $(LIB)/report.tcl $(LIB)/endpoi
 .DELETE_ON_ERROR:
 
 .PHONY: all tech synth floorplan global_place repair place cts global_route route final ci-flow check-floorplan check-floorplan-fails ir picture clean-flow FORCE
-all: final
+all: views
 
 # Content stamps
 # A stage's stamp is rewritten only when the hash of its inputs changes, so a
@@ -132,6 +132,29 @@ final: $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/routed.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/final.log $(LIB)/final.tcl
 
+# Hand-off views
+# Each corner's timing model is written in a session of its own, so that no
+# other corner's delays reach it.
+VIEWS := $(FLOW_BUILD)/views
+VIEW_CORNERS := $(shell sed -n 's/^set design(corners) {\(.*\)}$$/\1/p' $(DESIGN_CONFIG))
+VIEWS_INPUTS := $(LIB)/flow.tcl $(LIB)/views.tcl $(SDC)
+
+.PHONY: views
+views: $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+	VIEW=collect $(OPENROAD) -log $(FLOW_BUILD)/logs/views_collect.log $(LIB)/views.tcl
+
+$(FLOW_BUILD)/views.hash: $(FLOW_BUILD)/final.hash FORCE
+	$(call stamp,$(FLOW_BUILD)/final.hash $(VIEWS_INPUTS),$$($(call settings,Design Placement)))
+
+$(VIEWS)/$(DESIGN).sdc: $(FLOW_BUILD)/views.hash
+	VIEW=sdc $(OPENROAD) -log $(FLOW_BUILD)/logs/views_sdc.log $(LIB)/views.tcl
+
+$(VIEWS)/$(DESIGN).lef: $(FLOW_BUILD)/views.hash $(FLOW_BUILD)/final.odb
+	VIEW=lef $(OPENROAD) -log $(FLOW_BUILD)/logs/views_lef.log $(LIB)/views.tcl
+
+$(VIEWS)/$(DESIGN)_%.lib: $(FLOW_BUILD)/views.hash $(FLOW_BUILD)/final.odb $(VIEWS)/$(DESIGN).sdc
+	VIEW=lib CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/logs/views_$*.log $(LIB)/views.tcl
+
 # Static IR drop before routing
 ir: $(FLOW_BUILD)/cts.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/ir_drop.log $(LIB)/ir_drop.tcl
@@ -168,6 +191,7 @@ check-floorplan-fails: $(FLOW_BUILD)/global_place.odb
 	grep -q "pin dec_valid on the south edge" $(FLOW_BUILD)/tests/check_floorplan.log
 	grep -q "signal layers M2 to M9" $(FLOW_BUILD)/tests/check_floorplan.log
 	grep -q "scan flops are on no chain" $(FLOW_BUILD)/tests/check_floorplan.log
+	grep -q "routed on M8, a power-only layer" $(FLOW_BUILD)/tests/check_floorplan.log
 	@echo "check-floorplan-fails: the check rejected every broken rule"
 
 clean-flow:
@@ -192,6 +216,33 @@ lint:
 	verilator --lint-only -Wall --top-module $(DESIGN) rtl/lint.vlt \
 	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	    -Wno-SPECIFYIGN $(RTL_FILES) sim/fakeregfile_64x64.sv
+
+# Equivalence of the sliced map with the frozen map of commit 7443591
+EQUIV_BUILD := $(BUILD)/equiv_map
+EQUIV_TAGS ?= 128 160
+EQUIV_FAULTS := reset-id write-select gate-reset
+.PHONY: equiv-map equiv-map-fails
+
+equiv-map:
+	@mkdir -p $(EQUIV_BUILD)
+	for tags in $(EQUIV_TAGS); do \
+	    NUM_TAGS=$$tags EQUIV_BUILD=$(EQUIV_BUILD)/$$tags \
+	        timeout 1200 $(YOSYS) $(EQUIV_BUILD)/equiv_$$tags.log -c scripts/equiv_register_map.tcl || exit 1; \
+	done
+
+# The proof must reject a wrong reset value, a wrong write select and a gate closed in reset
+equiv-map-fails:
+	@mkdir -p $(EQUIV_BUILD)
+	for fault in $(EQUIV_FAULTS); do \
+	    python3 tests/cases/equiv_map_broken.py $$fault $(EQUIV_BUILD)/broken_$$fault || exit 1; \
+	    if NUM_TAGS=128 EQUIV_RTL=$(EQUIV_BUILD)/broken_$$fault EQUIV_BUILD=$(EQUIV_BUILD)/broken_$$fault \
+	        timeout 1200 $(YOSYS) $(EQUIV_BUILD)/broken_$$fault.log -c scripts/equiv_register_map.tcl \
+	        > $(EQUIV_BUILD)/broken_$$fault.out; then exit 1; fi; \
+	done
+	grep -q "FAIL NUM_TAGS 128 .* unproven gen_entry\[16\]\.register_id" $(EQUIV_BUILD)/broken_reset-id.out
+	grep -q "FAIL NUM_TAGS 128 .* unproven gen_entry\[32\]\.valid" $(EQUIV_BUILD)/broken_write-select.out
+	grep -q "FAIL NUM_TAGS 128 .* unproven gen_entry\[48\]\.valid" $(EQUIV_BUILD)/broken_gate-reset.out
+	@echo "equiv-map-fails: the proof rejected every broken map"
 
 # Protocol models, outside CI
 model:
@@ -291,7 +342,7 @@ checks-fail: $(FLOW_BUILD)/routed.odb
 # when another fails, and a failure counts only where signoff/pending lists it
 # under the check's name.
 OWN_CHECKS := ir scan-shift xcheck check-vt check-outline check-margins check-parasitics
-signoff: final
+signoff: final views
 	@mkdir -p $(BUILD)/signoff
 	@$(SIGNOFF) $(if $(RECORD),--record) --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & run=$$!; \
 	failed=""; for check in $(OWN_CHECKS); do \
@@ -306,7 +357,7 @@ signoff: final
 	test -z "$$unlisted"
 
 # Every check of the project's own must reject its bad inputs
-checks-fail-all: scan-shift-fails xcheck-fails checks-fail check-floorplan-fails
+checks-fail-all: scan-shift-fails xcheck-fails checks-fail check-floorplan-fails equiv-map-fails
 
 # Continuous integration
 ci:

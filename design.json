@@ -6,6 +6,7 @@
     "rtl/reset_control.sv",
     "rtl/tag_free_list.sv",
     "rtl/rename_stage.sv",
+    "rtl/map_slice.sv",
     "rtl/register_map.sv",
     "rtl/bank_allocator.sv",
     "rtl/operand_read.sv",

@@ -119,6 +119,10 @@ Each module is in a file of its own name under ``rtl/``.
    * - ``register_map``
      - The map from tag to register, its eight read and four write ports, and
        the clearing of an entry when its tag is handed out
+   * - ``map_slice``
+     - Sixteen map entries (one value of the tag's high nibble) with their
+       write selection, clears, two clock gates and their part of the eight
+       lookups, instanced by ``register_map``
    * - ``bank_allocator``
      - One per bank. Free vector of 32 bits and free count, the next free
        register picked a cycle ahead, reserve check, map and macro writes,
@@ -529,6 +533,14 @@ too dense for eight 160-way read multiplexers once repair adds buffers. At
 the cap of 55% it needs 1,823 / (0.55 × 21) = 158 µm of the band, so the map
 region runs about 160 µm from the west edge of the macro row, and the rename
 stage and tag free list move to the west end.
+
+The map's registers are placed in tag order, two tags to a column of 2.5 µm,
+with bit b of every entry in one horizontal lane of the band. Each slice of
+sixteen tags is synthesized on its own, so that its lookup logic stays within
+its 20 µm of the band and only the merge of the slices' results, the decoded
+nibbles and the writes run along the band. Synthesized as one module, the
+lookup paired tags from opposite ends of the band, and 1,872 nets crossed its
+middle against about 1,000 horizontal tracks (run F1).
 
 Pins
 ~~~~

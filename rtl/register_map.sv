@@ -24,16 +24,16 @@ module register_map #(
   output logic [55:0]         read_reg
 );
 
-  localparam int GROUPS = (NUM_TAGS + 7) / 8;
+  localparam int SLICES = (NUM_TAGS + 15) / 16;
 
-  logic [NUM_TAGS-1:0]   entry_valid;
-  logic [7*NUM_TAGS-1:0] entry_reg;
-  logic [NUM_TAGS-1:0]   entry_touch;
-  logic [4*NUM_TAGS-1:0] write_hit;
-  logic [8*NUM_TAGS-1:0] read_select;
-  logic [GROUPS-1:0]     group_clk;
-  logic                  recovery;
-  logic                  restore_clear;
+  logic [15:0]          write_high_hit [4];
+  logic [63:0]          write_low_hit;
+  logic [15:0]          read_high_hit [8];
+  logic [127:0]         read_low_hit;
+  logic [8*SLICES-1:0]  slice_found;
+  logic [56*SLICES-1:0] slice_reg;
+  logic                 recovery;
+  logic                 restore_clear;
 
   assign recovery = |recovery_stage;
 
@@ -42,126 +42,70 @@ module register_map #(
   // vector is exact there.
   assign restore_clear = recovery_stage[3];
 
-  // Decode write tags early
-  // Each tag is split into two nibbles so that one decode per port serves
-  // every entry.
+  // Decode write and lookup tags
+  // Each tag is split into two nibbles. The high nibble picks a slice of
+  // sixteen tags and the low nibble an entry inside it, so one decode per port
+  // serves every slice.
   always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      logic [15:0] high_hit;
-      logic [15:0] low_hit;
-      for (int value = 0; value < 16; value++) begin
-        high_hit[value] = write_request[port] && write_tag[8*port+4 +: 4] == 4'(value);
-        low_hit[value] = write_tag[8*port +: 4] == 4'(value);
-      end
-      for (int tag = 0; tag < NUM_TAGS; tag++) begin
-        write_hit[NUM_TAGS*port + tag] = high_hit[tag / 16] && low_hit[tag % 16];
-      end
-    end
-  end
-
-  // Entries
-  for (genvar tag = 0; tag < NUM_TAGS; tag++) begin : gen_entry
-    logic [3:0] hit;
-    logic [3:0] write;
-    logic       clear;
-    logic [6:0] write_reg;
-    logic       valid;
-    logic [6:0] register_id;
-
-    for (genvar port = 0; port < 4; port++) begin : gen_port
-      assign hit[port] = write_hit[NUM_TAGS*port + tag];
-      assign write[port] = hit[port] && write_enable[port];
-    end
-
-    // Select written register
-    always_comb begin
-      write_reg = '0;
+    for (int value = 0; value < 16; value++) begin
       for (int port = 0; port < 4; port++) begin
-        if (write[port]) begin
-          write_reg = write_reg | {2'(port), write_index[5*port +: 5]};
-        end
+        write_high_hit[port][value] = write_request[port] && write_tag[8*port+4 +: 4] == 4'(value);
+        write_low_hit[16*port + value] = write_tag[8*port +: 4] == 4'(value);
+      end
+      for (int slot = 0; slot < 8; slot++) begin
+        read_high_hit[slot][value] = read_tag[8*slot+4 +: 4] == 4'(value);
+        read_low_hit[16*slot + value] = read_tag[8*slot +: 4] == 4'(value);
       end
     end
-
-    assign clear = clear_vector[tag] || (restore_clear && !committed_vector[tag]);
-    assign entry_touch[tag] = |hit || clear;
-
-    // Update entry
-    // Tags below 32 hold the architectural registers after reset.
-    always_ff @(posedge group_clk[tag / 8]) begin
-      if (clk_reset) begin
-        valid <= tag < 32;
-      end else if (|write) begin
-        valid <= 1'b1;
-      end else if (clear) begin
-        valid <= 1'b0;
-      end
-    end
-
-    if (tag < 32) begin : gen_reset_reg
-      always_ff @(posedge group_clk[tag / 8]) begin
-        if (clk_reset) begin
-          register_id <= {2'(tag % 4), 5'(tag / 4)};
-        end else if (|write) begin
-          register_id <= write_reg;
-        end
-      end
-    end else begin : gen_data_reg
-      always_ff @(posedge group_clk[tag / 8]) begin
-        if (|write) begin
-          register_id <= write_reg;
-        end
-      end
-    end
-
-    assign entry_valid[tag] = valid;
-    assign entry_reg[7*tag +: 7] = register_id;
   end
 
-  // Gate entries in groups of eight
-  // Gates stay open in reset and recovery so that synchronous clears reach
-  // every entry.
-  for (genvar group = 0; group < GROUPS; group++) begin : gen_group
-    localparam int LAST = (8 * group + 7 < NUM_TAGS) ? 8 * group + 7 : NUM_TAGS - 1;
-    logic enable;
+  // Slices
+  // Each slice keeps its select logic to itself, so that synthesis builds the
+  // lookup of sixteen neighbouring tags in one place.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+    localparam int FIRST = 16 * slice;
+    localparam int ENTRIES = (FIRST + 16 <= NUM_TAGS) ? 16 : NUM_TAGS - FIRST;
+    logic [3:0] slice_write_hit;
+    logic [7:0] slice_read_hit;
 
-    assign enable = |entry_touch[LAST:8*group] || clk_reset || recovery;
+    for (genvar port = 0; port < 4; port++) begin : gen_write
+      assign slice_write_hit[port] = write_high_hit[port][slice];
+    end
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (enable),
-      .test_enable (scan_en),
-      .gated_clk   (group_clk[group])
+    for (genvar slot = 0; slot < 8; slot++) begin : gen_read
+      assign slice_read_hit[slot] = read_high_hit[slot][slice];
+    end
+
+    map_slice #(
+      .FIRST_TAG (FIRST),
+      .ENTRIES   (ENTRIES)
+    ) u_slice (
+      .clk              (clk),
+      .clk_reset        (clk_reset),
+      .scan_en          (scan_en),
+      .recovery         (recovery),
+      .restore_clear    (restore_clear),
+      .write_high_hit   (slice_write_hit),
+      .write_low_hit    (write_low_hit),
+      .write_enable     (write_enable),
+      .write_index      (write_index),
+      .clear_vector     (clear_vector[FIRST +: ENTRIES]),
+      .committed_vector (committed_vector[FIRST +: ENTRIES]),
+      .read_high_hit    (slice_read_hit),
+      .read_low_hit     (read_low_hit),
+      .read_found       (slice_found[8*slice +: 8]),
+      .read_reg         (slice_reg[56*slice +: 56])
     );
   end
 
-  // Decode lookup tags
-  always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
-      logic [15:0] high_hit;
-      logic [15:0] low_hit;
-      for (int value = 0; value < 16; value++) begin
-        high_hit[value] = read_tag[8*slot+4 +: 4] == 4'(value);
-        low_hit[value] = read_tag[8*slot +: 4] == 4'(value);
-      end
-      for (int tag = 0; tag < NUM_TAGS; tag++) begin
-        read_select[NUM_TAGS*slot + tag] = high_hit[tag / 16] && low_hit[tag % 16];
-      end
-    end
-  end
-
-  // Select entries
+  // Merge slices
   // A tag beyond NUM_TAGS selects nothing and reads as not found.
   always_comb begin
     read_found = '0;
     read_reg = '0;
-    for (int slot = 0; slot < 8; slot++) begin
-      for (int tag = 0; tag < NUM_TAGS; tag++) begin
-        if (read_select[NUM_TAGS*slot + tag]) begin
-          read_found[slot] = read_found[slot] | entry_valid[tag];
-          read_reg[7*slot +: 7] = read_reg[7*slot +: 7] | entry_reg[7*tag +: 7];
-        end
-      end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      read_found = read_found | slice_found[8*slice +: 8];
+      read_reg = read_reg | slice_reg[56*slice +: 56];
     end
   end
 

@@ -267,9 +267,12 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getName] in $supply_only_layers} {
-            fail "signal net [$net getName] routed on a power-only layer"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getName] in $supply_only_layers} {
+            fail "signal net [$net getName] routed on [$layer getName], a power-only layer"
             break
         }
     }

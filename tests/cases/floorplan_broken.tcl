@@ -32,4 +32,14 @@ foreach inst [$block getInsts] {
 }
 [$flop findITerm SI] disconnect
 
+# Route one signal net on M8
+set net [[$flop findITerm D] getNet]
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[[ord::get_db] getTech] findLayer M8] ROUTED
+$encoder addPoint 0 0
+$encoder addPoint 1000 0
+$encoder end
+
 write_db $::env(CHECK_BAD_ODB)

@@ -10,7 +10,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 # Each fault names a file, the text to replace and its replacement
 FAULTS = {
     "map-gate": (
-        "rtl/register_map.sv",
+        "rtl/map_slice.sv",
         "assign enable = |entry_touch[LAST:8*group] || clk_reset || recovery;",
         "assign enable = |entry_touch[LAST:8*group] || recovery;",
     ),
