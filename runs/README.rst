@@ -24,9 +24,14 @@ F1    global route                grt       -287.7      -101,198   -65.7 / -81.8
 F1    detailed route, round 0     drt       n/a         n/a        n/a                          89,790    437,315  7,578
 P6    rename fence (trial)        grt       -136.7      -9,695     -53.3 / -72.9                86,238    n/a      7,527
 P7    45% utilization (trial)     grt       -295.2      -27,582    -91.0 / -124.5               61,407    n/a      7,443
+P8    map registers in tag order  cts       +1.5        0.0        +13.3 / +8.4                 n/a       n/a      7,503
+P8    global route                grt       -411.9      -138,548   -68.6 / -79.1                66,973    n/a      7,503
+P9    map in slices               cts       -74.8       -472.0     +12.8 / +9.8                 n/a       n/a      7,287
+P9    global route                grt       -423.5      -276,276   -66.6 / -78.8                14,965    n/a      7,287
 ====  ==========================  ========  ==========  =========  ===========================  ========  =======  ==========
 
 Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,
 ``p2-placed.rst``, ``p3-placed.rst``, ``p4-operand-fence.rst``,
-``f1-first-pass.rst``, ``p6-rename-fence.rst`` and
-``p7-lower-utilization.rst``.
+``f1-first-pass.rst``, ``p6-rename-fence.rst``,
+``p7-lower-utilization.rst``, ``p8-map-registers.rst`` and
+``p9-map-slices.rst``.

@@ -47,6 +47,85 @@ puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.
 odb::dbDoubleProperty_create [block] synth_cell_area $cell_area
 odb::dbDoubleProperty_create [block] synth_macro_area $macro_area
 
+# Free sites
+# The floorplan places single cells on legal sites: the reset capture registers,
+# the tie cells of macro pins and the map registers. The rows and the cells
+# already placed are read once, and each placement updates them.
+proc sites_init {} {
+    global sites
+    array unset sites
+    set sites(rows) {}
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        lappend sites(rows) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
+    }
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            continue
+        }
+        sites_take [$inst getBBox]
+    }
+}
+
+proc sites_take {box} {
+    global sites
+    foreach row $sites(rows) {
+        lassign $row x0 y0 x1 y1
+        if {$y0 < [$box yMax] && $y1 > [$box yMin] && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+            lappend sites(taken,$y0) [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+
+# Place a cell on the free site nearest to x in the row that holds y, and hold
+# it there
+proc place_free {inst x y} {
+    global sites
+    set x [to_dbu $x]
+    set y [to_dbu $y]
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    foreach row $sites(rows) {
+        lassign $row x0 y0 x1 y1 site orient
+        if {$y < $y0 || $y >= $y1} {
+            continue
+        }
+        set taken [expr {[info exists sites(taken,$y0)] ? $sites(taken,$y0) : {}}]
+        set columns [expr {($x1 - $x0) / $site}]
+        set start [expr {max(0, min($columns - 1, ($x - $x0) / $site))}]
+        for {set step 0} {$step < 2 * $columns} {incr step} {
+            set column [expr {$start + (($step % 2) ? -($step + 1) / 2 : $step / 2)}]
+            set left [expr {$x0 + $column * $site}]
+            if {$column < 0 || $left + $width > $x1} {
+                continue
+            }
+            set distance [expr {abs($left - $x)}]
+            if {[llength $best] && $distance >= [lindex $best 0]} {
+                break
+            }
+            set free 1
+            foreach span $taken {
+                if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                set best [list $distance $left $y0 $orient]
+                break
+            }
+        }
+    }
+    if {![llength $best]} {
+        error "floorplan: no free site for [$inst getName] at [to_um $x] [to_um $y]"
+    }
+    lassign $best distance left bottom orient
+    $inst setOrient $orient
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus FIRM
+    sites_take [$inst getBBox]
+}
+
 # Swap flops for scan flops
 scan_swap $design(scan_enable)
 
@@ -80,6 +159,33 @@ foreach tie [list $tech(tie_low) $tech(tie_high)] {
     set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
     repair_tie_fanout -separation 1 $library/$cell/$pin
 }
+
+# Hold the tie cells of macro pins beside their pins
+# Left free, global placement pushed them out of the soft-blocked pair channels,
+# up to 90 um away, and their wires crossed the macros.
+sites_init
+set macro_ties 0
+foreach tie [list $tech(tie_low) $tech(tie_high)] {
+    lassign $tie cell pin
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ne $cell} {
+            continue
+        }
+        set net [[$inst findITerm $pin] getNet]
+        foreach load [$net getITerms] {
+            if {[$load getInst] ne $inst && [is_macro [$load getInst]]} {
+                lassign [$load getAvgXY] found x y
+                if {!$found} {
+                    error "floorplan: macro pin [[$load getMTerm] getName] has no shape"
+                }
+                place_free $inst [to_um $x] [to_um $y]
+                incr macro_ties
+                break
+            }
+        }
+    }
+}
+puts "floorplan: $macro_ties tie cells held beside macro pins"
 
 save_stage floorplan
 stage_end

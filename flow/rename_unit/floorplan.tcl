@@ -84,27 +84,73 @@ tapcell -distance $tech(tap_distance) \
     -tapcell_master $tech(tap_cell) -endcap_master $tech(tap_cell) \
     -halo_width_x $design(macro_halo) -halo_width_y $design(macro_halo)
 
+# Fence units into a box
+# The floorplan keeps each fence box as a property for the density report, since
+# the fences are released after global placement.
+proc fence {name x0 y0 x1 y1 patterns free_area max_density} {
+    set region [odb::dbRegion_create [block] $name]
+    odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+    set group [odb::dbGroup_create $region $name]
+    set area 0.0
+    set cells {}
+    foreach pattern $patterns {
+        foreach inst [find_insts $pattern] {
+            $group addInst $inst
+            lappend cells $inst
+            set master [$inst getMaster]
+            set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+        }
+    }
+    set density [expr {$area / $free_area}]
+    odb::dbStringProperty_create [block] fence_$name [list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1] $patterns]
+    puts [format "floorplan: %s fence holds %d cells, %.0f um2 at %.0f%%" $name [llength $cells] $area [expr {100 * $density}]]
+    if {$density > $max_density} {
+        error "floorplan: the $name fence is overfilled"
+    }
+    return $cells
+}
+
 # Fence the map into the north band
 # The map spreads over the band above and east of the macro row, so that its
 # eight read muxes do not crowd the middle of the strip.
 set map_x0 [snap $row_x0 $tech(site_width)]
 set map_y0 [expr {$core_y0 + ceil(($row_top + $design(macro_halo) - $core_y0) / $tech(row_height)) * $tech(row_height)}]
-set region [odb::dbRegion_create [block] map]
-odb::dbBox_create $region [to_dbu $map_x0] [to_dbu $map_y0] [to_dbu $core_x1] [to_dbu $core_y1]
-set group [odb::dbGroup_create $region map]
-set map_area 0.0
-set map_cells [find_insts u_register_map.*]
+set map_cells [fence map $map_x0 $map_y0 $core_x1 $core_y1 u_register_map.* [expr {($core_x1 - $map_x0) * ($core_y1 - $map_y0)}] 0.55]
+
+# Place the map registers in tag order
+# Left to the placer, the registers of one entry spread over the whole band and
+# the 64 select trees of the eight read ports crossed it many times: in F1,
+# 1,872 nets crossed the middle of the band against about 1,000 horizontal
+# tracks. Tags run west to east, two to a column, so that each slice of sixteen
+# tags keeps its select logic in 20 um of the band, and bit b of every entry
+# lies in one horizontal lane.
+sites_init
+set map_bits {}
 foreach inst $map_cells {
-    $group addInst $inst
-    set master [$inst getMaster]
-    set map_area [expr {$map_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^u_register_map\.gen_slice\[(\d+)\]\.u_slice\.(.*)$} $name -> slice register]} {
+        continue
+    }
+    if {[regexp {^gen_entry\[(\d+)\]\.valid\$} $register -> entry]} {
+        lappend map_bits [list [expr {16 * $slice + $entry}] 0 $inst]
+    } elseif {[regexp {^entry_reg\[(\d+)\]\$} $register -> index]} {
+        lappend map_bits [list [expr {16 * $slice + $index / 7}] [expr {$index % 7 + 1}] $inst]
+    }
 }
-set map_density [expr {$map_area / (($core_x1 - $map_x0) * ($core_y1 - $map_y0))}]
-odb::dbStringProperty_create [block] fence_map [list [to_dbu $map_x0] [to_dbu $map_y0] [to_dbu $core_x1] [to_dbu $core_y1] u_register_map.*]
-puts [format "floorplan: map fence holds %d cells, %.0f um2 at %.0f%%" [llength $map_cells] $map_area [expr {100 * $map_density}]]
-if {$map_density > 0.55} {
-    error "floorplan: the map overfills its fence"
+set map_tags [expr {[llength $map_bits] / 8}]
+if {$map_tags != $::env(NUM_TAGS) || [llength $map_bits] != 8 * $map_tags} {
+    error "floorplan: found [llength $map_bits] map registers for $::env(NUM_TAGS) tags"
 }
+set map_columns [expr {($map_tags + 1) / 2}]
+set column_pitch [expr {($core_x1 - $map_x0 - 2.0) / $map_columns}]
+set lane_pitch [expr {($core_y1 - $map_y0) / 16.0}]
+foreach bit $map_bits {
+    lassign $bit tag field inst
+    set x [expr {$map_x0 + 1.0 + ([expr {$tag / 2}] + 0.5) * $column_pitch}]
+    set y [expr {$map_y0 + (2 * $field + $tag % 2 + 0.5) * $lane_pitch}]
+    place_free $inst $x $y
+}
+puts [format "floorplan: %d map registers of %d tags placed in %d columns %.2f um apart" [llength $map_bits] $map_tags $map_columns $column_pitch]
 
 # Fence the operand read under the middle of the macro row
 # The read data of all eight macros meets in the operand select, and the operand
@@ -118,43 +164,18 @@ set operand_x1 [snap [expr {$row_x1 - 0.75 * $pair_width}] $tech(site_width)]
 # every tap in the core off each fence (GPL-0301 on a fence of the south band
 # alone). The macros are fixed inside it, and the select stays near its pins.
 set operand_y1 [expr {$core_y0 + ceil(($row_top + $design(macro_halo) - $core_y0) / $tech(row_height)) * $tech(row_height)}]
-set region [odb::dbRegion_create [block] operands]
-odb::dbBox_create $region [to_dbu $operand_x0] [to_dbu $core_y0] [to_dbu $operand_x1] [to_dbu $operand_y1]
-set group [odb::dbGroup_create $region operands]
-set operand_area 0.0
-set operand_cells [find_insts u_operand_read.*]
-foreach inst $operand_cells {
-    $group addInst $inst
-    set master [$inst getMaster]
-    set operand_area [expr {$operand_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-}
-set operand_density [expr {$operand_area / (($operand_x1 - $operand_x0) * ($operand_y1 - $core_y0) - 8 * $macro_width * $macro_height)}]
-odb::dbStringProperty_create [block] fence_operands [list [to_dbu $operand_x0] [to_dbu $core_y0] [to_dbu $operand_x1] [to_dbu $operand_y1] u_operand_read.*]
-puts [format "floorplan: operand fence holds %d cells, %.0f um2 at %.0f%%" [llength $operand_cells] $operand_area [expr {100 * $operand_density}]]
-if {$operand_density > 0.55} {
-    error "floorplan: the operand read overfills its fence"
-}
+set operand_free [expr {($operand_x1 - $operand_x0) * ($operand_y1 - $core_y0) - 8 * $macro_width * $macro_height}]
+fence operands $operand_x0 $core_y0 $operand_x1 $operand_y1 u_operand_read.* $operand_free 0.55
 
-# Place one cell at a legal site and hold it there
+# Place one cell at the free site nearest to a point and hold it there
 proc place_beside {pattern x y} {
     set insts [find_insts $pattern]
     if {[llength $insts] != 1} {
         error "floorplan: [llength $insts] instances match $pattern"
     }
     set inst [lindex $insts 0]
-    foreach row [[block] getRows] {
-        set box [$row getBBox]
-        if {[to_dbu $y] >= [$box yMin] && [to_dbu $y] < [$box yMax] && [to_dbu $x] >= [$box xMin] && [to_dbu $x] < [$box xMax]} {
-            set site [[$row getSite] getWidth]
-            set column [expr {([to_dbu $x] - [$box xMin]) / $site}]
-            $inst setOrient [$row getOrient]
-            $inst setLocation [expr {[$box xMin] + $column * $site}] [$box yMin]
-            $inst setPlacementStatus FIRM
-            puts [format "floorplan: %s placed at %.3f %.3f um" [$inst getName] [to_um [expr {[$box xMin] + $column * $site}]] [to_um [$box yMin]]]
-            return
-        }
-    }
-    error "floorplan: no row at $x $y for $pattern"
+    place_free $inst $x $y
+    puts [format "floorplan: %s placed at %.3f %.3f um" [$inst getName] [to_um [lindex [$inst getLocation] 0]] [to_um [lindex [$inst getLocation] 1]]]
 }
 
 # Place the reset capture registers beside their pins
