@@ -483,7 +483,23 @@ Coordinates are in µm from the south-west corner of the 240 by 60 µm outline.
      - AXI4-Lite slave, configuration, counters and scan ports, about
        500 µm² of cells (54% of the region)
 
-The other units are placed by the placer without a region.
+Global placement holds four units in fences, which are released before
+repair and legalization.
+
+* The map in the north band, with its registers fixed in tag order (see Map
+  region).
+* The operand read under the middle of the macro row, up to the top of the
+  row.
+* The rename stage and tag free list in the north of the west end, at 55%.
+  Left free, the tag free list followed the map's clear lines east and its
+  pick logic spread over the whole strip.
+* The allocators of banks 2 and 3 in the east end, beside the writeback pins
+  of ports 2 and 3, up to half the height of the macro row. Left free, they
+  went west after the retire stage.
+
+Each port buffer joins the fence of the unit that it serves, since the placer
+keeps other cells out of a fence. The other units are placed without a
+region.
 
 Macro row
 ~~~~~~~~~
@@ -837,7 +853,10 @@ You select a run with ``+test=NAME``.
        at four renames per cycle
    * - ``random``
      - Random traffic with bank conflicts, refusals, replays and the
-       same-cycle bypass
+       same-cycle bypass, then a map sweep: rounds of renames and writebacks
+       until every tag has returned, through an operand read, a register
+       written from each port with each index bit at 0 and at 1 (5,120 cases
+       at 128 tags, at most 150 rounds)
    * - ``reserve``
      - Every bank held at its reserve with multi-destination instructions at
        the head, and raises of R with banks near empty

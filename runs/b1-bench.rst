@@ -91,3 +91,34 @@ survivor, 101, is the equivalent mutant of B1. Coverage is 99.7% of lines and
 98.5% of branches. All ten runs take 4.8 s of simulation, the flush run
 11,300 cycles of it. The same runs on the synthesized netlist of F1 passed
 from three random starts and from all ones (sign-off ``gatesim``, 179 s).
+
+B5: bench, mutants and coverage on the sliced map
+-------------------------------------------------
+
+The sliced map (``map_slice``) brought one new survivor in the whole draw:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 222 s
+   note: survivor 23 (all): rtl/map_slice.sv:57: bit 0 of the value after
+     'write_reg = write_reg | {2'(port), write_index[5*port +: 5]};' stuck at 0
+   note: survivor 102 (control): rtl/commit_map.sv:154: ...
+
+Survivor 23 changes what port 3 merges into an entry's written register when
+another port writes the same entry in the same cycle. The interface forbids
+two ports to present one tag in a cycle, so no legal input shows it; it stays
+listed as a survivor. Tracing it showed that the bench never read back, for
+every tag, a register written from each port with each index bit at 0 and 1
+(4,942 of 5,120 such cases over the ten runs). The ``random`` run now ends with
+a map sweep that covers all 5,120, and fails with the missing cases listed. A
+hand-made copy of the RTL in which tag 80 loses index bit 0 when written from
+port 2 passed the old bench and fails the new one.
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed
+   PASS  mutants      29 of 30 (96.7%), control 19 of 20 (95%), survivors 23 and 102, 204 s
+   PASS  coverage     lines 99.74% (765 of 767), branches 98.54% (202 of 205), 90 s
+   gatesim on synth.v: ten runs pass from three random starts and all ones, 190 s
+
+The ten runs take 7.1 s together, ``random`` 1.7 s of it.

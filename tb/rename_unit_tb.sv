@@ -12,6 +12,8 @@ module rename_unit_tb;
   localparam int JUDGE_FROM = 6;
   localparam int HELD = 3;
   localparam int PLACES = HELD + SLOTS;
+  localparam int INDEX_BITS = 5;
+  localparam int SWEEP_ROUNDS = 150;
 
   localparam bit [11:0] ADDR_CONFIG = 12'h000;
   localparam bit [11:0] ADDR_RESERVE = 12'h004;
@@ -117,7 +119,7 @@ module rename_unit_tb;
   // Traffic knobs, set by the test between clock edges
   typedef enum int {GEN_WORKLOAD, GEN_RANDOM, GEN_MULTI, GEN_NODST, GEN_BANK0} gen_mode_e;
   typedef enum int {WB_OFF, WB_SLOT, WB_RANDOM, WB_FORCED, WB_STEERED} wb_mode_e;
-  typedef enum int {ISS_OFF, ISS_WORKLOAD, ISS_RANDOM, ISS_OLDEST, ISS_YOUNG_FIRST, ISS_COMMITTED} iss_mode_e;
+  typedef enum int {ISS_OFF, ISS_WORKLOAD, ISS_RANDOM, ISS_OLDEST, ISS_YOUNG_FIRST, ISS_COMMITTED, ISS_SWEEP} iss_mode_e;
 
   bit dec_on = 1'b0;
   gen_mode_e gen_mode = GEN_RANDOM;
@@ -222,6 +224,10 @@ module rename_unit_tb;
   // Tags and registers committed from each place and restored by a flush
   bit tag_place_seen[NUM_TAGS][PLACES];
   bit reg_place_seen[BANKS * BANK_REGS][PLACES];
+
+  // Register index bits read back through each tag's map entry, by writeback port
+  bit map_seen[NUM_TAGS][PORTS][INDEX_BITS][2];
+  micro_op sweep_reads[$];
 
   // AXI4-Lite master state
   typedef struct {
@@ -607,6 +613,8 @@ module rename_unit_tb;
         fail($sformatf("operand slot %0d drives data %h without opr_valid", slot, seen));
       else if (opr_valid[slot] && data_known[slot] && seen != data[slot])
         fail($sformatf("operand slot %0d (%s) delivers %h, its producer wrote %h", slot, what, seen, data[slot]));
+      else if (opr_valid[slot] && data_known[slot])
+        note_map_read(request.op, t - 4);
       if (request != null) begin
         if (request.consumer != null)
           if (opr_valid[slot])
@@ -615,6 +623,17 @@ module rename_unit_tb;
           stat_oldest_served++;
       end
     end
+  endfunction
+
+  // Count a read that found its register through the map entry, and not
+  // through the same-cycle bypass
+  function automatic void note_map_read(micro_op op, int issued);
+    int port = op.reg_id / BANK_REGS;
+    int index = op.reg_id % BANK_REGS;
+    if (op.grant_cycle > issued)
+      return;
+    for (int position = 0; position < INDEX_BITS; position++)
+      map_seen[op.tag][port][position][index[position]] = 1'b1;
   endfunction
 
   // Check groups on ren_
@@ -1364,6 +1383,22 @@ module rename_unit_tb;
             present_read(t, slot, request_for(readable[0][$urandom_range(readable[0].size() - 1)]));
         end
       end
+      ISS_SWEEP: begin
+        int slots[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+        int taken[BANKS] = '{0, 0, 0, 0};
+        int next = 0;
+        int position = 0;
+        shuffle(slots);
+        while (position < sweep_reads.size() && next < READ_SLOTS) begin
+          int bank = sweep_reads[position].reg_id / BANK_REGS;
+          if (taken[bank] < 2) begin
+            present_read(t, slots[next++], request_for(sweep_reads[position].tag));
+            taken[bank]++;
+            sweep_reads.delete(position);
+          end else
+            position++;
+        end
+      end
       default: ;
     endcase
   endfunction
@@ -2014,6 +2049,181 @@ module rename_unit_tb;
       endcase
     end
     drain();
+    map_sweep();
+  endtask
+
+  // Count the index bit values that no read has seen through one tag's map
+  // entry, written from one port
+  function automatic int entry_missing(int tag, int port);
+    int missing = 0;
+    for (int position = 0; position < INDEX_BITS; position++)
+      for (int value = 0; value < 2; value++)
+        if (!map_seen[tag][port][position][value])
+          missing++;
+    return missing;
+  endfunction
+
+  // Count the index bit values not read back over every entry and port
+  function automatic int map_missing(bit report = 1'b0);
+    int missing = 0;
+    int shown = 0;
+    for (int tag = 0; tag < NUM_TAGS; tag++)
+      for (int port = 0; port < PORTS; port++) begin
+        int count = entry_missing(tag, port);
+        if (report && count > 0 && shown < 16) begin
+          $display("[%0d] tag %0d: %0d register index bit values from port %0d never read back", cycle, tag, count, port);
+          shown++;
+        end
+        missing += count;
+      end
+    return missing;
+  endfunction
+
+  // Wait until the free queue has released every tag and register
+  task automatic wait_released(string what, int start);
+    while (model.release_queue.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 1000) begin
+        fail($sformatf("%s: the free queue did not empty", what));
+        break;
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  // Write back the oldest micro-ops that the banks can take above the
+  // reserve, so that none is refused. Each result goes to the port on which
+  // its tag misses the most index bit values, and each port takes its
+  // results in random order, since the register that a bank gives out is
+  // the implementation's choice. Every result is read back, then retired.
+  task automatic sweep_phase(string what, int start);
+    int depth = 0;
+    int room[BANKS];
+    int total = 0;
+    int count = 0;
+    int in_window = window.size();
+    int remaining = 0;
+    int order[$];
+    bit queued[$];
+    micro_op ops[$];
+    micro_op lists[PORTS][$];
+
+    // Size the phase from the free counts
+    wait_released(what, start);
+    for (int value = 0; value <= MAX_DEPTH; value++)
+      if (model.depth_set[value])
+        depth = value;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      room[bank] = model.free_count[bank] > depth ? model.free_count[bank] - depth : 0;
+      total += room[bank];
+    end
+    count = in_window < total ? in_window : total;
+    if (count == 0) begin
+      fail($sformatf("%s: no bank has a free register above the reserve", what));
+      return;
+    end
+
+    // Steer each result to a port
+    for (int position = 0; position < count; position++) begin
+      ops.push_back(window[position]);
+      order.push_back(position);
+      queued.push_back(1'b0);
+    end
+    order.shuffle();
+    foreach (order[index]) begin
+      micro_op op = ops[order[index]];
+      int first = $urandom_range(PORTS - 1);
+      int best = -1;
+      int best_missing = -1;
+      for (int step = 0; step < PORTS; step++) begin
+        int port = (first + step) % PORTS;
+        if (room[port] > 0 && entry_missing(op.tag, port) > best_missing) begin
+          best = port;
+          best_missing = entry_missing(op.tag, port);
+        end
+      end
+      op.wb_port = best;
+      room[best]--;
+      lists[best].push_back(op);
+    end
+    for (int port = 0; port < PORTS; port++)
+      lists[port].shuffle();
+
+    // Present the results, and queue a read of each one granted
+    remaining = count;
+    while (remaining > 0) begin
+      for (int port = 0; port < PORTS; port++)
+        if (lists[port].size() > 0)
+          wb_force[port] = lists[port].pop_front();
+      @(posedge clk);
+      foreach (ops[position]) begin
+        micro_op op = ops[position];
+        if (queued[position] || op.at_port)
+          continue;
+        if (op.granted) begin
+          sweep_reads.push_back(op);
+          queued[position] = 1'b1;
+          remaining--;
+        end else if (op.refused) begin
+          op.refused = 1'b0;
+          lists[op.wb_port].push_back(op);
+        end
+      end
+      if (cycle - start > 1000) begin
+        fail($sformatf("%s: %0d results were not granted", what, remaining));
+        return;
+      end
+    end
+
+    // Read every result back, then retire the phase
+    while (sweep_reads.size() > 0)
+      @(posedge clk);
+    wait_cycles(5);
+    ret_on = 1'b1;
+    while (window.size() > in_window - count && cycle - start < 1000)
+      @(posedge clk);
+    ret_on = 1'b0;
+  endtask
+
+  // Rename a destination for every free tag, then write back, read and
+  // retire them in phases
+  task automatic sweep_round(int round);
+    bit has_dst[$];
+    bit last[$];
+    int start = cycle;
+    string what = $sformatf("map sweep round %0d", round);
+    wait_released(what, start);
+    repeat (model.free_tags()) begin
+      has_dst.push_back(1'b1);
+      last.push_back(1'b1);
+    end
+    queue_program(has_dst, last, $urandom_range(ARCH_REGS - 1));
+    wait_renamed(what, start);
+    while (window.size() > 0 && cycle - start < 1000)
+      sweep_phase(what, start);
+    if (window.size() > 0)
+      fail($sformatf("%s: %0d micro-ops did not retire", what, window.size()));
+  endtask
+
+  // Read every tag's map entry back with each value of every register index
+  // bit, written from every port
+  task automatic map_sweep();
+    int values = NUM_TAGS * PORTS * INDEX_BITS * 2;
+    traffic_off();
+    wb_mode = WB_FORCED;
+    iss_mode = ISS_SWEEP;
+    ren_percent = 100;
+    ret_percent = 100;
+    ret_whole = 1'b0;
+    set_depth(RESET_DEPTH);
+    $display("[%0d] map sweep: %0d of %0d index bit values read back by random traffic", cycle, values - map_missing(), values);
+    for (int round = 0; round < SWEEP_ROUNDS && map_missing() > 0; round++) begin
+      sweep_round(round);
+      $display("[%0d] map sweep round %0d: %0d index bit values not read back yet", cycle, round, map_missing());
+    end
+    if (map_missing(1'b1) > 0)
+      fail($sformatf("%0d of %0d index bit values were never read back through the map", map_missing(), values));
+    traffic_off();
   endtask
 
   // Drive the free counts to the given values with results outside the window
@@ -2846,7 +3056,11 @@ module rename_unit_tb;
     case (test_name)
       "workload": test_workload(0);
       "workload3": test_workload(3);
-      "random": test_random();
+      "random": begin
+        // Allow for the map sweep, at most 150 rounds of about 110 cycles
+        cycle_limit = 20000;
+        test_random();
+      end
       "reserve": test_reserve();
       "flush": begin
         // Allow for the place sweep, about 10,000 cycles
@@ -2888,6 +3102,8 @@ module rename_unit_tb;
       for (int slot = 0; slot < READ_SLOTS; slot++)
         rd_sent[ring][slot] = null;
     end
+    foreach (map_seen[tag, port, position, value])
+      map_seen[tag][port][position][value] = 1'b0;
     $display("[0] test %s, clk period %.3f ns", test_name, period_ns);
     fork
       run_test();
