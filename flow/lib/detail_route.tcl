@@ -7,10 +7,8 @@ load_stage global_route
 
 # Route on M2 to M7
 # The layers come from the routing set-up, and M8 and M9 carry the supply
-# straps only. The first full pass keeps the first round only: on the present
-# overflow that round alone takes about an hour and leaves over 100,000
-# violations, which later rounds cannot clear in hours.
-detailed_route -output_drc $flow(reports)/route_drc.rpt -save_guide_updates -droute_end_iter 1 -verbose 1
+# straps only.
+detailed_route -output_drc $flow(reports)/route_drc.rpt -save_guide_updates -verbose 1
 
 # Check the antenna rules on the routed wires
 # The kit's technology LEF gives no antenna rules and the library no diode, so

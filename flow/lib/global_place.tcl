@@ -9,6 +9,46 @@ load_stage floorplan
 # Buffer the ports
 buffer_ports
 
+# Fence each port buffer with the unit that it serves
+# Left out of the groups, the port buffers were pushed out of every fence, up to
+# 90 um from their pins, and the operand outputs crossed the macro row twice
+# (run P10).
+set group_of [dict create]
+foreach group [[block] getGroups] {
+    foreach inst [$group getInsts] {
+        dict set group_of [$inst getName] $group
+    }
+}
+set fenced_buffers 0
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {[dict exists $group_of [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        foreach other [$buffer getITerms] {
+            set inner [$other getNet]
+            if {[$other getSigType] in {POWER GROUND} || $inner eq "NULL" || $inner eq $net || [dict exists $group_of [$buffer getName]]} {
+                continue
+            }
+            foreach peer [$inner getITerms] {
+                set name [[$peer getInst] getName]
+                if {[dict exists $group_of $name]} {
+                    [dict get $group_of $name] addInst $buffer
+                    dict set group_of [$buffer getName] [dict get $group_of $name]
+                    incr fenced_buffers
+                    break
+                }
+            }
+        }
+    }
+}
+puts "global_place: $fenced_buffers port buffers joined the fence of their unit"
+
 # Place for timing
 # The timing-driven passes keep no buffers, since a jump in cell area late in
 # placement made the placer diverge. The repair stage buffers for real.

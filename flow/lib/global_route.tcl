@@ -10,15 +10,19 @@ read_sdc $design(sdc)
 set_propagated_clock [all_clocks]
 
 # Route globally
-# The present floorplan overflows by about 95,000 after 30 rounds of rip-up
-# (M2, M4 and M6), so the route goes on with its overflow after ten rounds and
-# detailed routing shows what remains.
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $flow(reports)/congestion.rpt -verbose
+report_stage global_route_unrepaired global_routing
 
-# Report on global-route parasitics
-# Repair on the incremental global route spent over 20 minutes in its first
-# repair_design pass on this overflowing route, so the first full pass goes on
-# with the tree stage's repairs.
+# Repair on global-route parasitics
+# The incremental route follows every buffer and resized cell, and the
+# legalizer makes room for them.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $design(setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $design(hold_margin) -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow(reports)/congestion_repaired.rpt
+
 report_stage global_route global_routing
 save_stage global_route
 stage_end

@@ -71,8 +71,11 @@ proc report_stage {name {parasitics placement}} {
             }
             set area [expr {double([$box getDX]) * [$box getDY]}]
             set inside [expr {$inside + $area}]
-            if {[string match $pattern [$inst getName]]} {
-                set members [expr {$members + $area}]
+            foreach member $pattern {
+                if {[string match $member [$inst getName]]} {
+                    set members [expr {$members + $area}]
+                    break
+                }
             }
         }
         set box_area [expr {double($x1 - $x0) * ($y1 - $y0)}]

@@ -167,6 +167,29 @@ set operand_y1 [expr {$core_y0 + ceil(($row_top + $design(macro_halo) - $core_y0
 set operand_free [expr {($operand_x1 - $operand_x0) * ($operand_y1 - $core_y0) - 8 * $macro_width * $macro_height}]
 fence operands $operand_x0 $core_y0 $operand_x1 $operand_y1 u_operand_read.* $operand_free 0.55
 
+# Fence the rename stage and tag free list into the north of the west end
+# Left free, the tag free list followed the map's clear lines east, and its
+# pick logic stretched over the whole strip (-423 ps at global route, run P9).
+set rename_area 0.0
+foreach inst [concat [find_insts u_rename_stage.*] [find_insts u_tag_free_list.*]] {
+    set master [$inst getMaster]
+    set rename_area [expr {$rename_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+}
+set rename_x1 [snap [expr {$row_x0 - $design(macro_halo)}] $tech(site_width)]
+set rename_height [expr {$rename_area / 0.55 / ($rename_x1 - $core_x0)}]
+set rename_y0 [expr {$core_y1 - ceil($rename_height / $tech(row_height)) * $tech(row_height)}]
+fence rename $core_x0 $rename_y0 $rename_x1 $core_y1 {u_rename_stage.* u_tag_free_list.*} \
+    [expr {($rename_x1 - $core_x0) * ($core_y1 - $rename_y0)}] 0.55
+
+# Fence the allocators of banks 2 and 3 into the east end
+# Ports 2 and 3 enter east of the macro row. Left free, these allocators went
+# west after the retire stage, and their write data crossed the row twice (run
+# P9). The west end has no room for such a fence, and the allocators of banks 0
+# and 1 stay west beside their pins unaided.
+set allocator_y1 [expr {$core_y0 + ceil(($row_y0 + 0.5 * $macro_height - $core_y0) / $tech(row_height)) * $tech(row_height)}]
+fence allocators $operand_x1 $core_y0 $core_x1 $allocator_y1 {gen_alloc??2??.* gen_alloc??3??.*} \
+    [expr {($core_x1 - $operand_x1) * ($allocator_y1 - $core_y0)}] 0.55
+
 # Place one cell at the free site nearest to a point and hold it there
 proc place_beside {pattern x y} {
     set insts [find_insts $pattern]

@@ -161,7 +161,10 @@ close $channel
 # Write the routing rules
 set channel [open $out/routing.tcl w]
 puts $channel "set_routing_layers -signal M2-M7 -clock M4-M7"
-puts $channel "set_global_routing_layer_adjustment M2-M7 0.25"
+# M2 to M4 keep a quarter of their tracks for pin access. M5 to M7 reach no
+# cell pin, and over the macros M6 is the only horizontal layer.
+puts $channel "set_global_routing_layer_adjustment M2-M4 0.25"
+puts $channel "set_global_routing_layer_adjustment M5-M7 0.10"
 close $channel
 
 # List the Liberty views by corner and Vt
