@@ -14,12 +14,17 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 report_stage global_route_unrepaired global_routing
 
 # Repair on global-route parasitics
-# The incremental route follows every buffer and resized cell, and the
-# legalizer makes room for them.
-global_route -start_incremental
+# Nets of new buffers are estimated from placement until the incremental route
+# after legalization. Repair inside an incremental route spent over 15 minutes
+# in the first pass of repair_design without finishing (run P11).
 repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow(reports)/congestion_repair_design.rpt
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $design(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $design(hold_margin) -max_buffer_percent 20
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow(reports)/congestion_repaired.rpt
 
