@@ -10,23 +10,26 @@ read_sdc $design(sdc)
 set_propagated_clock [all_clocks]
 
 # Route globally
+# Every call of global_route sets the rip-up rounds and the overflow rule anew,
+# so each incremental call repeats them. Left at the default of 50 rounds, the
+# first incremental route after repair ran over 15 minutes on a route with
+# 636 overflows (run P11).
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $flow(reports)/congestion.rpt -verbose
 report_stage global_route_unrepaired global_routing
 
 # Repair on global-route parasitics
 # Nets of new buffers are estimated from placement until the incremental route
-# after legalization. Repair inside an incremental route spent over 15 minutes
-# in the first pass of repair_design without finishing (run P11).
+# after legalization.
 repair_design
-global_route -start_incremental
+global_route -start_incremental -congestion_iterations 10 -allow_congestion
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow(reports)/congestion_repair_design.rpt
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $flow(reports)/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $design(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $design(hold_margin) -max_buffer_percent 20
-global_route -start_incremental
+global_route -start_incremental -congestion_iterations 10 -allow_congestion
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow(reports)/congestion_repaired.rpt
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $flow(reports)/congestion_repaired.rpt
 
 report_stage global_route global_routing
 save_stage global_route
