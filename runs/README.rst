@@ -28,10 +28,18 @@ P8    map registers in tag order  cts       +1.5        0.0        +13.3 / +8.4 
 P8    global route                grt       -411.9      -138,548   -68.6 / -79.1                66,973    n/a      7,503
 P9    map in slices               cts       -74.8       -472.0     +12.8 / +9.8                 n/a       n/a      7,287
 P9    global route                grt       -423.5      -276,276   -66.6 / -78.8                14,965    n/a      7,287
+P10   rename, allocator fences    repair    -5.7        -5.7       -4.4 / -7.7                  n/a       n/a      6,864
+P11   port buffers fenced         cts       -136.8      -573.8     +15.1 / +9.4                 n/a       n/a      7,244
+P11   global route, unrepaired    grt       -227.2      -64,813    -55.6 / -84.1                636       n/a      7,244
+S2    second full pass, placed    placed    -31.5       -1,054.8   -8.2 / -8.8                  n/a       n/a      6,868
+S2    clock tree                  cts       +0.9        0.0        +17.0 / +9.3                 n/a       n/a      7,265
+S2    global route, repaired      grt       -40.5       -577.4     +18.0 / -21.6                651       n/a      7,454
+S2    detailed route, round 0     drt       n/a         n/a        n/a                          651       69,880   7,454
 ====  ==========================  ========  ==========  =========  ===========================  ========  =======  ==========
 
 Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,
 ``p2-placed.rst``, ``p3-placed.rst``, ``p4-operand-fence.rst``,
 ``f1-first-pass.rst``, ``p6-rename-fence.rst``,
-``p7-lower-utilization.rst``, ``p8-map-registers.rst`` and
-``p9-map-slices.rst``.
+``p7-lower-utilization.rst``, ``p8-map-registers.rst``,
+``p9-map-slices.rst``, ``p11-fences.rst`` (P10 to P12) and
+``s2-full-pass.rst``.

@@ -1,5 +1,5 @@
 P8: map registers in tag order and tie cells beside the macro pins (trial)
-=========================================================================
+==========================================================================
 
 A trial on the frozen RTL of commit 7443591 with two floorplan changes, run by
 ``make global_route`` at 8 threads in a folder of its own. The map's 1,024

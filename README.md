@@ -8,98 +8,106 @@ registers of four retiring micro-ops. It is built on ASAP7 at 800 MHz as a 4:1
 strip with eight fakeregfile_64x64 macros, two for each of the four register
 banks, and the map in flops.
 
-![Placed layout, run F1](runs/f1-placed.png)
+![Layout after global route, run S2](runs/s2-global-route.png)
 
-The block is **not signed off**. The first full pass (run F1) takes the
-frozen RTL through placement, the clock tree and global routing, but the
-global route overflows by 89,790 and the first round of detailed routing
-leaves 437,315 violations. The routed database, its GDS and the whole
-sign-off run on them (S1) are not part of this state (see Status).
+The block is **not signed off**. Run S2, `make signoff` from a clean
+checkout of commit 9cb33a4, takes the block through placement, the clock tree
+and a global route that overflows by 651 (89,790 in the first full pass, F1),
+and was in detailed routing when this state was recorded. Its routed database,
+GDS and the whole sign-off run on them are not part of this state (see
+Status).
 
 ## RTL freeze
 
-The RTL is frozen at commit 7443591. Later RTL changes need a reason from a
-report, the review table or a failing test.
+The RTL was frozen at commit 7443591. One change followed, with its reason
+from a report: the map's lookup is split into eight `map_slice` instances of
+sixteen tags (commit da594e8), since synthesis of the map as one module
+paired tags from opposite ends of the north band and the map's wiring could
+not be routed (runs P8 and P9). `make equiv-map` proves the sliced map equal,
+cycle for cycle, to the frozen one at 128 and 160 tags.
 
-At 52% starting utilization the frozen RTL gives this outline, which can join
-the limits as a goal on `die_area_um2`:
+At 52% starting utilization the RTL gives this outline (run S2):
 
 | Item | Value |
 |---|---|
-| Synthesized cell area | 5,926.7 um2 (47,403 cells), macros 1,872.6 um2 |
-| Core | 244.944 x 61.290 um, 15,012.6 um2 (aspect 4.00) |
-| Die | 247.536 x 63.450 um, 15,706.2 um2 |
+| Synthesized cell area | 5,791.8 um2 (45,781 cells), macros 1,872.6 um2 |
+| Core | 242.838 x 60.750 um, 14,752.4 um2 (aspect 4.00) |
+| Die | 245.430 x 62.910 um, 15,440.0 um2 |
 
 ## Targets against results
 
-Figures come from the run named in the last column (records in `runs/`).
-F1 was built by `make final` in a fresh clone with an empty `build/`, from
-the RTL of commit 7443591; its global route and detailed route stages were
-rerun from commits b4b4e30 and ffe13a5 (see `runs/f1-first-pass.rst`). B4
-comes from the clean-checkout `make ci` of commit df89133, and `make ci` of
-commit 21e42c3 passed on a clean checkout in 28 minutes. There is one level, so the flat
-timing of the sign-off command is the sign-off timing. The macro has a
-typical-only Liberty view, so every timing figure that includes a macro
-path is an estimate.
+Figures come from the run named in the last column (records in `runs/`). S2
+is `make signoff THREADS=8 RECORD=1` in a fresh clone of commit 9cb33a4 with an
+empty `build/`. B5 comes from the clean-checkout `make ci` of commit 9cb33a4,
+which passed in 28 minutes, and the gate-level run beside it. There is
+one level, so the flat timing of the sign-off command is the sign-off timing.
+The macro has a typical-only Liberty view, so every timing figure that
+includes a macro path is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | WNS -0.4 ps, TNS -0.4 ps after the clock tree; -287.7 ps on global-route parasitics (estimates) | F1 |
-| Hold at SS and FF | met | +14.1 ps SS, +9.6 ps FF after the clock tree; -81.8 ps FF on global-route parasitics | F1 |
-| Sustained rename rate | 3.2 G renames/s | 3.2 | B4 (`+test=workload`) |
-| Operand reads per cycle | 8 | 8.0 | B4 |
-| Allocations per cycle | 4 | 4.0 | B4 |
-| Placed cells | about 50,000 | 53,366 after placement, 57,374 after the clock tree (without taps) | F1 |
-| Outline | 4:1 at 52% starting utilization | core 244.9 x 61.3 um, 52.0% | F1 |
-| Vt mix | SLVT at most 32% of cells | 0.8% SLVT | F1 (clock tree) |
+| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | WNS +0.9 ps after the clock tree; -40.5 ps, TNS -577.4 ps on global-route parasitics after repair (estimates) | S2 |
+| Hold at SS and FF | met | +17.0 ps SS, +9.3 ps FF after the clock tree; +18.0 ps SS, -21.6 ps FF on global-route parasitics | S2 |
+| Sustained rename rate | 3.2 G renames/s | 3.2 | B5 (`+test=workload`) |
+| Operand reads per cycle | 8 | 8.0 | B5 |
+| Allocations per cycle | 4 | 4.0 | B5 |
+| Placed cells | about 50,000 | 50,466 after placement, 54,410 after the clock tree, 56,528 at global route (without taps) | S2 |
+| Outline | 4:1 at 52% starting utilization | core 242.8 x 60.8 um, 52.0% | S2 |
+| Macro clock advance | about 30 ps at FF | 27.7 to 36.3 ps | S2 |
 | Static IR drop | within 3% per rail | 2.28% VDD, 2.15% VSS (flow, before routing, 20% toggle rate) | F1 |
-| Routing | signals on M1 to M7, clean | global route overflow 89,790; detailed route not finished | F1 |
-| Scan | eight chains shift intact | pass on the clock tree netlist (679, 680 and 66 flops) | F1 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (101 equivalent) | B4 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | B4 |
-| Gate-level simulation | bench passes on the netlists | passes on the synthesized netlist from three random starts and all ones | F1 (`--only gatesim`) |
-| Structure, equivalence, crossings | pass | pass on the clock tree database | F1 (`--only`) |
-| Whole sign-off | `SIGNOFF PASS` | not run | - |
+| Routing | signals on M1 to M7, clean | global route overflow 651; detailed route not finished | S2 |
+| Scan | eight chains shift intact | pass on the F1 clock tree netlist (679, 680 and 66 flops) | F1 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (23 unreachable, 102 equivalent) | B5 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | B5 |
+| Gate-level simulation | bench passes on the netlists | passes on the synthesized netlist from three random starts and all ones | B5 |
+| Whole sign-off | `SIGNOFF PASS` | not run on a routed database | - |
 
 ## Status
 
 Closed:
 - Block specification, interface description and design review table
   (`doc/`), with each review case R1 to R14 tied to its run.
-- Full-size RTL, frozen, with the macro model; the self-checking testbench
-  with its reference model (ten runs, `BENCH PASS`); mutants, coverage and
+- Full-size RTL with the macro model, and the sliced map proved equal to the
+  frozen one; the self-checking testbench with its reference model (ten
+  runs, `BENCH PASS`, with a sweep of every map entry); mutants, coverage and
   the four-state reset run in CI.
-- The project's own Tcl flow through detailed routing: floorplan, power
-  grid, scan insertion and stitching, placement, clock tree with the macro
-  clock advance, and global and detailed routing on M2 to M7, with a
-  database saved after each stage. The final stage (fill, OpenRCX
-  extraction, final netlist and KLayout stream-out) is written but has not
-  run yet.
+- The project's own Tcl flow: floorplan with the map registers in tag order
+  and the macro tie cells beside their pins, power grid, scan insertion and
+  stitching, placement in fences (map, operand read, rename stage and tag
+  free list, allocators of banks 2 and 3, each port buffer with its unit),
+  clock tree with the macro clock advance, global route with repair of
+  design, setup and hold on its parasitics, detailed routing on M2 to M7,
+  and the final stage (fill, OpenRCX extraction, final netlist, KLayout
+  stream-out). A database is saved after each stage.
+- The global route overflow, 89,790 in F1, is 651 in S2, after the map was
+  sliced and placed in tag order and the port buffers fenced (runs P8 to
+  P11).
+- Hand-off views: `make views` writes the LEF abstract, a Liberty model for
+  each corner in a session of its own, and the SDC without driving cells, and
+  collects them with the GDS, netlist and SPEF.
 - The project's own checks: scan shift through the eight chains, four-state
-  reset run, Vt share, outline, stage margins and parasitic correlation.
+  reset run, Vt share, outline, stage margins, parasitic correlation, map
+  equivalence and the floorplan check (which now reads routed wires too).
   Each rejected its bad input when it was written, and
-  `make checks-fail-all` repeats that. The stage margin and parasitic checks
-  have not run on the block yet, since they need the final database.
+  `make checks-fail-all` repeats that.
 
 Open:
-- Routing. The global route overflows by 89,790 (M2, M4 and M6), in and
-  beside the map band over the east half of the macro row. A west-end fence
-  (P6) cut it by 4% and a 45% outline (P7) by a third, so the map's wiring
-  must change before the block can route. Detailed routing of F1 was cut to
-  its first rounds; the first left 437,315 violations.
-- The whole sign-off run on a routed and streamed database (S1), and the
-  project's own checks on it: stage margins and parasitic correlation, and
-  the per-layer unit R and C fit into the technology set-up.
-- Repair at global route, which stalled on the overflowing route.
-- The macro clock advance came out 12 to 39 ps at FF in F1 rather than an
-  even 30 ps. The flow now picks the taps of all bank pairs together, which
-  gave 24 to 43 ps on the F1 placement in a trial, not yet in a full run. The
-  register leaves spread over 71 ps at FF.
-- Placed cells stand 7% over the planned 50,000 after placement, and 15%
-  after the clock tree and hold repair.
-- The hand-off views (LEF abstract and Liberty timing views).
-- `scripts/check_floorplan.tcl` reads wires with a method that this OpenROAD
-  lacks, so it can run on unrouted databases only.
+- Detailed routing, the final stage and the whole sign-off run of S2 on its
+  routed and streamed database, with the project's own checks on it (stage
+  margins, parasitic correlation, scan shift on the final netlist) and the
+  per-layer unit R and C fit into the technology set-up. `make views` has run
+  only on a clock tree database.
+- Setup at global route misses by 40.5 ps on the allocation path from the
+  retire stage's release queue into the free count of bank 1, part of whose
+  allocator sits east along the shared release buses; a fence for the
+  allocators of banks 0 and 1 made global placement diverge (P12). Hold at
+  FF misses by 21.6 ps on global-route parasitics.
+- The remaining overflow of 651 lies over the macros of banks 1 and 2, where
+  M6 is the only horizontal layer.
+- Placed cells stand 1% over the planned 50,000 after placement and 13% at
+  global route.
+- Mutant 23 of the sliced map shows only when two ports write one tag in a
+  cycle, which the interface forbids, so no legal test reaches it.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -119,6 +127,8 @@ The project needs these tools, as installed on the machine:
 | `make ci` | the test command: bench, mutants and coverage through `signoff`, the four-state run and its failing copies, the flow through global placement with its checks, `signoff --early`, and the floorplan check |
 | `make signoff` | every stage to GDS, the sign-off command on the final database and GDS, and the project's own checks beside it (`RECORD=1` renews `runs/signoff.csv`) |
 | `make final` | synthesis, floorplan, placement, clock tree, routing, fill, extraction and GDS |
+| `make views` | the hand-off views (LEF, Liberty per corner, SDC, with the GDS, netlist and SPEF) in `build/flow/views/` |
+| `make equiv-map` | proves the sliced map equal to the frozen map of commit 7443591 |
 | `make checks-fail-all` | shows that each own check rejects its bad inputs |
 | `make bench`, `make mutants`, `make coverage` | one sign-off group at a time |
 | `make model` | the two Murphi protocol models (outside CI) |
