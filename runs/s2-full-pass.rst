@@ -57,5 +57,28 @@ Findings
 - The first round of detailed routing left 69,880 violations (437,315 in
   F1), most of them end-of-line keep-outs (20,340) and shorts (7,330) on M2.
 
+A sign-off run with ``--only structure,equiv,rtl`` on the global route
+database, from a copy of the configuration that names that database, passed
+structure and equiv and failed rtl:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 460 s
+         fail outputs: 173 of 779 outputs differ from the RTL: ren_valid, ren_dst[0], ...
+         fail registers: 872 of 4843 registers' next states differ from the RTL: ...
+         note: 10 registers of the RTL have no partner: wb_reg[26], wb_reg[12],
+           u_rename_stage.decode_entry[1][90], u_rename_stage.decode_entry[0][90], wb_reg[27] and 5 more
+
+Synthesis removed the ten registers (the bank bits of ``wb_reg`` that are 1
+in every grant, and bits 88 to 90 of both decode entries), and the registers
+of the rename stage (out_entry 329, spec_map 256, decode_entry 176), the tag
+free list's buffer (56) and 32 counter bits that follow them cannot be
+matched. The F1 clock tree database failed the same way in a trial. Bits 88
+to 90 of a decode entry are its ``uop_valid[3:1]``, which the rename stage
+uses, yet the synthesized netlist holds bits 0 to 87 only. With the keep
+attribute set on every flop after ``proc``, a trial synthesis kept four more
+flops (the ``wb_reg`` bits, which had been merged into equal registers) but
+still dropped those six, so their cause is not found yet.
+
 When this record was written detailed routing was in its later rounds, and
 the final stage, the views and the sign-off run had not started.

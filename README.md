@@ -60,6 +60,7 @@ includes a macro path is an estimate.
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (23 unreachable, 102 equivalent) | B5 |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | B5 |
 | Gate-level simulation | bench passes on the netlists | passes on the synthesized netlist from three random starts and all ones | B5 |
+| Structure, equivalence, RTL comparison | pass | structure and equiv pass, rtl fails (872 registers, 173 outputs) on the global route database | S2 (`--only`) |
 | Whole sign-off | `SIGNOFF PASS` | not run on a routed database | - |
 
 ## Status
@@ -102,6 +103,12 @@ Open:
   allocator sits east along the shared release buses; a fence for the
   allocators of banks 0 and 1 made global placement diverge (P12). Hold at
   FF misses by 21.6 ps on global-route parasitics.
+- The sign-off command's RTL comparison fails on the S2 global route
+  database (`--only structure,equiv,rtl`: structure and equiv pass). Synthesis
+  dropped ten RTL registers, the constant bank bits of `wb_reg` and bits 88
+  to 90 of both decode entries, so 872 registers of the rename stage, the
+  tag free list and the counters that follow them cannot be matched.
+  Synthesis must keep every RTL register.
 - The remaining overflow of 651 lies over the macros of banks 1 and 2, where
   M6 is the only horizontal layer.
 - Placed cells stand 1% over the planned 50,000 after placement and 13% at
