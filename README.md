@@ -54,6 +54,7 @@ includes a macro path is an estimate.
 | Placed cells | about 50,000 | 50,466 after placement, 54,410 after the clock tree, 56,528 at global route (without taps) | S2 |
 | Outline | 4:1 at 52% starting utilization | core 242.8 x 60.8 um, 52.0% | S2 |
 | Macro clock advance | about 30 ps at FF | 27.7 to 36.3 ps | S2 |
+| Vt mix | SLVT at most 32% of cells | 1.5% SLVT at global route | S2 |
 | Static IR drop | within 3% per rail | 2.28% VDD, 2.15% VSS (flow, before routing, 20% toggle rate) | F1 |
 | Routing | signals on M1 to M7, clean | global route overflow 651; detailed route not finished | S2 |
 | Scan | eight chains shift intact | pass on the F1 clock tree netlist (679, 680 and 66 flops) | F1 |
@@ -83,9 +84,10 @@ Closed:
 - The global route overflow, 89,790 in F1, is 651 in S2, after the map was
   sliced and placed in tag order and the port buffers fenced (runs P8 to
   P11).
-- Hand-off views: `make views` writes the LEF abstract, a Liberty model for
-  each corner in a session of its own, and the SDC without driving cells, and
-  collects them with the GDS, netlist and SPEF.
+- The hand-off view target: `make views` writes the LEF abstract, a Liberty
+  model for each corner in a session of its own, and the SDC without driving
+  cells, and collects them with the GDS, netlist and SPEF. It has run on a
+  clock tree database with estimated parasitics only.
 - The project's own checks: scan shift through the eight chains, four-state
   reset run, Vt share, outline, stage margins, parasitic correlation, map
   equivalence and the floorplan check (which now reads routed wires too).
