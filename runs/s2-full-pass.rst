@@ -73,12 +73,19 @@ Synthesis removed the ten registers (the bank bits of ``wb_reg`` that are 1
 in every grant, and bits 88 to 90 of both decode entries), and the registers
 of the rename stage (out_entry 329, spec_map 256, decode_entry 176), the tag
 free list's buffer (56) and 32 counter bits that follow them cannot be
-matched. The F1 clock tree database failed the same way in a trial. Bits 88
-to 90 of a decode entry are its ``uop_valid[3:1]``, which the rename stage
-uses, yet the synthesized netlist holds bits 0 to 87 only. With the keep
-attribute set on every flop after ``proc``, a trial synthesis kept four more
-flops (the ``wb_reg`` bits, which had been merged into equal registers) but
-still dropped those six, so their cause is not found yet.
+matched. The F1 clock tree database failed the same way in a trial.
+
+Cause, from a synthesis of the rename stage alone: Yosys infers each of the
+two-entry arrays ``decode_entry`` and ``out_entry`` as a memory, and
+``opt_mem`` removes the lanes that every write holds at 0 (``decode_entry:
+removing const-0 lane 0``, lanes 1 and 3 too: bits of ``dst_position`` that
+are always 0). The memory is then mapped to flops numbered over the remaining
+88 bits, so every bit of a decode entry carries the name of another, and
+``decode_entry[*][88]`` to ``[90]`` have no partner. The four ``wb_reg`` bits
+are bank bits that equal the grant register and were merged into it; a keep
+attribute on every flop after ``proc`` kept those four in a trial synthesis.
+Synthesis must map such arrays to flops before ``opt_mem`` and keep equal
+registers apart; neither change has run yet.
 
 When this record was written detailed routing was in its later rounds, and
 the final stage, the views and the sign-off run had not started.

@@ -106,11 +106,13 @@ Open:
   allocators of banks 0 and 1 made global placement diverge (P12). Hold at
   FF misses by 21.6 ps on global-route parasitics.
 - The sign-off command's RTL comparison fails on the S2 global route
-  database (`--only structure,equiv,rtl`: structure and equiv pass). Synthesis
-  dropped ten RTL registers, the constant bank bits of `wb_reg` and bits 88
-  to 90 of both decode entries, so 872 registers of the rename stage, the
-  tag free list and the counters that follow them cannot be matched.
-  Synthesis must keep every RTL register.
+  database (`--only structure,equiv,rtl`: structure and equiv pass), with 872
+  registers and 173 outputs that differ. Yosys infers the rename stage's
+  two-entry arrays as memories and `opt_mem` drops their constant-0 lanes,
+  so the flops of a decode entry are numbered over 88 of its 91 bits and
+  match the wrong RTL bits; four `wb_reg` bank bits were merged into the
+  equal grant registers. Synthesis must map such arrays to flops first and
+  keep equal registers apart (not yet run).
 - The remaining overflow of 651 lies over the macros of banks 1 and 2, where
   M6 is the only horizontal layer.
 - Placed cells stand 1% over the planned 50,000 after placement and 13% at
