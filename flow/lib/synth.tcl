@@ -25,6 +25,16 @@ foreach macro $design(macros) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design(top)
 
+# Map arrays to flops and keep every register
+# As memories, the rename stage's two-entry arrays lost their constant-0 lanes
+# in opt_mem and their flops were numbered over the remaining bits, and equal
+# registers were merged, so the sign-off RTL comparison matched the wrong bits
+# (run S2).
+yosys proc
+memory_collect
+memory_map
+setattr -set keep 1 {t:$dff t:$dffe t:$sdff t:$sdffe t:$sdffce t:$adff t:$adffe t:$aldff t:$dffsr}
+
 # Elaborate each module with fast carry chains
 synth -top $design(top) -noabc -extra-map +/choices/kogge-stone.v
 opt_clean -purge
