@@ -84,8 +84,17 @@ are always 0). The memory is then mapped to flops numbered over the remaining
 ``decode_entry[*][88]`` to ``[90]`` have no partner. The four ``wb_reg`` bits
 are bank bits that equal the grant register and were merged into it; a keep
 attribute on every flop after ``proc`` kept those four in a trial synthesis.
-Synthesis must map such arrays to flops before ``opt_mem`` and keep equal
-registers apart; neither change has run yet.
+Synthesis now maps arrays to flops right after ``proc`` and keeps every flop
+(commit 3be5d31). A synthesis and floorplan of that commit in a folder of its
+own, checked by the sign-off command with ``--only rtl`` on the floorplan
+database:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 183 s
+
+The decode entry flops then carry bits 2 and 4 to 90, the three constant-0
+bits being gone under their own names. The full flow has not run on it.
 
 When this record was written detailed routing was in its later rounds, and
 the final stage, the views and the sign-off run had not started.

@@ -111,8 +111,10 @@ Open:
   two-entry arrays as memories and `opt_mem` drops their constant-0 lanes,
   so the flops of a decode entry are numbered over 88 of its 91 bits and
   match the wrong RTL bits; four `wb_reg` bank bits were merged into the
-  equal grant registers. Synthesis must map such arrays to flops first and
-  keep equal registers apart (not yet run).
+  equal grant registers. Commit 3be5d31 maps arrays to flops before memory
+  optimization and keeps every register; a synthesis and floorplan with it
+  passed the rtl check (6 of 6 items, `--only rtl` on the floorplan
+  database), but the full flow has not run on it.
 - The remaining overflow of 651 lies over the macros of banks 1 and 2, where
   M6 is the only horizontal layer.
 - Placed cells stand 1% over the planned 50,000 after placement and 13% at
