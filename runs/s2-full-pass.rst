@@ -56,6 +56,7 @@ Findings
   queue into the free count of bank 1, as in P11.
 - The first round of detailed routing left 69,880 violations (437,315 in
   F1), most of them end-of-line keep-outs (20,340) and shorts (7,330) on M2.
+  The second left 36,672 and the third 36,093, each in about 25 minutes.
 
 A sign-off run with ``--only structure,equiv,rtl`` on the global route
 database, from a copy of the configuration that names that database, passed
