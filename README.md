@@ -39,7 +39,9 @@ At 52% starting utilization the RTL gives this outline (run S2):
 Figures come from the run named in the last column (records in `runs/`). S2
 is `make signoff THREADS=8 RECORD=1` in a fresh clone of commit 9cb33a4 with an
 empty `build/`. B5 comes from the clean-checkout `make ci` of commit 9cb33a4,
-which passed in 28 minutes, and the gate-level run beside it. There is
+which passed in 28 minutes, and the gate-level run beside it. `make ci` of
+commit 3be5d31, with the new synthesis, passed on a clean checkout in 29
+minutes. There is
 one level, so the flat timing of the sign-off command is the sign-off timing.
 The macro has a typical-only Liberty view, so every timing figure that
 includes a macro path is an estimate.
