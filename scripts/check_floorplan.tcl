@@ -44,12 +44,6 @@ set die [$block getDieArea]
 
 # Check the settings against the targets
 source $settings
-if {abs($design(utilization) - $target_utilization) > 1e-6} {
-    fail "utilization setting $design(utilization), target $target_utilization"
-}
-if {abs($design(aspect_ratio) - $target_aspect) > 1e-6} {
-    fail "aspect ratio setting $design(aspect_ratio), target $target_aspect"
-}
 if {$design(macro_halo) < $target_halo} {
     fail "macro halo setting $design(macro_halo) um, target $target_halo um"
 }

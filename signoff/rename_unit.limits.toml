@@ -133,3 +133,10 @@ min = 8.0
 [[goal]]
 figure = "bench_allocations_per_cycle"
 min = 4.0
+
+# Outline fixed at RTL freeze: 52% starting utilization at 4:1 gives a core of
+# 242.838 x 60.750 um and a die of 245.430 x 62.910 um (15,440.0 um2); the
+# bound allows for rounding of the product only
+[[goal]]
+figure = "die_area_um2"
+max = 15441.0

@@ -28,10 +28,12 @@ foreach inst [[block] getInsts] {
 }
 puts [format "floorplan: %d cells of %.1f um2, macros %.1f um2" $cell_count $cell_area $macro_area]
 
-# Size the core from the synthesized area
-set core_area [expr {($cell_area + $macro_area) / $design(utilization)}]
-set core_width [expr {ceil(sqrt($core_area * $design(aspect_ratio)) / $tech(site_width)) * $tech(site_width)}]
-set core_height [expr {ceil($core_width / $design(aspect_ratio) / $tech(row_height)) * $tech(row_height)}]
+# Size the core
+lassign $design(core_size) core_width core_height
+if {abs($core_width / $tech(site_width) - round($core_width / $tech(site_width))) > 1e-6 ||
+    abs($core_height / $tech(row_height) - round($core_height / $tech(row_height))) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is not on the site grid"
+}
 lassign $design(core_margin) margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -11,8 +11,9 @@ set design(sdc) constraints/rename_unit_flow.sdc
 set design(synth_period) 1250
 
 # Floorplan
-set design(utilization) 0.52
-set design(aspect_ratio) 4.0
+# The outline is frozen: the core was sized at RTL freeze for 52% starting
+# utilization at 4:1, and later changes of cell area must not move it.
+set design(core_size) {242.838 60.750}
 set design(core_margin) {1.296 1.08}
 set design(macro_halo) 1.0
 set design(macro_grid) {0.432 2.16}
