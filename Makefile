@@ -32,15 +32,16 @@ FLOORPLAN_INPUTS := $(LIB)/flow.tcl $(LIB)/floorplan.tcl $(LIB)/power_grid.tcl $
 GLOBAL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/global_place.tcl $(LIB)/scan.tcl $(SDC)
 REPAIR_INPUTS := $(LIB)/flow.tcl $(LIB)/repair.tcl $(LIB)/report.tcl $(SDC)
 DETAIL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/detail_place.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(SDC)
-CTS_INPUTS := $(LIB)/flow.tcl $(LIB)/cts.tcl $(LIB)/clock.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(BLOCK)/clock.tcl $(SDC)
+CTS_INPUTS := $(LIB)/flow.tcl $(LIB)/cts.tcl $(LIB)/clock.tcl $(LIB)/scan_leaves.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(BLOCK)/clock.tcl $(SDC)
 GLOBAL_ROUTE_INPUTS := $(LIB)/flow.tcl $(LIB)/global_route.tcl $(LIB)/report.tcl $(SDC)
 DETAIL_ROUTE_INPUTS := $(LIB)/flow.tcl $(LIB)/detail_route.tcl
+ECO_INPUTS := $(LIB)/flow.tcl $(LIB)/eco.tcl $(LIB)/extract.tcl $(LIB)/report.tcl $(BLOCK)/eco.tcl $(SDC)
 FINAL_INPUTS := $(LIB)/flow.tcl $(LIB)/final.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(LIB)/stream.py $(SDC)
 
 # A stage that fails leaves no database behind
 .DELETE_ON_ERROR:
 
-.PHONY: all tech synth floorplan global_place repair place cts global_route route final ci-flow check-floorplan check-floorplan-fails ir picture clean-flow FORCE
+.PHONY: all tech synth floorplan global_place repair place cts global_route route eco final ci-flow check-floorplan check-floorplan-fails ir picture clean-flow FORCE
 all: views
 
 # Content stamps
@@ -79,8 +80,11 @@ $(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/cts.hash FORCE
 $(FLOW_BUILD)/detail_route.hash: $(FLOW_BUILD)/global_route.hash FORCE
 	$(call stamp,$(FLOW_BUILD)/global_route.hash $(DETAIL_ROUTE_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS) $$($(call settings,Design Detailed route)))
 
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/detail_route.hash FORCE
-	$(call stamp,$(FLOW_BUILD)/detail_route.hash $(FINAL_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Clock tree Reports)))
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/detail_route.hash FORCE
+	$(call stamp,$(FLOW_BUILD)/detail_route.hash $(ECO_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Clock tree Eco Reports)))
+
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.hash FORCE
+	$(call stamp,$(FLOW_BUILD)/eco.hash $(FINAL_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Clock tree Reports)))
 
 # Technology
 tech: $(TECH_BUILD)/asap7.tcl
@@ -129,9 +133,14 @@ route: $(FLOW_BUILD)/routed.odb
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/detail_route.hash $(FLOW_BUILD)/global_route.odb
 	THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/detail_route.log $(LIB)/detail_route.tcl
 
+# Repair on extracted parasitics and the block's edits
+eco: $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/routed.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/eco.log $(LIB)/eco.tcl
+
 # Fill, extraction, final netlist and GDS
 final: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/routed.odb
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/eco.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/final.log $(LIB)/final.tcl
 
 # Hand-off views

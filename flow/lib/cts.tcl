@@ -5,6 +5,7 @@ source $lib_dir/flow.tcl
 source $lib_dir/report.tcl
 source $lib_dir/clock.tcl
 source $lib_dir/endpoints.tcl
+source $lib_dir/scan_leaves.tcl
 source [file join [file dirname $::env(DESIGN_CONFIG)] clock.tcl]
 stage_begin cts
 load_stage placed
@@ -20,6 +21,9 @@ clock_tree_synthesis -buf_list $clock(buffers) -root_buf $clock(root_buffer) \
     -sink_clustering_enable -sink_clustering_size $clock(cluster_size) \
     -sink_clustering_max_diameter $clock(cluster_diameter) -balance_levels -apply_ndr none
 repair_clock_nets
+
+# Restitch the scan chains by clock leaf
+scan_restitch $design(scan_chains)
 
 # Time the tree
 # The port budgets follow the tree, so the constraints are read again now.

@@ -34,16 +34,25 @@ if {[array size macro] != 8} {
 
 # Measure the logic of the west end
 # The rename stage, tag free list and retire stage sit at the west end under
-# their pins, so the macro row starts where that logic fits at 55% density.
-set west_area 0.0
-foreach pattern {u_rename_stage.* u_tag_free_list.* u_commit_map.*} {
-    foreach inst [find_insts $pattern] {
-        set master [$inst getMaster]
-        set west_area [expr {$west_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+# their pins, and the allocators of banks 0 and 1 east of them, beside their
+# banks. The macro row starts where that logic fits at 55% density.
+proc cell_area {patterns} {
+    set area 0.0
+    foreach pattern $patterns {
+        foreach inst [find_insts $pattern] {
+            set master [$inst getMaster]
+            set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+        }
     }
+    return $area
 }
+set west_area [cell_area {u_rename_stage.* u_tag_free_list.* u_commit_map.*}]
 set west_width [expr {$west_area / 0.55 / ($core_y1 - $core_y0)}]
-puts [format "floorplan: west end logic %.0f um2 needs %.1f um" $west_area $west_width]
+set west_allocator_patterns {gen_alloc??0??.* gen_alloc??1??.*}
+set west_allocator_area [cell_area $west_allocator_patterns]
+set west_allocator_width [expr {$west_allocator_area / 0.55 / ($core_y1 - $core_y0)}]
+puts [format "floorplan: west end logic %.0f um2 needs %.1f um, allocators of banks 0 and 1 %.0f um2 %.1f um" \
+    $west_area $west_width $west_allocator_area $west_allocator_width]
 
 # Place the macro row
 # Banks 0 to 3 run west to east. In each pair the copies face their pins (all on
@@ -53,7 +62,8 @@ set pair_channel 8.0
 set pair_gap 6.0
 set pair_width [expr {2 * $macro_width + $pair_channel}]
 set row_width [expr {4 * $pair_width + 3 * $pair_gap}]
-set row_x0 [expr {$core_x0 + $west_width + $design(macro_halo)}]
+set west_x1 [expr {$core_x0 + $west_width}]
+set row_x0 [expr {$west_x1 + $west_allocator_width + $design(macro_halo)}]
 # Raise the row to leave the operand read about 11 um under it
 set row_y0 [snap [expr {$core_y0 + 11.0}] $grid_y]
 if {$row_x0 + $row_width > $core_x1 - 20.0} {
@@ -103,7 +113,8 @@ proc fence {name x0 y0 x1 y1 patterns free_area max_density} {
     }
     set density [expr {$area / $free_area}]
     odb::dbStringProperty_create [block] fence_$name [list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1] $patterns]
-    puts [format "floorplan: %s fence holds %d cells, %.0f um2 at %.0f%%" $name [llength $cells] $area [expr {100 * $density}]]
+    puts [format "floorplan: %s fence holds %d cells, %.0f um2 at %.0f%%, x %.2f to %.2f um, y %.2f to %.2f um" \
+        $name [llength $cells] $area [expr {100 * $density}] $x0 $x1 $y0 $y1]
     if {$density > $max_density} {
         error "floorplan: the $name fence is overfilled"
     }
@@ -113,7 +124,7 @@ proc fence {name x0 y0 x1 y1 patterns free_area max_density} {
 # Fence the map into the north band
 # The map spreads over the band above and east of the macro row, so that its
 # eight read muxes do not crowd the middle of the strip.
-set map_x0 [snap $row_x0 $tech(site_width)]
+set map_x0 [snap [expr {$west_x1 + $design(macro_halo)}] $tech(site_width)]
 set map_y0 [expr {$core_y0 + ceil(($row_top + $design(macro_halo) - $core_y0) / $tech(row_height)) * $tech(row_height)}]
 set map_cells [fence map $map_x0 $map_y0 $core_x1 $core_y1 u_register_map.* [expr {($core_x1 - $map_x0) * ($core_y1 - $map_y0)}] 0.55]
 
@@ -170,12 +181,8 @@ fence operands $operand_x0 $core_y0 $operand_x1 $operand_y1 u_operand_read.* $op
 # Fence the rename stage and tag free list into the north of the west end
 # Left free, the tag free list followed the map's clear lines east, and its
 # pick logic stretched over the whole strip (-423 ps at global route, run P9).
-set rename_area 0.0
-foreach inst [concat [find_insts u_rename_stage.*] [find_insts u_tag_free_list.*]] {
-    set master [$inst getMaster]
-    set rename_area [expr {$rename_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-}
-set rename_x1 [snap [expr {$row_x0 - $design(macro_halo)}] $tech(site_width)]
+set rename_area [cell_area {u_rename_stage.* u_tag_free_list.*}]
+set rename_x1 [snap $west_x1 $tech(site_width)]
 set rename_height [expr {$rename_area / 0.55 / ($rename_x1 - $core_x0)}]
 set rename_y0 [expr {$core_y1 - ceil($rename_height / $tech(row_height)) * $tech(row_height)}]
 fence rename $core_x0 $rename_y0 $rename_x1 $core_y1 {u_rename_stage.* u_tag_free_list.*} \
@@ -184,11 +191,48 @@ fence rename $core_x0 $rename_y0 $rename_x1 $core_y1 {u_rename_stage.* u_tag_fre
 # Fence the allocators of banks 2 and 3 into the east end
 # Ports 2 and 3 enter east of the macro row. Left free, these allocators went
 # west after the retire stage, and their write data crossed the row twice (run
-# P9). The west end has no room for such a fence, and the allocators of banks 0
-# and 1 stay west beside their pins unaided.
+# P9).
 set allocator_y1 [expr {$core_y0 + ceil(($row_y0 + 0.5 * $macro_height - $core_y0) / $tech(row_height)) * $tech(row_height)}]
 fence allocators $operand_x1 $core_y0 $core_x1 $allocator_y1 {gen_alloc??2??.* gen_alloc??3??.*} \
     [expr {($core_x1 - $operand_x1) * ($allocator_y1 - $core_y0)}] 0.55
+
+# Fence the allocators of banks 0 and 1 west of the operand read
+# Left free, the allocator of bank 1 went to the east end (S3), and its write
+# data ran back over banks 1 and 2 on M6, about 60 of the 376 free tracks there.
+# The fence reaches west from the operand read until the area that the macros
+# and the pair channel leave free holds the two allocators at half density.
+proc free_area {x0 y0 x1 y1} {
+    global macro channel design
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set boxes {}
+    foreach key [array names macro] {
+        set box [$macro($key) getBBox]
+        lappend boxes [list [expr {[to_um [$box xMin]] - $design(macro_halo)}] [expr {[to_um [$box yMin]] - $design(macro_halo)}] \
+            [expr {[to_um [$box xMax]] + $design(macro_halo)}] [expr {[to_um [$box yMax]] + $design(macro_halo)}]]
+    }
+    foreach key [array names channel] {
+        lassign $channel($key) cx0 cy0 cx1 cy1
+        lappend boxes [list [expr {$cx0 + $design(macro_halo)}] $cy0 [expr {$cx1 - $design(macro_halo)}] $cy1]
+    }
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        set width [expr {min($x1, $bx1) - max($x0, $bx0)}]
+        set height [expr {min($y1, $by1) - max($y0, $by0)}]
+        if {$width > 0 && $height > 0} {
+            set area [expr {$area - $width * $height}]
+        }
+    }
+    return $area
+}
+set west_allocator_x0 [snap [expr {$row_x0 - $design(macro_halo)}] $tech(site_width)]
+while {$west_allocator_area > 0.5 * [free_area $west_allocator_x0 $core_y0 $operand_x0 $allocator_y1]} {
+    set west_allocator_x0 [snap [expr {$west_allocator_x0 - 1.0}] $tech(site_width)]
+    if {$west_allocator_x0 < $core_x0 + 20.0} {
+        error "floorplan: no room for the allocators of banks 0 and 1"
+    }
+}
+fence west_allocators $west_allocator_x0 $core_y0 $operand_x0 $allocator_y1 $west_allocator_patterns \
+    [free_area $west_allocator_x0 $core_y0 $operand_x0 $allocator_y1] 0.55
 
 # Place one cell at the free site nearest to a point and hold it there
 proc place_beside {pattern x y} {
