@@ -35,7 +35,10 @@ if {[array size macro] != 8} {
 # Measure the logic of the west end
 # The rename stage, tag free list and retire stage sit at the west end under
 # their pins, and the allocators of banks 0 and 1 east of them, beside their
-# banks. The macro row starts where that logic fits at 55% density.
+# banks. The macro row starts where that logic fits at 55% density. Sized for
+# the first three alone, the west end held all five at up to 87% in places
+# after repair (S3), and the allocator of bank 1 went to the east end, from
+# where its write data ran back over banks 1 and 2 on M6.
 proc cell_area {patterns} {
     set area 0.0
     foreach pattern $patterns {
@@ -172,8 +175,8 @@ puts [format "floorplan: %d map registers of %d tags placed in %d columns %.2f u
 set operand_x0 [snap [expr {$row_x0 + 0.75 * $pair_width}] $tech(site_width)]
 set operand_x1 [snap [expr {$row_x1 - 0.75 * $pair_width}] $tech(site_width)]
 # The fence reaches up to the top of the row, since the placer takes the area of
-# every tap in the core off each fence (GPL-0301 on a fence of the south band
-# alone). The macros are fixed inside it, and the select stays near its pins.
+# every fixed cell in the core off each fence (GPL-0301 on a fence of the south
+# band alone). The macros are fixed inside it, and the select stays near its pins.
 set operand_y1 [expr {$core_y0 + ceil(($row_top + $design(macro_halo) - $core_y0) / $tech(row_height)) * $tech(row_height)}]
 set operand_free [expr {($operand_x1 - $operand_x0) * ($operand_y1 - $core_y0) - 8 * $macro_width * $macro_height}]
 fence operands $operand_x0 $core_y0 $operand_x1 $operand_y1 u_operand_read.* $operand_free 0.55
@@ -191,48 +194,13 @@ fence rename $core_x0 $rename_y0 $rename_x1 $core_y1 {u_rename_stage.* u_tag_fre
 # Fence the allocators of banks 2 and 3 into the east end
 # Ports 2 and 3 enter east of the macro row. Left free, these allocators went
 # west after the retire stage, and their write data crossed the row twice (run
-# P9).
+# P9). A fence of the allocators of banks 0 and 1 west of the operand read fails
+# global placement (GPL-0301), since the placer takes every fixed cell of the
+# core off a fence, so those two are left free in the room that the west end
+# keeps for them.
 set allocator_y1 [expr {$core_y0 + ceil(($row_y0 + 0.5 * $macro_height - $core_y0) / $tech(row_height)) * $tech(row_height)}]
 fence allocators $operand_x1 $core_y0 $core_x1 $allocator_y1 {gen_alloc??2??.* gen_alloc??3??.*} \
     [expr {($core_x1 - $operand_x1) * ($allocator_y1 - $core_y0)}] 0.55
-
-# Fence the allocators of banks 0 and 1 west of the operand read
-# Left free, the allocator of bank 1 went to the east end (S3), and its write
-# data ran back over banks 1 and 2 on M6, about 60 of the 376 free tracks there.
-# The fence reaches west from the operand read until the area that the macros
-# and the pair channel leave free holds the two allocators at half density.
-proc free_area {x0 y0 x1 y1} {
-    global macro channel design
-    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
-    set boxes {}
-    foreach key [array names macro] {
-        set box [$macro($key) getBBox]
-        lappend boxes [list [expr {[to_um [$box xMin]] - $design(macro_halo)}] [expr {[to_um [$box yMin]] - $design(macro_halo)}] \
-            [expr {[to_um [$box xMax]] + $design(macro_halo)}] [expr {[to_um [$box yMax]] + $design(macro_halo)}]]
-    }
-    foreach key [array names channel] {
-        lassign $channel($key) cx0 cy0 cx1 cy1
-        lappend boxes [list [expr {$cx0 + $design(macro_halo)}] $cy0 [expr {$cx1 - $design(macro_halo)}] $cy1]
-    }
-    foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        set width [expr {min($x1, $bx1) - max($x0, $bx0)}]
-        set height [expr {min($y1, $by1) - max($y0, $by0)}]
-        if {$width > 0 && $height > 0} {
-            set area [expr {$area - $width * $height}]
-        }
-    }
-    return $area
-}
-set west_allocator_x0 [snap [expr {$row_x0 - $design(macro_halo)}] $tech(site_width)]
-while {$west_allocator_area > 0.5 * [free_area $west_allocator_x0 $core_y0 $operand_x0 $allocator_y1]} {
-    set west_allocator_x0 [snap [expr {$west_allocator_x0 - 1.0}] $tech(site_width)]
-    if {$west_allocator_x0 < $core_x0 + 20.0} {
-        error "floorplan: no room for the allocators of banks 0 and 1"
-    }
-}
-fence west_allocators $west_allocator_x0 $core_y0 $operand_x0 $allocator_y1 $west_allocator_patterns \
-    [free_area $west_allocator_x0 $core_y0 $operand_x0 $allocator_y1] 0.55
 
 # Place one cell at the free site nearest to a point and hold it there
 proc place_beside {pattern x y} {
