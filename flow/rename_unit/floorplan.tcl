@@ -191,13 +191,31 @@ set rename_y0 [expr {$core_y1 - ceil($rename_height / $tech(row_height)) * $tech
 fence rename $core_x0 $rename_y0 $rename_x1 $core_y1 {u_rename_stage.* u_tag_free_list.*} \
     [expr {($rename_x1 - $core_x0) * ($core_y1 - $rename_y0)}] 0.55
 
+# Fence the retire stage and the allocators of banks 0 and 1 under the rename stage
+# The allocators' free counts also feed the reserve level of the AXI4-Lite
+# registers at the east end. Left free, the free vector and count of bank 1
+# followed them there (P14: 423 of its cells at x = 220 to 240 um), and the
+# release path from the commit map crossed the strip twice (-131.1 ps after
+# placement). The fence takes the west end under the rename stage, and the
+# west end is sized for exactly this logic, so it is a little denser than the
+# others.
+set retire_area [expr {($operand_x0 - $core_x0) * ($rename_y0 - $core_y0)}]
+foreach key [array names macro] {
+    set box [$macro($key) getBBox]
+    set width [expr {min($operand_x0, [to_um [$box xMax]] + $design(macro_halo)) - max($core_x0, [to_um [$box xMin]] - $design(macro_halo))}]
+    set height [expr {min($rename_y0, [to_um [$box yMax]] + $design(macro_halo)) - max($core_y0, [to_um [$box yMin]] - $design(macro_halo))}]
+    if {$width > 0 && $height > 0} {
+        set retire_area [expr {$retire_area - $width * $height}]
+    }
+}
+lassign $channel(0) channel_x0 channel_y0 channel_x1
+set retire_area [expr {$retire_area - ($channel_x1 - $channel_x0 - 2 * $design(macro_halo)) * ($rename_y0 - $channel_y0)}]
+fence retire $core_x0 $core_y0 $operand_x0 $rename_y0 [concat u_commit_map.* $west_allocator_patterns] $retire_area 0.60
+
 # Fence the allocators of banks 2 and 3 into the east end
 # Ports 2 and 3 enter east of the macro row. Left free, these allocators went
 # west after the retire stage, and their write data crossed the row twice (run
-# P9). A fence of the allocators of banks 0 and 1 west of the operand read fails
-# global placement (GPL-0301), since the placer takes every fixed cell of the
-# core off a fence, so those two are left free in the room that the west end
-# keeps for them.
+# P9).
 set allocator_y1 [expr {$core_y0 + ceil(($row_y0 + 0.5 * $macro_height - $core_y0) / $tech(row_height)) * $tech(row_height)}]
 fence allocators $operand_x1 $core_y0 $core_x1 $allocator_y1 {gen_alloc??2??.* gen_alloc??3??.*} \
     [expr {($core_x1 - $operand_x1) * ($allocator_y1 - $core_y0)}] 0.55
