@@ -145,26 +145,64 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/eco.odb
 
 # Hand-off views
 # Each corner's timing model is written in a session of its own, so that no
-# other corner's delays reach it.
+# other corner's delays reach it. The typical model comes on top of the
+# sign-off corners for the parent's estimates.
 VIEWS := $(FLOW_BUILD)/views
-VIEW_CORNERS := $(shell sed -n 's/^set design(corners) {\(.*\)}$$/\1/p' $(DESIGN_CONFIG))
-VIEWS_INPUTS := $(LIB)/flow.tcl $(LIB)/views.tcl $(SDC)
+VIEW_CORNERS := $(shell sed -n 's/^set design(corners) {\(.*\)}$$/\1/p' $(DESIGN_CONFIG)) tt
+VIEW_MODES := func shift
+VIEWS_INPUTS := $(LIB)/flow.tcl $(LIB)/views.tcl $(SDC) $(VIEW_MODES:%=constraints/$(DESIGN)_%.sdc)
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) \
+    $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
 
-.PHONY: views
-views: $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
-	VIEW=collect $(OPENROAD) -log $(FLOW_BUILD)/logs/views_collect.log $(LIB)/views.tcl
+.PHONY: views views-check views-check-fails
+views: $(VIEW_FILES)
+	VIEW=collect CORNERS="$(VIEW_CORNERS)" MODES="$(VIEW_MODES)" \
+	    $(OPENROAD) -log $(FLOW_BUILD)/logs/views_collect.log $(LIB)/views.tcl
+	$(MAKE) --no-print-directory views-check
 
 $(FLOW_BUILD)/views.hash: $(FLOW_BUILD)/final.hash FORCE
 	$(call stamp,$(FLOW_BUILD)/final.hash $(VIEWS_INPUTS),$$($(call settings,Design Placement)))
 
-$(VIEWS)/$(DESIGN).sdc: $(FLOW_BUILD)/views.hash
-	VIEW=sdc $(OPENROAD) -log $(FLOW_BUILD)/logs/views_sdc.log $(LIB)/views.tcl
+# The flow mode's constraints are the ones the timing models are written under
+$(VIEWS)/$(DESIGN)_%.sdc: $(FLOW_BUILD)/views.hash
+	VIEW=sdc MODE=$* $(OPENROAD) -log $(FLOW_BUILD)/logs/views_$*_sdc.log $(LIB)/views.tcl
 
 $(VIEWS)/$(DESIGN).lef: $(FLOW_BUILD)/views.hash $(FLOW_BUILD)/final.odb
 	VIEW=lef $(OPENROAD) -log $(FLOW_BUILD)/logs/views_lef.log $(LIB)/views.tcl
 
-$(VIEWS)/$(DESIGN)_%.lib: $(FLOW_BUILD)/views.hash $(FLOW_BUILD)/final.odb $(VIEWS)/$(DESIGN).sdc
+$(VIEWS)/$(DESIGN).v: $(FLOW_BUILD)/views.hash $(FLOW_BUILD)/final.odb
+	VIEW=netlist $(OPENROAD) -log $(FLOW_BUILD)/logs/views_netlist.log $(LIB)/views.tcl
+
+$(VIEWS)/$(DESIGN)_%.lib: $(FLOW_BUILD)/views.hash $(FLOW_BUILD)/final.odb $(VIEWS)/$(DESIGN)_flow.sdc
 	VIEW=lib CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/logs/views_$*.log $(LIB)/views.tcl
+
+# Read each view back with the tool that takes it
+# Every check runs even when another fails.
+views-check:
+	@failed=""; \
+	CHECK=abstract CORNERS="$(VIEW_CORNERS)" $(OPENROAD) -log $(FLOW_BUILD)/logs/views_check_abstract.log \
+	    scripts/check_views.tcl || failed="$$failed abstract"; \
+	for mode in $(VIEW_MODES); do \
+	    CHECK=timing MODE=$$mode $(OPENROAD) -log $(FLOW_BUILD)/logs/views_check_$$mode.log \
+	        scripts/check_views.tcl || failed="$$failed $$mode"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-check: FAIL in$$failed"; exit 1; fi; \
+	echo "views-check: every view was read back"
+
+# The view check must reject a renamed abstract pin and a renamed SPEF net
+VIEWS_BROKEN := $(FLOW_BUILD)/tests/views_broken
+views-check-fails: $(VIEW_FILES)
+	python3 tests/cases/views_broken.py $(VIEWS) $(VIEWS_BROKEN)/views $(DESIGN)
+	! FLOW_BUILD=$(VIEWS_BROKEN) CHECK=abstract CORNERS="$(VIEW_CORNERS)" \
+	    $(OPENROAD) -log $(VIEWS_BROKEN)/check_abstract.log scripts/check_views.tcl
+	grep -q "FAIL the abstract lacks 1 pins of the netlist: dec_valid$$" $(VIEWS_BROKEN)/check_abstract.log
+	grep -q "FAIL the abstract has 1 pins that the netlist lacks: dec_valid_renamed$$" $(VIEWS_BROKEN)/check_abstract.log
+	grep -q "FAIL parent with $(DESIGN) as a macro: link_design gave" $(VIEWS_BROKEN)/check_abstract.log
+	! FLOW_BUILD=$(VIEWS_BROKEN) CHECK=timing MODE=func \
+	    $(OPENROAD) -log $(VIEWS_BROKEN)/check_func.log scripts/check_views.tcl
+	grep -q "FAIL parasitics $(DESIGN).spef: read_spef gave" $(VIEWS_BROKEN)/check_func.log
+	grep -q "FAIL 1 drivers with loads have no parasitics" $(VIEWS_BROKEN)/check_func.log
+	@echo "views-check-fails: the check rejected the renamed pin and the renamed net"
 
 # Static IR drop before routing
 ir: $(FLOW_BUILD)/cts.odb
@@ -368,7 +406,7 @@ signoff: final views
 	test -z "$$unlisted"
 
 # Every check of the project's own must reject its bad inputs
-checks-fail-all: scan-shift-fails xcheck-fails checks-fail check-floorplan-fails equiv-map-fails
+checks-fail-all: scan-shift-fails xcheck-fails checks-fail check-floorplan-fails equiv-map-fails views-check-fails
 
 # Continuous integration
 ci:

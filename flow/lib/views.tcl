@@ -21,15 +21,20 @@ proc spill {path text} {
 }
 
 if {$view eq "sdc"} {
-    # Inline the functional mode and drop the port drive
+    # Inline one mode and drop the port drive
     # write_timing_model counts the driving cell of a clock port into every arc
     # (about 20 ps at FF), so the top would read hold better than flat timing.
     # The views leave the port drive to the top level.
+    set mode $::env(MODE)
+    set source [file join [file dirname $design(sdc)] ${top}_$mode.sdc]
+    if {![file exists $source]} {
+        error "views: mode $mode has no constraints at $source"
+    }
     set text ""
     set dropped 0
-    foreach line [split [string trimright [slurp $design(sdc)]] "\n"] {
+    foreach line [split [string trimright [slurp $source]] "\n"] {
         if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
-            set lines [split [string trimright [slurp [file join [file dirname $design(sdc)] $name]]] "\n"]
+            set lines [split [string trimright [slurp [file join [file dirname $source] $name]]] "\n"]
         } else {
             set lines [list $line]
         }
@@ -46,9 +51,9 @@ if {$view eq "sdc"} {
     if {[string match *set_driving_cell* $text]} {
         error "views: set_driving_cell is left in the view constraints"
     }
-    spill $views/$top.sdc $text
-    puts "views: dropped $dropped set_driving_cell commands from $design(sdc)"
-    puts "views: wrote $views/$top.sdc"
+    spill $views/${top}_$mode.sdc $text
+    puts "views: dropped $dropped set_driving_cell commands from $source"
+    puts "views: wrote $views/${top}_$mode.sdc"
 
 } elseif {$view eq "lef"} {
     read_db $flow(build)/final.odb
@@ -166,8 +171,8 @@ if {$view eq "sdc"} {
 
 } elseif {$view eq "lib"} {
     set corner $::env(CORNER)
-    if {$corner ni $design(corners)} {
-        error "views: corner $corner is not one of $design(corners)"
+    if {$corner ni $tech(corners)} {
+        error "views: corner $corner is not one of $tech(corners)"
     }
     if {![file exists $flow(build)/final.spef]} {
         error "views: no extracted parasitics in $flow(build)/final.spef"
@@ -176,8 +181,10 @@ if {$view eq "sdc"} {
     # Time one corner alone
     # With several corners loaded, write_timing_model gives the fast view the
     # clock-to-output of the slow corner, which hides hold misses at the top.
+    # The models are written in the flow mode, the functional one with scan_en
+    # free, so that they carry the scan ports' arcs too.
     set design(corners) [list $corner]
-    set design(sdc) $views/$top.sdc
+    set design(sdc) $views/${top}_flow.sdc
     load_stage final
     read_spef $flow(build)/final.spef
     set ::clock_tree_built 1
@@ -187,9 +194,39 @@ if {$view eq "sdc"} {
     # Write the timing model
     set path $views/${top}_$corner.lib
     write_timing_model -library_name ${top}_$corner -cell_name $top $path
+    set text [slurp $path]
+
+    # Turn the supply ports into supply pins
+    # write_timing_model gives the block's supply nets as input pins, which a
+    # parent would take for signals, so they become pg_pin groups here.
+    set voltage $tech(supply,$corner)
+    set voltage_maps ""
+    foreach net $design(supply_nets) {
+        if {[[[block] findBTerm $net] getSigType] eq "POWER"} {
+            set type primary_power
+            append voltage_maps "  voltage_map ($net, $voltage);\n"
+        } else {
+            set type primary_ground
+            append voltage_maps "  voltage_map ($net, 0.0);\n"
+        }
+        set pattern "pin\\(\"$net\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+        set replacement "pg_pin(\"$net\") {\n      voltage_name : $net;\n      pg_type : $type;\n    }"
+        if {[regsub $pattern $text $replacement text] != 1} {
+            error "views: the $corner model has no input pin $net to turn into a supply pin"
+        }
+    }
+    if {[regsub -line {^(\s*nom_voltage\s*:.*;)$} $text "\\1\n[string trimright $voltage_maps]" text] != 1} {
+        error "views: the $corner model has no nominal voltage"
+    }
+
+    # Mark the macro figures as estimates
+    set estimate "Arcs through the [join $design(macros) { and }] macros rest on a typical-only view and are estimates."
+    set header "/*\n * $top timing model at $corner, from the routed block with extracted parasitics\n"
+    append header " * $estimate\n */\n"
+    spill $path "$header$text"
+    puts "views: $corner model: $estimate"
 
     # Check the arcs of each clock pin
-    set text [slurp $path]
     set failed 0
     foreach clock [all_clocks] {
         foreach port [get_property $clock sources] {
@@ -208,10 +245,36 @@ if {$view eq "sdc"} {
     }
     puts "views: wrote $path"
 
+} elseif {$view eq "netlist"} {
+    read_db $flow(build)/final.odb
+
+    # Leave out the physical-only cells
+    # Fill, decap and tap cells have no Liberty view and no signal pins, so
+    # without them the netlist links against Liberty alone. GDS and DEF keep them.
+    set physical {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            dict incr physical [$master getName]
+        }
+    }
+
+    # Write the netlist without supply pins
+    # The parent times and simulates the netlist, which needs no supply pins,
+    # and joins the supplies at the abstract's pins. The old file is deleted
+    # first, since earlier views hard-linked it to final.v, which writing
+    # through the link would overwrite.
+    file delete $views/$top.v
+    write_verilog -remove_cells [dict keys $physical] $views/$top.v
+    set count [tcl::mathop::+ 0 {*}[dict values $physical]]
+    set kept [expr {[llength [[block] getInsts]] - $count}]
+    puts "views: netlist has $kept cells, without $count fill, decap and tap cells of [dict size $physical] kinds"
+    puts "views: wrote $views/$top.v"
+
 } elseif {$view eq "collect"} {
     # Link the final stage views
     # Hard links keep the folder whole without a second copy of the SPEF and GDS.
-    foreach {source name} [list final.gds $top.gds final.v $top.v final.spef $top.spef] {
+    foreach {source name} [list final.gds $top.gds final.spef $top.spef] {
         file delete $views/$name
         if {[file exists $flow(build)/$source]} {
             file link -hard $views/$name $flow(build)/$source
@@ -219,8 +282,11 @@ if {$view eq "sdc"} {
     }
 
     # Check every view
-    set names [list $top.gds $top.lef $top.v $top.spef $top.sdc]
-    foreach corner $design(corners) {
+    set names [list $top.gds $top.lef $top.v $top.spef ${top}_flow.sdc]
+    foreach mode $::env(MODES) {
+        lappend names ${top}_$mode.sdc
+    }
+    foreach corner $::env(CORNERS) {
         lappend names ${top}_$corner.lib
     }
     set missing 0
@@ -238,5 +304,5 @@ if {$view eq "sdc"} {
     puts "views: all [llength $names] views are in $views"
 
 } else {
-    error "views: unknown view $view, expected sdc, lef, lib or collect"
+    error "views: unknown view $view, expected sdc, lef, lib, netlist or collect"
 }
