@@ -212,13 +212,26 @@ lassign $channel(0) channel_x0 channel_y0 channel_x1
 set retire_area [expr {$retire_area - ($channel_x1 - $channel_x0 - 2 * $design(macro_halo)) * ($rename_y0 - $channel_y0)}]
 fence retire $core_x0 $core_y0 $operand_x0 $rename_y0 [concat u_commit_map.* $west_allocator_patterns] $retire_area 0.60
 
-# Fence the allocators of banks 2 and 3 into the east end
+# Fence the allocators of banks 2 and 3 and the AXI4-Lite side into the east end
 # Ports 2 and 3 enter east of the macro row. Left free, these allocators went
 # west after the retire stage, and their write data crossed the row twice (run
-# P9).
-set allocator_y1 [expr {$core_y0 + ceil(($row_y0 + 0.5 * $macro_height - $core_y0) / $tech(row_height)) * $tech(row_height)}]
-fence allocators $operand_x1 $core_y0 $core_x1 $allocator_y1 {gen_alloc??2??.* gen_alloc??3??.*} \
-    [expr {($core_x1 - $operand_x1) * ($allocator_y1 - $core_y0)}] 0.55
+# P9). The placer takes the area of every fixed cell in the core off each fence
+# (about 910 um2 here), so a fence of the two allocators under half the row's
+# height alone diverged once the row moved east (GPL-0305). The fence takes the
+# east end up to the map, with the registers and counters behind the AXI4-Lite
+# port, which sit there anyway.
+set east_x0 $operand_x1
+set east_y1 $operand_y1
+set east_area [expr {($core_x1 - $east_x0) * ($east_y1 - $core_y0)}]
+foreach key [array names macro] {
+    set box [$macro($key) getBBox]
+    set width [expr {min($core_x1, [to_um [$box xMax]] + $design(macro_halo)) - max($east_x0, [to_um [$box xMin]] - $design(macro_halo))}]
+    if {$width > 0} {
+        set east_area [expr {$east_area - $width * ($macro_height + 2 * $design(macro_halo))}]
+    }
+}
+fence allocators $east_x0 $core_y0 $core_x1 $east_y1 {gen_alloc??2??.* gen_alloc??3??.* u_axi_regs.* u_event_counters.*} \
+    $east_area 0.55
 
 # Place one cell at the free site nearest to a point and hold it there
 proc place_beside {pattern x y} {
