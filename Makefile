@@ -41,7 +41,7 @@ FINAL_INPUTS := $(LIB)/flow.tcl $(LIB)/final.tcl $(LIB)/report.tcl $(LIB)/endpoi
 # A stage that fails leaves no database behind
 .DELETE_ON_ERROR:
 
-.PHONY: all tech synth floorplan global_place repair place cts global_route route eco final ci-flow check-floorplan check-floorplan-fails ir picture clean-flow FORCE
+.PHONY: all tech synth floorplan global_place repair place cts global_route route eco final ci-flow check-floorplan check-floorplan-fails ir picture cut-crossings cell-growth clean-flow FORCE
 all: views
 
 # Content stamps
@@ -207,6 +207,17 @@ views-check-fails: $(VIEW_FILES)
 # Static IR drop before routing
 ir: $(FLOW_BUILD)/cts.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/ir_drop.log $(LIB)/ir_drop.tcl
+
+# Nets across vertical cuts of the global route, by layer and bus
+cut-crossings: $(FLOW_BUILD)/global_route.odb
+	ROUTE_DB=$(FLOW_BUILD)/global_route.odb OUTPUT_DIR=$(FLOW_BUILD)/reports/cuts \
+	    CONGESTION_REPORT=$(FLOW_BUILD)/reports/congestion.rpt \
+	    $(OPENROAD) -log $(FLOW_BUILD)/logs/cut_crossings.log scripts/cut_crossings.tcl
+
+# Cells added from placement to global route, by type and unit
+cell-growth: $(FLOW_BUILD)/global_route.odb
+	GROWTH_STAGES="placed=$(FLOW_BUILD)/placed.odb cts=$(FLOW_BUILD)/cts.odb global_route=$(FLOW_BUILD)/global_route.odb" \
+	    $(OPENROAD) -log $(FLOW_BUILD)/reports/cell_growth.rpt scripts/cell_growth.tcl
 
 # Picture of a stage (STAGE=placed by default)
 STAGE ?= placed
