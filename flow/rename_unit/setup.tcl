@@ -54,13 +54,11 @@ set design(corners) {ss ff}
 set design(hold_margin) 10
 
 # Detailed route
-# Rounds of the detailed router, against OpenROAD's default of 65 (rounds 0 to
-# 64). On this placement it does not converge within a working day: in S3 its
-# rounds took 23 to 29 minutes each at 10 threads and left 69,976, 36,901,
-# 34,411 and 16,882 violations after the first four, and about 14,000 late in
-# the fifth. Two rounds give the routed database on which the whole sign-off
-# runs, and sign-off's routing and DRC checks list what is left.
-set design(route_rounds) 2
+# Rounds of the detailed router, as many as OpenROAD's default. The router
+# stops early once a round leaves no violation. S3's global route, with 700
+# overflows, did not converge: 69,976, 36,901, 34,411 and 16,882 violations
+# after the first four rounds, at 23 to 29 minutes a round on 10 threads.
+set design(route_rounds) 65
 
 # Margins
 # Setup margins of the stages in ps, from the specification's stage margins.
