@@ -121,8 +121,8 @@ Each module is in a file of its own name under ``rtl/``.
        the clearing of an entry when its tag is handed out
    * - ``map_slice``
      - Sixteen map entries (one value of the tag's high nibble) with their
-       write selection, clears, two clock gates and their part of the eight
-       lookups, instanced by ``register_map``
+       decode of the low nibble, write selection, clears, two clock gates and
+       their part of the eight lookups, instanced by ``register_map``
    * - ``bank_allocator``
      - One per bank. Free vector of 32 bits and free count, the next free
        register picked a cycle ahead, reserve check, map and macro writes,
@@ -553,10 +553,18 @@ stage and tag free list move to the west end.
 The map's registers are placed in tag order, two tags to a column of 2.5 µm,
 with bit b of every entry in one horizontal lane of the band. Each slice of
 sixteen tags is synthesized on its own, so that its lookup logic stays within
-its 20 µm of the band and only the merge of the slices' results, the decoded
-nibbles and the writes run along the band. Synthesized as one module, the
-lookup paired tags from opposite ends of the band, and 1,872 nets crossed its
-middle against about 1,000 horizontal tracks (run F1).
+its 20 µm of the band and only the merge of the slices' results, the tags and
+the writes run along the band. Synthesized as one module, the lookup paired
+tags from opposite ends of the band, and 1,872 nets crossed its middle against
+about 1,000 horizontal tracks (run F1).
+
+The high nibble of each write and lookup tag is decoded once in
+``register_map``, one select line per slice. The low nibble goes to every
+slice in binary, 32 lines for the lookups and 16 for the writes, and each
+slice decodes it for its own entries. Decoded once in ``register_map`` (run
+S3), its 192 one-hot lines ran the whole band, 104 to 127 of them for the
+lookups and 51 to 54 for the writes across each cut, and the band held most of
+the violations that detailed routing left.
 
 Pins
 ~~~~

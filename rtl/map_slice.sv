@@ -12,7 +12,7 @@ module map_slice #(
 
   // Allocation writes, port p writes bank p
   input  logic [3:0]         write_high_hit,
-  input  logic [63:0]        write_low_hit,
+  input  logic [15:0]        write_low_nibble,
   input  logic [3:0]         write_enable,
   input  logic [19:0]        write_index,
 
@@ -22,17 +22,33 @@ module map_slice #(
 
   // Lookups
   input  logic [7:0]         read_high_hit,
-  input  logic [127:0]       read_low_hit,
+  input  logic [31:0]        read_low_nibble,
   output logic [7:0]         read_found,
   output logic [55:0]        read_reg
 );
 
   localparam int GROUPS = (ENTRIES + 7) / 8;
 
+  logic [ENTRIES-1:0]   write_low_hit [4];
+  logic [ENTRIES-1:0]   read_low_hit [8];
   logic [ENTRIES-1:0]   entry_valid;
   logic [7*ENTRIES-1:0] entry_reg;
   logic [ENTRIES-1:0]   entry_touch;
   logic [GROUPS-1:0]    group_clk;
+
+  // Decode low nibbles
+  // Only the entries of this slice are decoded, so that each slice holds its
+  // own decoders beside its registers.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int port = 0; port < 4; port++) begin
+        write_low_hit[port][entry] = write_low_nibble[4*port +: 4] == 4'(entry);
+      end
+      for (int slot = 0; slot < 8; slot++) begin
+        read_low_hit[slot][entry] = read_low_nibble[4*slot +: 4] == 4'(entry);
+      end
+    end
+  end
 
   // Entries
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
@@ -45,7 +61,7 @@ module map_slice #(
     logic [6:0] register_id;
 
     for (genvar port = 0; port < 4; port++) begin : gen_port
-      assign hit[port] = write_high_hit[port] && write_low_hit[16*port + entry];
+      assign hit[port] = write_high_hit[port] && write_low_hit[port][entry];
       assign write[port] = hit[port] && write_enable[port];
     end
 
@@ -117,7 +133,7 @@ module map_slice #(
     read_reg = '0;
     for (int slot = 0; slot < 8; slot++) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (read_high_hit[slot] && read_low_hit[16*slot + entry]) begin
+        if (read_high_hit[slot] && read_low_hit[slot][entry]) begin
           read_found[slot] = read_found[slot] | entry_valid[entry];
           read_reg[7*slot +: 7] = read_reg[7*slot +: 7] | entry_reg[7*entry +: 7];
         end

@@ -27,9 +27,9 @@ module register_map #(
   localparam int SLICES = (NUM_TAGS + 15) / 16;
 
   logic [15:0]          write_high_hit [4];
-  logic [63:0]          write_low_hit;
+  logic [15:0]          write_low_nibble;
   logic [15:0]          read_high_hit [8];
-  logic [127:0]         read_low_hit;
+  logic [31:0]          read_low_nibble;
   logic [8*SLICES-1:0]  slice_found;
   logic [56*SLICES-1:0] slice_reg;
   logic                 recovery;
@@ -42,20 +42,30 @@ module register_map #(
   // vector is exact there.
   assign restore_clear = recovery_stage[3];
 
-  // Decode write and lookup tags
+  // Decode slice selects
   // Each tag is split into two nibbles. The high nibble picks a slice of
-  // sixteen tags and the low nibble an entry inside it, so one decode per port
-  // serves every slice.
+  // sixteen tags and is decoded here, one select line per slice.
   always_comb begin
     for (int value = 0; value < 16; value++) begin
       for (int port = 0; port < 4; port++) begin
         write_high_hit[port][value] = write_request[port] && write_tag[8*port+4 +: 4] == 4'(value);
-        write_low_hit[16*port + value] = write_tag[8*port +: 4] == 4'(value);
       end
       for (int slot = 0; slot < 8; slot++) begin
         read_high_hit[slot][value] = read_tag[8*slot+4 +: 4] == 4'(value);
-        read_low_hit[16*slot + value] = read_tag[8*slot +: 4] == 4'(value);
       end
+    end
+  end
+
+  // Pass low nibbles in binary
+  // The low nibble picks an entry inside the slice, and each slice decodes it
+  // for its own entries. Decoded here in run S3, its 192 one-hot lines ran the
+  // whole map band, where detailed routing did not converge.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      write_low_nibble[4*port +: 4] = write_tag[8*port +: 4];
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      read_low_nibble[4*slot +: 4] = read_tag[8*slot +: 4];
     end
   end
 
@@ -86,13 +96,13 @@ module register_map #(
       .recovery         (recovery),
       .restore_clear    (restore_clear),
       .write_high_hit   (slice_write_hit),
-      .write_low_hit    (write_low_hit),
+      .write_low_nibble (write_low_nibble),
       .write_enable     (write_enable),
       .write_index      (write_index),
       .clear_vector     (clear_vector[FIRST +: ENTRIES]),
       .committed_vector (committed_vector[FIRST +: ENTRIES]),
       .read_high_hit    (slice_read_hit),
-      .read_low_hit     (read_low_hit),
+      .read_low_nibble  (read_low_nibble),
       .read_found       (slice_found[8*slice +: 8]),
       .read_reg         (slice_reg[56*slice +: 56])
     );

@@ -14,8 +14,8 @@ FAULTS = {
         "register_id <= {2'(TAG % 4), 5'(TAG / 4 + (FIRST_TAG == 16 ? 1 : 0))};",
     ),
     "write-select": (
-        "assign hit[port] = write_high_hit[port] && write_low_hit[16*port + entry];",
-        "assign hit[port] = write_high_hit[port] && write_low_hit[16*port + (FIRST_TAG == 32 ? entry ^ 1 : entry)];",
+        "assign hit[port] = write_high_hit[port] && write_low_hit[port][entry];",
+        "assign hit[port] = write_high_hit[port] && write_low_hit[port][FIRST_TAG == 32 ? entry ^ 1 : entry];",
     ),
     "gate-reset": (
         "assign enable = |entry_touch[LAST:8*group] || clk_reset || recovery;",
