@@ -209,9 +209,10 @@ ir: $(FLOW_BUILD)/cts.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/ir_drop.log $(LIB)/ir_drop.tcl
 
 # Nets across vertical cuts of the global route, by layer and bus
+# The router writes a congestion report only where it overflows.
 cut-crossings: $(FLOW_BUILD)/global_route.odb
 	ROUTE_DB=$(FLOW_BUILD)/global_route.odb OUTPUT_DIR=$(FLOW_BUILD)/reports/cuts \
-	    CONGESTION_REPORT=$(FLOW_BUILD)/reports/congestion.rpt \
+	    $(if $(wildcard $(FLOW_BUILD)/reports/congestion.rpt),CONGESTION_REPORT=$(FLOW_BUILD)/reports/congestion.rpt) \
 	    $(OPENROAD) -log $(FLOW_BUILD)/logs/cut_crossings.log scripts/cut_crossings.tcl
 
 # Cells added from placement to global route, by type and unit
