@@ -225,3 +225,40 @@ Rule 4 of the interface relies on each bank having at least as many read
 ports as a micro-op has sources. The two copies of each bank give it two, so
 an oldest micro-op with both sources in one bank always completes. With one
 port a bank it would never complete.
+
+Changes after the RTL freeze
+----------------------------
+
+Each change to the frozen RTL is reviewed against the requirements alone by
+one reviewer, who reads only the requirements and the change and works
+concrete cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Case
+     - Change and cases worked
+     - Severity
+     - Outcome
+     - Covered by
+     - Result
+   * - C1
+     - The map's slices take the low tag nibbles of the eight lookup slots
+       and four write ports in binary (48 lines) and decode them for their
+       own entries, in place of 192 one-hot lines decoded once and run
+       along the whole map band. Cases worked: tags at slice boundaries
+       (15 and 16, 127 and 128, 159), a last slice of 1, 8 and 12 entries,
+       tags at and beyond ``NUM_TAGS``, a write and a lookup of one tag in
+       one cycle, four ports writing one slice, reset and recovery clears,
+       entry group clock gates and scan.
+     - Minor
+     - Function and latency unchanged in every case. Open points: the
+       starting utilization rises from 51.9% to 52.5% of the frozen core
+       and the map's fence from 52% to 54%, and the timing of the lookup
+       and of the allocation's write select had to be shown by a run.
+     - ``make equiv-map`` at 128, 136, 140, 160 and 192 tags; the bench,
+       mutants and coverage; trial P16 against P15 to global route
+     - Equal at every tag count; bench, mutants and coverage as before.
+       P16: no global route overflow, allocation -4.0 ps and map read
+       +449.8 ps at SS after repair (P15: 9 overflows, -6.0 and +461.3 ps)

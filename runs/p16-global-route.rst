@@ -1,0 +1,158 @@
+P14 to P16: a global route without overflow
+============================================
+
+Three trials ran ``make global_route THREADS=8`` in fresh clones with empty
+``build/`` folders, on the fixed outline of 242.838 x 60.750 um:
+
+- P14 at commit 0dd86e0, the state after run S3 (one reset copy a unit, the
+  aclk root delay, every flop kept, the unit RC fit). It was stopped during
+  hold repair at global route, once P15 had shown the cause of its setup miss.
+- P15 at commit a786bb9: scan chains restitched by clock leaf after the tree,
+  the west end sized for the allocators of banks 0 and 1 (the macro row moves
+  10.3 um east), and fences for the retire stage with those two allocators
+  and for the east end.
+- P16 at commit d10bcbc: P15 with the map's lookup and write tags sent to the
+  slices as binary nibbles (design review case C1).
+
+Stage inputs of commits 73accec to d10bcbc are those of the trial's own commit
+up to global route, so the cut counts, cell counts and pictures below, made at
+those later commits, belong to the same databases.
+
+Causes found on S3's global route
+---------------------------------
+
+``make cut-crossings`` on S3's global route counted the nets that cross
+vertical cuts, by layer and bus, against the tracks that straps and macros
+leave. Over the macro row only M6 runs east-west. Over banks 1 and 2 it ran at
+85 to 93% of the router's capacity, and 59 to 66 of its nets at x = 150 to 160
+um were the write data of bank 1, whose allocator sat at the east end. Across
+the map band, the one-hot lookup lines of the map took 104 to 127 nets a cut,
+and its write lines 51 to 54. The detailed router's markers in the band came
+from local density: there the guides used 55 to 71% of the free M2 and M4
+tracks, and the router counted 88 to 96%.
+
+``make cell-growth`` showed that hold repair made 5,177 of the 6,538 cells
+added after placement. At the tree stage 1,258 of them sat on scan inputs,
+and every such endpoint was a hop between flops on different leaf nets (2,778
+of 4,815 hops). Clock buffers came to 784, and 2,974 buffers of the repair
+stage ahead of placement had already raised the count to 50,200.
+
+In P14 the allocator of bank 1 split: 423 of its cells, its free vector and
+count among them, went to the east end with the reserve logic of the
+AXI4-Lite registers, which reads every bank's free count. The release path
+from the commit map then crossed the strip twice:
+
+.. code-block:: text
+
+   P14 stage placed
+   setup WNS SS -131.1 ps ... u_commit_map.queue_count[3] to
+         gen_alloc[1].u_bank_allocator.alloc_index[0], through seven wire buffers
+   P14 global route, before repair: setup -298.6 ps (TNS -36,860 ps), hold FF -68.4 ps
+
+Fixes
+-----
+
+- Each scan chain keeps its flops and ends and is restitched after the tree,
+  leaf net by leaf net. Hops across leaves fell from 2,368 to 697 in P16, for
+  about 26% more stitch wire (S3's tree: 11,354 to 14,296 um).
+- The retire fence holds the commit map and the allocators of banks 0 and 1
+  under the rename stage (58%), and the east fence the allocators of banks 2
+  and 3 with the AXI4-Lite registers and counters (40%). A fence of the two
+  west allocators alone failed global placement (GPL-0301): the placer takes
+  every fixed cell of the core, about 910 um2, off each fence. For the same
+  reason the east fence, at half the row's height, diverged (GPL-0305) once
+  the row moved east, and now reaches up to the map.
+- The map's slices decode the low tag nibbles themselves (P16).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S3
+     - P14
+     - P15
+     - P16
+   * - Setup WNS after placement, SS
+     - -24.4 ps
+     - -131.1 ps
+     - -26.2 ps
+     - -23.2 ps
+   * - Setup and hold after the tree (SS, FF)
+     - +0.4, +7.2 ps
+     - -99.8, +9.9 ps
+     - -5.7, +9.4 ps
+     - -5.0, +10.0 ps
+   * - Global route overflow, first pass
+     - 700
+     - 39
+     - 9
+     - 0
+   * - Before repair at global route (setup SS, hold FF)
+     - -221.9, -85.5 ps
+     - -298.6, -68.4 ps
+     - -120.8, -35.0 ps
+     - -100.7, -41.2 ps
+   * - After repair at global route (setup SS, hold FF)
+     - -50.5, -15.0 ps
+     - not run
+     - -30.9, +9.2 ps
+     - -23.8 (TNS -75.3), +9.7 ps
+   * - Cells after placement, tree, global route
+     - 50,200, 53,966, 56,738
+     - 49,902, 53,615, not run
+     - 49,677, 52,499, 53,618
+     - 49,616, 52,608, 54,149
+   * - Hold buffers at the tree and at global route
+     - 2,945, 2,232
+     - not counted
+     - 2,023, 535
+     - 2,196, 825
+   * - Utilization at global route
+     - 64.0%
+     - not run
+     - 62.0%
+     - 62.3%
+
+P16's global route used M2 at 59.4%, M3 53.5%, M4 44.9%, M5 19.6%, M6 37.8%
+and M7 3.2% before repair, and none of its incremental routes overflowed
+(P15: M4 49.5%, M6 41.0%). Its worst setup paths after repair: allocation
+-4.0 ps (from the commit map to the free count of bank 3), rename +1.8 ps,
+retire +11.8 ps, map read +449.8 ps.
+
+Nets across cuts (``make cut-crossings``, nets in the band, and the router's
+usage on M2, M4 and M6):
+
+.. code-block:: text
+
+   cut        band    S3                     P15                    P16
+   x = 120    north   800  96% 92% 97%       625  91% 79% 83%       501  80% 69% 70%
+   x = 140    north   801  89% 96% 96%       680  88% 90% 85%       603  84% 82% 80%
+   x = 150    north   762  89% 90% 95%       718  92% 87% 90%       695  92% 91% 89%
+   x = 150    macro   296  M6 91%            230  M6 76%            261  M6 83%
+   x = 40     macro   822  90% 95% 80%       742  92% 91% 67%       737  92% 89% 68%
+
+The macro row moved east by 10.3 um, so the cut at x = 150 um lies over bank
+2 in P15 and P16 and over bank 1 and 2's gap in S3.
+
+The cell growth tables (``make cell-growth``) of P16: from placement to the
+tree 2,196 hold buffers and 775 clock cells, from the tree to global route
+825 hold buffers, 352 wire and 281 slew buffers and 85 rebuffers. Of the hold
+buffers at the tree, 1,488 sit on flop data pins, most of them the 81 port
+registers of each allocator: the inputs' hold budget counts from the mean
+clock arrival (198.0 ps at FF), and the allocators' gated leaves arrive up to
+22 ps after it. 289 sit on scan inputs.
+
+Stage times in seconds at 8 threads (P16): floorplan 95, global placement
+564, repair 346, detailed placement 228, clock tree 1,005, global route with
+repair 774.
+
+Not run: P14's repair at global route, and a detailed route of P15. Detailed
+routing of P16 started at 14 threads (``ROUTE_THREADS=14``) with the round
+count of commit 73accec; its record follows.
+
+Pictures: ``p16-global-route.png`` (cells by unit at global route) and
+``p15-congestion.png`` (P15's few overflowing global route cells; P16 has
+none).
