@@ -413,7 +413,10 @@ split evenly over chains 0 to 6, about 700 flops each, which loads in about
 
 The scan ports stand in the RTL with ``scan_out`` tied low. The flow swaps the
 flops for scan flops after floorplanning and stitches the chains by location
-after global placement.
+after global placement. After the clock tree each chain is stitched again
+through the same flops, leaf net by leaf net, because neighbours on different
+leaves see the skew between them and need hold buffers. This cut the hops
+across leaves from 2,368 to 697 in trial P16.
 
 Clock gates are instances of ``clock_gate``. They gate the map entries in
 groups, both maps, the operand and writeback registers and the counters. Their
@@ -483,7 +486,7 @@ Coordinates are in µm from the south-west corner of the 240 by 60 µm outline.
      - AXI4-Lite slave, configuration, counters and scan ports, about
        500 µm² of cells (54% of the region)
 
-Global placement holds four units in fences, which are released before
+Global placement holds five groups of units in fences, which are released before
 repair and legalization.
 
 * The map in the north band, with its registers fixed in tag order (see Map
@@ -493,9 +496,14 @@ repair and legalization.
 * The rename stage and tag free list in the north of the west end, at 55%.
   Left free, the tag free list followed the map's clear lines east and its
   pick logic spread over the whole strip.
+* The retire stage with the allocators of banks 0 and 1 in the south of the
+  west end, from the west edge to the operand read. The west end is sized
+  for these allocators too. Left free, the free vector and count of bank 1
+  followed the reserve logic to the east end, and the release path crossed
+  the strip twice.
 * The allocators of banks 2 and 3 in the east end, beside the writeback pins
-  of ports 2 and 3, up to half the height of the macro row. Left free, they
-  went west after the retire stage.
+  of ports 2 and 3, with the AXI4-Lite registers and counters, up to the map.
+  Left free, the allocators went west after the retire stage.
 
 Each port buffer joins the fence of the unit that it serves, since the placer
 keeps other cells out of a fence. The other units are placed without a
@@ -788,7 +796,8 @@ Synthesis            Yosys with ``read_slang``, mapped to the kit's cells
 Floorplan            Outline, macro row, pins, power grid
 Scan insertion       Flops swapped for scan flops
 Global placement     Placement by region
-Scan stitching       Chains ordered by location
+Scan stitching       Chains ordered by location, and again by clock leaf
+                     after the clock tree
 Detailed placement   Legalization and repair at SS and FF to the placement
                      margin
 Clock tree           ``clk`` and ``aclk`` trees with the macro advance, repair
