@@ -5,7 +5,7 @@ source $lib_dir/flow.tcl
 source $lib_dir/report.tcl
 source $lib_dir/endpoints.tcl
 stage_begin final
-load_stage routed
+load_stage eco
 set ::clock_tree_built 1
 read_sdc $design(sdc)
 set_propagated_clock [all_clocks]

@@ -1,3 +1,3 @@
 # Rename unit ECO edits
 
-# The placed database needs no edits, so this stage changes nothing.
+set eco_edits {}

@@ -60,6 +60,17 @@ set design(hold_margin) 10
 # after the first four rounds, at 23 to 29 minutes a round on 10 threads.
 set design(route_rounds) 65
 
+# Eco
+# Rounds of repair on extracted parasitics after detailed routing. A round
+# that improves no figure ends the stage.
+set design(eco_rounds) 2
+# Detailed routing rounds within each ECO round. The first round only routes
+# the changed nets, and on S3's routed database it left 48,015 violations
+# against 36,901 before. The later rounds repair them, together with the
+# violations left anywhere in the route. A count of 0 leaves the changed nets
+# unrouted.
+set design(eco_route_rounds) 3
+
 # Margins
 # Setup margins of the stages in ps, from the specification's stage margins.
 # The margin script checks that every endpoint that met them meets at the end.

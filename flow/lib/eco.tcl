@@ -1,0 +1,279 @@
+# ECO stage: repair on extracted parasitics
+
+set lib_dir [file dirname [info script]]
+source $lib_dir/flow.tcl
+source $lib_dir/report.tcl
+
+# Run one step and report its time
+proc eco_step {label body} {
+    set start [clock milliseconds]
+    uplevel 1 $body
+    puts [format "eco: %s took %.1f s" $label [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# Extract the routed wires and annotate every corner
+# OpenRCX drops the detailed router's patches from the database in memory, so a
+# copy of the database is extracted in a second session and this one keeps its
+# wires for the next round and for eco.odb.
+# The SPEF is reduced as it is read, which gave the same slack as final.tcl and
+# saves 0.7 GB. Repair then estimates from placement only the nets that it
+# changes, and keeps the extracted model of every other net. Left without a
+# source, it times the nets that it adds without any wire (EST-0027).
+proc extract_routed {} {
+    global flow design lib_dir
+    set ::env(EXTRACT_ODB) $flow(build)/eco_extract.odb
+    set ::env(EXTRACT_SPEF) $flow(build)/eco.spef
+    write_db $::env(EXTRACT_ODB)
+    exec openroad -no_init -exit -threads $::env(THREADS) -log $flow(build)/logs/eco_extract.log \
+        [file join $lib_dir extract.tcl] >@ stdout 2>@ stderr
+    file delete $::env(EXTRACT_ODB)
+    foreach corner $design(corners) {
+        read_spef -corner $corner -reduce $::env(EXTRACT_SPEF)
+    }
+    est::set_parasitics_src placement
+}
+
+# Measure slack and electrical violations, and log them
+# A corner without a timed path counts as met.
+proc eco_figures {label} {
+    global flow
+    set slack {}
+    foreach {corner kind} {ss max ff max ss min ff min} {
+        set worst [corner_slack $corner $kind]
+        lappend slack [expr {$worst eq "none" ? 0.0 : $worst}]
+    }
+    lassign $slack setup_ss setup_ff hold_ss hold_ff
+    set figures [dict create \
+        setup_wns [expr {min($setup_ss, $setup_ff)}] \
+        setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]] \
+        hold_wns [expr {min($hold_ss, $hold_ff)}] \
+        hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ff] min]] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count]]
+    set line [format "%s: setup WNS %.1f ps, TNS SS %.1f ps, hold WNS %.1f ps, TNS FF %.1f ps, %d slew and %d capacitance violations" \
+        $label {*}[dict values $figures]]
+    puts "eco: $line"
+    set channel [open $flow(reports)/eco_rounds.rpt a]
+    puts $channel $line
+    close $channel
+    return $figures
+}
+
+# Tell whether any figure fails
+proc eco_failing {figures} {
+    dict with figures {
+        return [expr {$setup_wns < 0 || $hold_wns < 0 || $slew > 0 || $capacitance > 0}]
+    }
+}
+
+# Tell whether any figure improved
+proc eco_better {before after} {
+    foreach key {setup_wns setup_tns hold_wns hold_tns} {
+        if {[dict get $after $key] > [dict get $before $key]} {
+            return 1
+        }
+    }
+    foreach key {slew capacitance} {
+        if {[dict get $after $key] < [dict get $before $key]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Record the master and location of a cell
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Record the net and outline of every signal pin
+proc pin_states {} {
+    set states [dict create]
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            dict set states $name/[[$iterm getMTerm] getName] \
+                [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $states
+}
+
+# Find the nets that gained, lost, moved or reshaped a pin
+proc changed_nets {before after} {
+    set nets [dict create]
+    foreach {first second} [list $before $after $after $before] {
+        dict for {pin state} $first {
+            if {![dict exists $second $pin] || [dict get $second $pin] ne $state} {
+                dict set nets [lindex $state 0] 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# Take the wire off a net
+proc destroy_wire {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+stage_begin eco
+load_stage routed
+set ::clock_tree_built 1
+read_sdc $design(sdc)
+set_propagated_clock [all_clocks]
+file delete $flow(reports)/eco_rounds.rpt
+
+# Time the routed database
+eco_step "extraction" {
+    extract_routed
+}
+report_stage eco_start extracted
+set figures [eco_figures start]
+
+# Read the block's own edits
+# Each entry of eco_edits is one command. The entries run once, in the first
+# round, since an edit such as an added buffer would repeat in every round.
+source [file join [file dirname $::env(DESIGN_CONFIG)] eco.tcl]
+
+for {set round 1} {$round <= $design(eco_rounds)} {incr round} {
+    if {![eco_failing $figures] && ($round > 1 || ![llength $eco_edits])} {
+        puts "eco: nothing fails, so round $round is not run"
+        break
+    }
+    puts "eco: round $round of $design(eco_rounds) started"
+
+    # Record pins and cells ahead of the edits
+    set pins_before [pin_states]
+    set cells_before [dict create]
+    foreach inst [[block] getInsts] {
+        dict set cells_before [$inst getName] [cell_state $inst]
+    }
+
+    # Follow the edits in the global router
+    # From here on the router marks every net that an edit touches, and it
+    # gives those nets new guides at the end of the round.
+    global_route -start_incremental -congestion_iterations 10 -allow_congestion
+
+    # Repair slew and capacitance
+    eco_step "round $round repair_design" {
+        repair_design
+    }
+
+    # Repair setup and keep the buffers that it would remove
+    # Removing a buffer merges two nets, and the global router stops with
+    # GRT-0703 when it merges routes that it has not made in this session.
+    # RSZ-0075 is silenced, since it repeats for the same few drivers in every
+    # pass (about 400 lines in a round).
+    suppress_message RSZ 75
+    eco_step "round $round setup repair" {
+        repair_timing -setup -setup_margin $design(setup_margin) -repair_tns 100 -skip_buffer_removal
+    }
+
+    # Repair hold at both corners
+    eco_step "round $round hold repair" {
+        repair_timing -hold -hold_margin $design(hold_margin) -max_buffer_percent 20
+    }
+
+    # Apply the block's edits
+    if {$round == 1} {
+        foreach edit $eco_edits {
+            puts "eco: edit $edit"
+            eval $edit
+        }
+    }
+
+    # Legalize only the new and resized cells
+    # Every other cell is locked, so that legalization moves nothing that is
+    # already routed.
+    set locked {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+                && [dict get $cells_before $name] eq [cell_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    eco_step "round $round legalization" {
+        detailed_placement
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+
+    # Take the wires off every net whose pins changed or moved
+    set nets [changed_nets $pins_before [pin_states]]
+    foreach name $nets {
+        set net [[block] findNet $name]
+        if {$net ne "NULL"} {
+            destroy_wire $net
+        }
+    }
+    puts "eco: round $round kept [llength $locked] cells in place and reroutes [llength $nets] nets"
+
+    # Route the changed nets globally
+    # No congestion report is asked for. The router keeps the file name only
+    # while the call lasts, and a later incremental route wrote its report under
+    # a garbled name in the working folder.
+    eco_step "round $round global route" {
+        global_route -end_incremental -congestion_iterations 10 -allow_congestion
+    }
+
+    # Route in detail
+    # The router counts its rounds from 0, as in the detailed route stage. It
+    # can stop with DRT-1231 on a pin without an access point, also on a net
+    # that no edit touched. The wires of that net are then destroyed as well,
+    # and the router runs again. Note that the router needs about 12 GB in this
+    # session at 4 threads, against 10 GB in a session of its own, since the
+    # timing data stays loaded.
+    if {$design(eco_route_rounds) > 0} {
+        set route_log $flow(build)/logs/eco_route_$round.log
+        set route_command [list detailed_route -output_drc $flow(reports)/eco_route_drc_$round.rpt \
+            -drc_report_iter_step 1 -droute_end_iter [expr {$design(eco_route_rounds) - 1}] \
+            -save_guide_updates -verbose 1]
+        eco_step "round $round detailed route" {
+            set attempts 0
+            while {[catch {tee -file $route_log $route_command} message]} {
+                set channel [open $route_log r]
+                set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+                close $channel
+                if {![llength $pins] || [incr attempts] > 3} {
+                    error $message
+                }
+                foreach {match pin} $pins {
+                    set iterm [[block] findITerm $pin]
+                    set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [[[block] findBTerm $pin] getNet]}]
+                    puts "eco: DRT-1231 on $pin, rerouting net [$net getName]"
+                    destroy_wire $net
+                }
+            }
+        }
+    } else {
+        puts "eco: round $round leaves detailed routing out, since eco_route_rounds is 0"
+    }
+
+    # Time the round on extracted wires
+    eco_step "round $round extraction" {
+        extract_routed
+    }
+    set before $figures
+    set figures [eco_figures "round $round"]
+    if {![eco_better $before $figures]} {
+        puts "eco: round $round made nothing better, so the ECO stops here"
+        break
+    }
+}
+
+report_stage eco extracted
+save_stage eco
+stage_end
