@@ -55,6 +55,7 @@ P16   map nibbles (trial)         placed    -23.2       -849.0     -9.5 / -9.2  
 P16   clock tree                  cts       -5.0        -24.8      +16.1 / +10.0                n/a       n/a      7,065
 P16   global route, unrepaired    grt       -100.7      -28,055    -2.6 / -41.2                 0         n/a      7,065
 P16   global route, repaired      grt       -23.8       -75.3      +22.3 / +9.7                 0         n/a      7,228
+P16   detailed route, round 7     drt       n/a         n/a        n/a                          0         2,517    7,228
 ====  ==========================  ========  ==========  =========  ===========================  ========  =======  ==========
 
 Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,

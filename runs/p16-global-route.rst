@@ -140,7 +140,7 @@ The macro row moved east by 10.3 um, so the cut at x = 150 um lies over bank
 The cell growth tables (``make cell-growth``) of P16: from placement to the
 tree 2,196 hold buffers and 775 clock cells, from the tree to global route
 825 hold buffers, 352 wire and 281 slew buffers and 85 rebuffers. Of the hold
-buffers at the tree, 1,488 sit on flop data pins, most of them the 81 port
+buffers at the tree, 1,488 sit on flop data pins, 1,204 of them on the 81 port
 registers of each allocator: the inputs' hold budget counts from the mean
 clock arrival (198.0 ps at FF), and the allocators' gated leaves arrive up to
 22 ps after it. 289 sit on scan inputs.
@@ -149,9 +149,43 @@ Stage times in seconds at 8 threads (P16): floorplan 95, global placement
 564, repair 346, detailed placement 228, clock tree 1,005, global route with
 repair 774.
 
-Not run: P14's repair at global route, and a detailed route of P15. Detailed
-routing of P16 started at 14 threads (``ROUTE_THREADS=14``) with the round
-count of commit 73accec; its record follows.
+Not run: P14's repair at global route, and a detailed route of P15.
+
+Detailed routing of P16
+-----------------------
+
+Detailed routing of P16's global route ran at commit 73accec's settings (up
+to 65 rounds) with 14 threads (``make route ROUTE_THREADS=14``), alone but
+for a CI run of 19 minutes and short trial placements. Pin access took 3
+minutes. Counts after each round:
+
+.. code-block:: text
+
+   round   violations   minutes        round   violations   minutes
+   0       51,261       14.1           4        3,690       10.8
+   1       19,751       14.8           5        3,144        9.1
+   2       18,772       14.9           6        2,689        8.5
+   3        5,629       16.8           7        2,517        9.3
+
+   round 0 by type (M2 / M3 / M4): eolKeepOut 18,618 / 3,332 / 3,041,
+   short 5,348 / 1,576 / 815, metal spacing 1,616 / 2,152 / 455
+
+S3's route left 69,976, 36,901, 34,411 and 16,882 after its first four rounds.
+After round 5 the markers lie almost all in one place. Of 3,144, 2,371 are
+between x = 140 and 160 um and y = 36 and 55 um, where the gap between the
+pairs of banks 1 and 2 meets the map band, and 537 under the same gap at y = 6
+to 12 um. Their nets are the map slices' own (2,239 markers), the operand
+select's (1,474) and the macros' read data (370). There the global route's
+cells stand at 84 to 93% in the map's lowest rows (bins of 10 by 6 um), against
+55 to 71% along the rest of the band, because the operand select gathers the
+map's result and all eight macros' read data at the middle of the row. The
+rounds after round 4 used about 2.5 of the 14 threads, since only that spot
+was left to route.
+
+A partial blockage at 55% over that column was tried in trial P17 and
+stopped global placement (GPL-0301): the placer adds every blockage's area to
+every fence, as it does with fixed cells, and the map's fence then held
+107% of what the placer counts as its room.
 
 Pictures: ``p16-global-route.png`` (cells by unit at global route) and
 ``p15-congestion.png`` (P15's few overflowing global route cells; P16 has

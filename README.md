@@ -8,23 +8,25 @@ registers of four retiring micro-ops. It is built on ASAP7 at 800 MHz as a 4:1
 strip with eight fakeregfile_64x64 macros, two for each of the four register
 banks, and the map in flops.
 
-![Layout after the final stage, run S3](runs/s3-final.png)
+![Cells by unit at global route, trial P16](runs/p16-global-route.png)
 
-The block is **not signed off**. Run S3, `make signoff` from clean
-checkouts (commit fc15471 for the figures; see `runs/s3-full-pass.rst`),
-took the block through every stage to a routed and streamed database and ran
-the whole sign-off command on it, in both modes at every corner, beside the
-project's own checks. Detailed routing stops after two rounds and leaves
-36,901 violations, so the layout checks and timing on extracted wires fail;
-each miss stands in `signoff/pending` with its figure. Commits after
-fc15471 change the RTL, the clock tree and synthesis for the next pass; they
-have run through CI and, for the aclk root delay, a trial to global route
-(P13), not through the whole flow; the first unit RC fit (commit 3df2fb5)
-has run through CI only.
+The block is **not signed off**. The last whole pass is run S3 (`make
+signoff` from clean checkouts, figures of commit fc15471, record
+`runs/s3-full-pass.rst`): it reached a routed and streamed database and ran
+the whole sign-off command and the project's own checks on it, on a route
+that its detailed router left with 36,901 violations. Since then, trials P14
+to P16 (`runs/p16-global-route.rst`) found the causes of that route's
+congestion and removed them. P16, at commit d10bcbc, routes globally with no
+overflow (S3: 700), misses setup by 23.8 ps after repair at global route (S3:
+50.5 ps) and has 54,149 cells there (S3: 56,738). Its detailed route, at the
+route settings of commit 73accec, came down from 51,261 violations after the
+first round to 2,517 after the eighth, almost all of them in one spot where
+the gap between banks 1 and 2 meets the map band. No stage after detailed
+routing has run since S3.
 
 ## RTL freeze
 
-The RTL was frozen at commit 7443591. Two changes followed, each with its
+The RTL was frozen at commit 7443591. Three changes followed, each with its
 reason from a report:
 
 - The map's lookup is split into eight `map_slice` instances of sixteen tags
@@ -38,8 +40,17 @@ reason from a report:
   the block through eleven buffers of its net. The copies are equal in
   function and cycle, so the reset sequence is unchanged; the bench and the
   four-state run pass.
+- The map's slices take the low tag nibbles in binary and decode them for
+  their own entries (commit d10bcbc), since the 192 one-hot lookup and write
+  lines ran the whole map band, 104 to 127 and 51 to 54 of them across each
+  cut of S3's global route, where the detailed router left most of its
+  violations. Design review case C1 covers it. `make equiv-map` proves the
+  map equal to the frozen one at 128, 136, 140, 160 and 192 tags, and the
+  bench, mutants and coverage pass as before. The cells grow from 45,642 to
+  46,271 (5,789.5 to 5,867.9 um2, 52.5% starting utilization in the frozen
+  outline).
 
-The frozen RTL, with these two changes, is that of commit 99ec191. Any later
+The frozen RTL, with these three changes, is that of commit d10bcbc. Any later
 RTL change needs a reason from a report, a review or a failing test.
 Synthesis keeps every flop under its RTL name (commit 4052521); with it the
 design has 4,837 flops, the eleven reset copies among them.
@@ -53,6 +64,10 @@ of cells and macros against 7,627.1 um2, so the same outline):
 | Synthesized cell area | 5,792.5 um2 (45,717 cells), macros 1,872.6 um2 |
 | Core | 242.838 x 60.750 um, 14,752.4 um2 (aspect 4.00) |
 | Die | 245.430 x 62.910 um, 15,440.0 um2 |
+
+The floorplan takes this core and die as numbers (commit 0dd86e0), so later
+changes of cell area no longer move the outline, and the locked limits hold
+the die area to it.
 
 ## Targets against results
 
@@ -72,19 +87,19 @@ that includes a macro path is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | sign-off on the extracted two-round route: -106.7 ps at SS, 768 of 10,299 endpoints (estimate); +0.4 ps after the clock tree, -50.5 ps (TNS -3,519.7 ps) at global route after repair; -11.1 ps at global route in trial P13 | S3 |
-| Hold at SS and FF | met | sign-off: +5.2 ps SS, -1.8 ps TT, -4.8 ps FF (10 endpoints, estimate); +11.2 ps SS, +7.2 ps FF after the clock tree | S3 |
+| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | sign-off on the extracted two-round route: -106.7 ps at SS, 768 of 10,299 endpoints (estimate). At global route after repair: -23.8 ps (TNS -75.3 ps) in P16, -50.5 ps in S3 | S3, P16 |
+| Hold at SS and FF | met | sign-off: +5.2 ps SS, -1.8 ps TT, -4.8 ps FF (10 endpoints, estimate). At global route after repair: +22.3 ps SS, +9.7 ps FF in P16 | S3, P16 |
 | Sustained rename rate | 3.2 G renames/s | 3.2 | S3 (sign-off `bench`, `+test=workload`) |
 | Operand reads per cycle | 8 | 8.0 | S3 |
 | Allocations per cycle | 4 | 4.0 | S3 |
-| Placed cells | about 50,000 | 50,200 after placement, 53,966 after the clock tree, 56,738 at global route and at sign-off (without taps and fill) | S3 |
+| Placed cells | about 50,000 | 49,616 after placement, 52,608 after the clock tree, 54,149 at global route (without taps and fill); S3: 50,200, 53,966 and 56,738 | P16, S3 |
 | Outline | 4:1 at 52% starting utilization | core 242.8 x 60.8 um (aspect 4.00), 52.0%; 64.0% at the end | S3 (`check-outline`) |
 | Macro clock advance | about 30 ps at FF | 24.7 to 28.0 ps | S3 |
 | Related clocks | aclk timed with clk | aclk leaves 262 ps before clk at SS in S3; 6 ps apart in P13 after the aclk root delay | S3, P13 |
 | Vt mix | SLVT at most 32% of cells | 1.7% | S3 (`check-vt`) |
 | Static IR drop | within 3% per rail | sign-off: 1.49%; flow before routing: 2.32% VDD, 2.17% VSS (20% toggle rate, 3 mW a macro above Liberty) | S3 |
 | Power at TT | reported | 79.2 mW, of which 60.2 mW in the macros (estimate: typical-only macro view) | S3 |
-| Routing | signals on M1 to M7, clean | overflow 700 at global route; 36,901 router violations after two rounds (36,699 in sign-off's count); 846 shorts in the GDS | S3 |
+| Routing | signals on M1 to M7, clean | P16: no global route overflow, 2,517 router violations after eight rounds of an unfinished route. S3: overflow 700, 36,901 violations after two rounds, 846 shorts in the GDS | P16, S3 |
 | DRC and LVS | no class beyond a stock block's | drc fails (1,069 markers in classes that stock blocks do not have, on 36 of 175 windows); lvs fails on the 846 shorts, other items pass | S3 |
 | Scan | eight chains shift intact | pass on the final netlist (679 or 680 flops on clk, 66 on aclk, each chain in 1,364 to 1,365 bits) | S3 (`scan-shift`) |
 | Parasitic correlation | wire capacitance per layer class within 10%, 90% of nets over 20 um within 15% | fails with the platform's RC: M2-M3 -0.3%, M4-M5 -15.6%, M6-M7 -17.8%, 41.2% of nets; the fit now in the set-up gives +0.6% and 91.4% on the same nets | S3 (`check-parasitics`, `fit_rc.tcl`) |
@@ -123,25 +138,37 @@ Closed:
   3df2fb5, from S3's routed nets).
 - The project's own checks. Each rejected its bad input when it was written,
   and `make checks-fail-all` repeats that.
+- The causes of S3's congestion, counted by `make cut-crossings` and `make
+  cell-growth`, and removed in trials P14 to P16: the allocator of bank 1
+  split across the strip, hold buffers on scan hops between clock leaves
+  (chains are now restitched by leaf after the tree), and the map's one-hot
+  lookup lines (now binary nibbles). P16's global route has no overflow.
+- The hand-off views with a read-back of each by its consumer (`make views`,
+  `make views-check-fails`), and the integration guide
+  (`doc/integration.rst`).
 
 Open:
-- Detailed routing does not converge on this placement: after two rounds
-  36,901 violations are left, and a route bounded at 14 rounds left 16,882
-  after its fourth at 23 to 29 minutes a round. They lie in the map band
-  around slices 2 and 3 and over the rename stage, on M2 to M4. A trial with
-  M2 to M4 held back further overflowed by 8,687 on the horizontal layers,
-  so the east-west wiring must shrink. Sign-off's routing, drc, lvs (846
-  shorts), clocks and electrical checks fail on this route.
-- Timing: setup misses by 106.7 ps and hold at FF by 4.8 ps on the extracted
-  route, and stage margins fail, all on an unclean route estimated with the
-  platform's RC. At global route S3 misses setup by 50.5 ps; P13, with the
-  aclk root delayed, by 11.1 ps. The reset copies (commits a087bb8, 99ec191,
-  with 4052521) have run through CI but through no flow.
-- Placed cells stand 13% over the planned 50,000 at global route.
+- Detailed routing has not yet ended clean. P16's route came down to 2,517
+  violations after eight rounds, nearly all where the gap between banks 1
+  and 2 meets the map band. There the operand select gathers the map's
+  result and the macros' read data, and the cells stand at 84 to 93% in the
+  map's lowest rows. A partial blockage to thin that column stops global
+  placement (GPL-0301), because the placer counts every blockage and fixed
+  cell against each fence, so the spot needs another means.
+- No stage after detailed routing has run on the new placement, so timing
+  on extracted wires, the clock and electrical checks, DRC, LVS, the unit RC
+  fit on a clean route and the stage margins all stand at S3's figures. At
+  global route P16 misses setup by 23.8 ps.
+- The scripted ECO stage (`make eco`, commit e3babb1) has run only on S3's
+  unclean route. There its first round cleared hold at FF and most slew
+  violations, but one router round on the changed nets left setup at
+  -197.2 ps; its in-stage detailed route and a second round have not run.
+- Hold repair still makes most of the added cells (3,021 of 4,533 after
+  placement in P16). At the tree, 1,204 of its 2,196 buffers sit on the 81
+  port registers of each allocator, whose gated leaves arrive up to 22 ps
+  after the mean clock arrival that the input budgets count from.
 - Mutant 23 of the sliced map shows only when two ports write one tag in a
   cycle, which the interface forbids, so no legal test reaches it.
-- The lock comparison was not applicable in S3, whose clones had no lock
-  beside them.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -160,8 +187,10 @@ The project needs these tools, as installed on the machine:
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage through `signoff`, the four-state run and its failing copies, the flow through global placement with its checks, `signoff --early`, and the floorplan check |
 | `make signoff` | every stage to GDS, the sign-off command on the final database and GDS, and the project's own checks beside it (`RECORD=1` renews `runs/signoff.csv`) |
-| `make final` | synthesis, floorplan, placement, clock tree, routing, fill, extraction and GDS |
-| `make views` | the hand-off views (LEF, Liberty per corner, SDC, with the GDS, netlist and SPEF) in `build/flow/views/` |
+| `make final` | synthesis, floorplan, placement, clock tree, routing, the ECO stage, fill, extraction and GDS |
+| `make eco` | repair on the extracted routed database, with the block's own edits, rerouting what changed |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode) in `build/flow/views/`, each read back by its consumer |
+| `make cut-crossings`, `make cell-growth` | nets across cuts of the global route by layer and bus, and cells added by stage, type and unit |
 | `make equiv-map` | proves the sliced map equal to the frozen map of commit 7443591 |
 | `make checks-fail-all` | shows that each own check rejects its bad inputs |
 | `make bench`, `make mutants`, `make coverage` | one sign-off group at a time |
