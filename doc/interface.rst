@@ -215,7 +215,9 @@ destination that has not retired. The result is granted when all of these hold:
 * F > R, or (``wb_seq`` - H) mod 256 < R;
 * the logic is not in reset and no flush recovery is running.
 
-Otherwise it is refused. Which free register is given is left to the
+Otherwise it is refused. F, R and H are the values held in cycle 1, so a
+release, a retirement or a change of R in that cycle counts only for results
+decided from the next cycle. Which free register is given is left to the
 implementation. A granted register leaves the free count at the end of cycle 1.
 
 ``wb_bank_empty[b]`` is high exactly in the cycles in which F of bank b is 0.
@@ -286,6 +288,11 @@ A read replays when any of these holds:
 Two slots that read one tag are two requests for the bank. A read presented in
 the same cycle as its producer's writeback gets the operand if the writeback is
 granted. A read presented one cycle before its producer's writeback replays.
+
+The banks do not forward a write to a read of the same register at the same
+``clk`` edge, and such a read returns an undefined operand. This can occur only
+when a tag is read after the cycle in which the retire beat that frees the tag
+is presented.
 
 Retire and release
 ------------------
@@ -368,7 +375,9 @@ AXI4-Lite readies may rise             from the first ``aclk`` cycle after ``clk
 While the ``clk`` logic is held in reset every ``clk`` state register takes its
 reset value, results are refused, reads replay, retire beats are ignored, and
 the AXI4-Lite slave takes no transfer. The written configuration keeps its
-values.
+values. The slave's own state is kept too, so a response that waits on
+``axi_b`` or ``axi_r`` is still given, and a write of which only the address
+or the data has been taken completes once the readies rise again.
 
 ``aresetn``
 ~~~~~~~~~~~
@@ -383,7 +392,9 @@ AXI4-Lite readies may rise             from the cycle after ``aclk`` edge 2 of t
 =====================================  ===========================================
 
 While ``aresetn`` is active the slave and the written configuration take their
-reset values (W = 4). The effective depth then follows W by the rules of
+reset values (W = 4). A response that waits on ``axi_b`` or ``axi_r`` when the
+``aclk`` registers enter reset is dropped, and so is a write of which only the
+address or the data has been taken. The effective depth then follows W by the rules of
 Reservation. The ``clk`` logic keeps running.
 
 AXI4-Lite registers
@@ -397,6 +408,14 @@ address answers SLVERR with data 0. A write of RESERVE with ``axi_wstrb[0]`` low
 changes nothing and answers OKAY, whatever its data. Strobes do not change
 the answer to any other address. When a write and a read of one register are taken at
 the same ``aclk`` edge, the read returns the value from before the write.
+
+The slave takes one write and one read at a time. Once it has taken the
+address or the data of a write, the ready of that half stays low, and both
+write readies stay low while the write response waits. They rise again in the
+cycle after the edge at which ``axi_bready`` takes the response.
+``axi_arready`` is low while a read response waits and rises in the cycle after
+the response is taken, so a read is taken at most every second ``aclk`` cycle.
+Bits that the table does not name read as zero.
 
 =======  ===================  ====  ============================================
 Address  Name                 Type  Contents
