@@ -532,9 +532,14 @@ The two copies of a bank face their pins into a common channel of 8 µm, where
 the write data fans out to both. The western copy is mirrored (orientation FN)
 and the eastern copy is not (N). A pair is 8.36 + 8 + 8.36 = 24.72 µm wide,
 and four pairs with 6 µm between them take 4 × 24.72 + 3 × 6 = 116.9 µm. The
-row is centred, with its lower edge 10 µm above the south edge, and each macro
-has a 1 µm halo. Soft blockages in the pair channels keep cells away from the
-pins.
+gap between banks 1 and 2 is 12 µm instead, so the row takes 122.9 µm. The
+operand select gathers the map's result and the read data of all eight macros
+at the middle of the row, and with a 6 µm gap there the legalizer found too
+few sites for its cells in the gap and pushed them into the map's lowest rows,
+which then stood at 82 to 89% and held nearly all of the detailed router's
+violations (trial P16). The row starts east of the west end, with its lower
+edge 10 µm above the south edge, and each macro has a 1 µm halo. Soft
+blockages in the pair channels keep cells away from the pins.
 
 A channel carries about 210 signals north and south (128 read data, 64 write
 data, the addresses, enables and clocks). Its 8 µm give 222 tracks on M3, 166

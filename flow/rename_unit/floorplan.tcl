@@ -63,8 +63,13 @@ puts [format "floorplan: west end logic %.0f um2 needs %.1f um, allocators of ba
 # fans out to both, so copy 0 is mirrored.
 set pair_channel 8.0
 set pair_gap 6.0
+# The middle gap is twice as wide. The operand select gathers the map's result
+# and the read data of all eight macros there, and in P16 its cells and the
+# map's lowest rows stood at 84 to 93% around a 6 um gap, where the detailed
+# router left nearly all of its violations.
+set middle_gap 12.0
 set pair_width [expr {2 * $macro_width + $pair_channel}]
-set row_width [expr {4 * $pair_width + 3 * $pair_gap}]
+set row_width [expr {4 * $pair_width + 2 * $pair_gap + $middle_gap}]
 set west_x1 [expr {$core_x0 + $west_width}]
 set row_x0 [expr {$west_x1 + $west_allocator_width + $design(macro_halo)}]
 # Raise the row to leave the operand read about 11 um under it
@@ -73,7 +78,7 @@ if {$row_x0 + $row_width > $core_x1 - 20.0} {
     error "floorplan: the macro row does not fit east of the west end"
 }
 for {set bank 0} {$bank < 4} {incr bank} {
-    set pair_x0 [expr {$row_x0 + $bank * ($pair_width + $pair_gap)}]
+    set pair_x0 [expr {$row_x0 + $bank * ($pair_width + $pair_gap) + ($bank >= 2 ? $middle_gap - $pair_gap : 0.0)}]
     set west_x [snap $pair_x0 $grid_x]
     set east_x [expr {$west_x + [snap [expr {$macro_width + $pair_channel}] $grid_x]}]
     place_macro -macro_name [$macro($bank,0) getName] -location [list $west_x $row_y0] -orientation MY
