@@ -1,4 +1,4 @@
-P14 to P16: a global route without overflow
+P14 to P17: a global route without overflow
 ============================================
 
 Three trials ran ``make global_route THREADS=8`` in fresh clones with empty
@@ -13,6 +13,10 @@ Three trials ran ``make global_route THREADS=8`` in fresh clones with empty
   and for the east end.
 - P16 at commit d10bcbc: P15 with the map's lookup and write tags sent to the
   slices as binary nibbles (design review case C1).
+- P17 at commit 03cfced: P16 with a 12 um gap between the pairs of banks 1
+  and 2. Its clone ran the stages to global route with that change
+  uncommitted, then was set to commit 03cfced, whose stage inputs are the
+  same, before detailed routing.
 
 Stage inputs of commits 73accec to d10bcbc are those of the trial's own commit
 up to global route, so the cut counts, cell counts and pictures below, made at
@@ -162,10 +166,11 @@ minutes. Counts after each round:
 .. code-block:: text
 
    round   violations   minutes        round   violations   minutes
-   0       51,261       14.1           4        3,690       10.8
-   1       19,751       14.8           5        3,144        9.1
-   2       18,772       14.9           6        2,689        8.5
-   3        5,629       16.8           7        2,517        9.3
+   0       51,261       14.1           5        3,144        9.1
+   1       19,751       14.8           6        2,689        8.5
+   2       18,772       14.9           7        2,517        9.3
+   3        5,629       16.8           8        2,304
+   4        3,690       10.8           9        2,238
 
    round 0 by type (M2 / M3 / M4): eolKeepOut 18,618 / 3,332 / 3,041,
    short 5,348 / 1,576 / 815, metal spacing 1,616 / 2,152 / 455
@@ -182,11 +187,48 @@ map's result and all eight macros' read data at the middle of the row. The
 rounds after round 4 used about 2.5 of the 14 threads, since only that spot
 was left to route.
 
-A partial blockage at 55% over that column was tried in trial P17 and
-stopped global placement (GPL-0301): the placer adds every blockage's area to
-every fence, as it does with fixed cells, and the map's fence then held
-107% of what the placer counts as its room.
+The route was stopped after round 9, with 2,238 violations, to give its
+threads to P17.
 
-Pictures: ``p16-global-route.png`` (cells by unit at global route) and
-``p15-congestion.png`` (P15's few overflowing global route cells; P16 has
-none).
+The cells in that spot came there in legalization. After global placement the
+bins over the gap held 55% (x = 140 to 160 um, y = 43.6 to 49.7 um), and the
+operand select's cells lay in the 6 um gap itself. Detailed placement found
+too few sites between the macros' halos and pushed them north: after
+placement 435 operand select cells stood in x = 140 to 166 um, y = 42 to 50
+um, among 839 of the map's, and the bins reached 82 and 89%.
+
+A partial blockage at 55% over that column stopped global placement
+(GPL-0301): the placer adds every blockage's area to every fence, as it does
+with fixed cells, and the map's fence then held 107% of what the placer
+counts as its room.
+
+P17: a wider middle gap
+-----------------------
+
+P17 widens the gap between the pairs of banks 1 and 2 from 6 to 12 um (the
+row now runs from x = 95.12 to 217.88 um). After placement 126 operand select
+cells are left in the window above, and its bins stand at 66 and 67%; the
+gap's own bins hold 66 to 79%.
+
+.. code-block:: text
+
+   P17 stage placed          setup SS -19.7 ps (TNS -194.3), hold FF -9.0 ps, 49,664 cells
+   P17 stage cts             setup SS  +0.3 ps,             hold FF +10.0 ps, 52,045 cells
+   P17 global route          overflow 0 (M2 58.8%, M3 52.3%, M4 43.6%, M5 17.4%, M6 37.9%, M7 2.6%)
+   P17 before repair         setup SS -90.9 ps (TNS -29,237.5), hold FF +1.7 ps
+   P17 stage global_route    setup SS  +0.3 ps (TNS 0.0),       hold FF +10.1 ps, 52,660 cells, 61.5%
+   groups after repair       map read +479.2, allocation +0.3, operand select +740.0,
+                             rename +1.8, retire +0.8, AXI4-Lite +614.1 ps
+
+Hold repair added 1,579 buffers at the tree and 45 at global route, of 2,996
+cells added after placement (P16: 2,196 and 825 of 4,533).
+
+Stage times in seconds at 8 threads: floorplan 91, global placement 405,
+repair 199, detailed placement 142, clock tree 650, global route with repair
+525. Scan hops across leaves fell from 2,436 to 702 at the tree. Detailed
+routing of P17 started at 14 threads right after its global route; it had
+not ended when this record was written.
+
+Pictures: ``p17-global-route.png`` and ``p16-global-route.png`` (cells by unit
+at global route) and ``p15-congestion.png`` (P15's few overflowing global
+route cells; P16 and P17 have none).

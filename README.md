@@ -8,21 +8,22 @@ registers of four retiring micro-ops. It is built on ASAP7 at 800 MHz as a 4:1
 strip with eight fakeregfile_64x64 macros, two for each of the four register
 banks, and the map in flops.
 
-![Cells by unit at global route, trial P16](runs/p16-global-route.png)
+![Cells by unit at global route, trial P17](runs/p17-global-route.png)
 
 The block is **not signed off**. The last whole pass is run S3 (`make
 signoff` from clean checkouts, figures of commit fc15471, record
 `runs/s3-full-pass.rst`): it reached a routed and streamed database and ran
 the whole sign-off command and the project's own checks on it, on a route
-that its detailed router left with 36,901 violations. Since then, trials P14
-to P16 (`runs/p16-global-route.rst`) found the causes of that route's
-congestion and removed them. P16, at commit d10bcbc, routes globally with no
-overflow (S3: 700), misses setup by 23.8 ps after repair at global route (S3:
-50.5 ps) and has 54,149 cells there (S3: 56,738). Its detailed route, at the
-route settings of commit 73accec, came down from 51,261 violations after the
-first round to 2,517 after the eighth, almost all of them in one spot where
-the gap between banks 1 and 2 meets the map band. No stage after detailed
-routing has run since S3.
+that its detailed router left with 36,901 violations. Trials P14 to P17
+(`runs/p16-global-route.rst`) then found the causes of that route's
+congestion and removed them. P17, at commit 03cfced, routes globally with no
+overflow (S3: 700), meets setup at SS (+0.3 ps) and hold at FF (+10.1 ps)
+after repair at global route (S3: -50.5 and -15.0 ps), and has 52,660 cells
+there (S3: 56,738). P16's detailed route came down from 51,261 violations
+after the first round to 2,238 after the tenth, nearly all in one spot where
+the gap between banks 1 and 2 meets the map band. P17 widens that gap, and
+its detailed route had not ended when this state was recorded. No stage
+after detailed routing has run since S3.
 
 ## RTL freeze
 
@@ -78,28 +79,28 @@ to global route at commit 2b2ff80 with 8 threads, detailed routing at commit
 sign-off command and own checks at commit fc15471 (`make -j3 signoff
 THREADS=8 ROUTE_THREADS=5 RECORD=1`); each stage's inputs are the same in
 those commits up to the one it ran at, so every S3 figure is that of commit
-fc15471. `make ci` passed on a clean checkout of commit
-3df2fb5, the last change of code in this state, with an empty `HOME`
-(23 minutes). There is
+fc15471. `.ci/run` (`make ci`) passed on a clean checkout of commit
+03cfced, the last change of code in this state, with an empty `HOME`
+(17 minutes). There is
 one level, so the flat timing of the sign-off command is the sign-off
 timing. The macro has a typical-only Liberty view, so every timing figure
 that includes a macro path is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | sign-off on the extracted two-round route: -106.7 ps at SS, 768 of 10,299 endpoints (estimate). At global route after repair: -23.8 ps (TNS -75.3 ps) in P16, -50.5 ps in S3 | S3, P16 |
-| Hold at SS and FF | met | sign-off: +5.2 ps SS, -1.8 ps TT, -4.8 ps FF (10 endpoints, estimate). At global route after repair: +22.3 ps SS, +9.7 ps FF in P16 | S3, P16 |
+| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | sign-off on the extracted two-round route: -106.7 ps at SS, 768 of 10,299 endpoints (estimate). At global route after repair: +0.3 ps in P17, -50.5 ps in S3 | S3, P17 |
+| Hold at SS and FF | met | sign-off: +5.2 ps SS, -1.8 ps TT, -4.8 ps FF (10 endpoints, estimate). At global route after repair: +21.7 ps SS, +10.1 ps FF in P17 | S3, P17 |
 | Sustained rename rate | 3.2 G renames/s | 3.2 | S3 (sign-off `bench`, `+test=workload`) |
 | Operand reads per cycle | 8 | 8.0 | S3 |
 | Allocations per cycle | 4 | 4.0 | S3 |
-| Placed cells | about 50,000 | 49,616 after placement, 52,608 after the clock tree, 54,149 at global route (without taps and fill); S3: 50,200, 53,966 and 56,738 | P16, S3 |
+| Placed cells | about 50,000 | 49,664 after placement, 52,045 after the clock tree, 52,660 at global route (without taps and fill); S3: 50,200, 53,966 and 56,738 | P17, S3 |
 | Outline | 4:1 at 52% starting utilization | core 242.8 x 60.8 um (aspect 4.00), 52.0%; 64.0% at the end | S3 (`check-outline`) |
 | Macro clock advance | about 30 ps at FF | 24.7 to 28.0 ps | S3 |
 | Related clocks | aclk timed with clk | aclk leaves 262 ps before clk at SS in S3; 6 ps apart in P13 after the aclk root delay | S3, P13 |
 | Vt mix | SLVT at most 32% of cells | 1.7% | S3 (`check-vt`) |
 | Static IR drop | within 3% per rail | sign-off: 1.49%; flow before routing: 2.32% VDD, 2.17% VSS (20% toggle rate, 3 mW a macro above Liberty) | S3 |
 | Power at TT | reported | 79.2 mW, of which 60.2 mW in the macros (estimate: typical-only macro view) | S3 |
-| Routing | signals on M1 to M7, clean | P16: no global route overflow, 2,517 router violations after eight rounds of an unfinished route. S3: overflow 700, 36,901 violations after two rounds, 846 shorts in the GDS | P16, S3 |
+| Routing | signals on M1 to M7, clean | P17 and P16: no global route overflow. P16: 2,238 router violations after ten rounds of a route that was stopped. S3: overflow 700, 36,901 violations after two rounds, 846 shorts in the GDS | P16, P17, S3 |
 | DRC and LVS | no class beyond a stock block's | drc fails (1,069 markers in classes that stock blocks do not have, on 36 of 175 windows); lvs fails on the 846 shorts, other items pass | S3 |
 | Scan | eight chains shift intact | pass on the final netlist (679 or 680 flops on clk, 66 on aclk, each chain in 1,364 to 1,365 bits) | S3 (`scan-shift`) |
 | Parasitic correlation | wire capacitance per layer class within 10%, 90% of nets over 20 um within 15% | fails with the platform's RC: M2-M3 -0.3%, M4-M5 -15.6%, M6-M7 -17.8%, 41.2% of nets; the fit now in the set-up gives +0.6% and 91.4% on the same nets | S3 (`check-parasitics`, `fit_rc.tcl`) |
@@ -139,34 +140,34 @@ Closed:
 - The project's own checks. Each rejected its bad input when it was written,
   and `make checks-fail-all` repeats that.
 - The causes of S3's congestion, counted by `make cut-crossings` and `make
-  cell-growth`, and removed in trials P14 to P16: the allocator of bank 1
+  cell-growth`, and removed in trials P14 to P17: the allocator of bank 1
   split across the strip, hold buffers on scan hops between clock leaves
   (chains are now restitched by leaf after the tree), and the map's one-hot
-  lookup lines (now binary nibbles). P16's global route has no overflow.
+  lookup lines (now binary nibbles), and the operand select squeezed out of
+  the middle pair gap (now 12 um wide). P17's global route has no overflow
+  and meets setup and hold after repair.
 - The hand-off views with a read-back of each by its consumer (`make views`,
   `make views-check-fails`), and the integration guide
   (`doc/integration.rst`).
 
 Open:
-- Detailed routing has not yet ended clean. P16's route came down to 2,517
-  violations after eight rounds, nearly all where the gap between banks 1
-  and 2 meets the map band. There the operand select gathers the map's
-  result and the macros' read data, and the cells stand at 84 to 93% in the
-  map's lowest rows. A partial blockage to thin that column stops global
-  placement (GPL-0301), because the placer counts every blockage and fixed
-  cell against each fence, so the spot needs another means.
+- Detailed routing has not yet ended clean. P16's route came down to 2,238
+  violations after ten rounds, nearly all where the gap between banks 1 and
+  2 meets the map band. The legalizer had pushed the operand select's cells
+  out of that 6 um gap into the map's lowest rows, which stood at 82 to 89%.
+  P17 widens the gap to 12 um, and those rows stand at 66 to 67% after
+  placement; its detailed route had not ended when this state was recorded.
 - No stage after detailed routing has run on the new placement, so timing
   on extracted wires, the clock and electrical checks, DRC, LVS, the unit RC
-  fit on a clean route and the stage margins all stand at S3's figures. At
-  global route P16 misses setup by 23.8 ps.
+  fit on a clean route and the stage margins all stand at S3's figures.
 - The scripted ECO stage (`make eco`, commit e3babb1) has run only on S3's
   unclean route. There its first round cleared hold at FF and most slew
   violations, but one router round on the changed nets left setup at
   -197.2 ps; its in-stage detailed route and a second round have not run.
-- Hold repair still makes most of the added cells (3,021 of 4,533 after
-  placement in P16). At the tree, 1,204 of its 2,196 buffers sit on the 81
-  port registers of each allocator, whose gated leaves arrive up to 22 ps
-  after the mean clock arrival that the input budgets count from.
+- Hold repair still makes more than half of the added cells (1,624 of 2,996
+  after placement in P17). The largest share sits on the 81 port registers
+  of each allocator, whose gated leaves arrive up to 22 ps after the mean clock
+  arrival that the input budgets count from.
 - Mutant 23 of the sliced map shows only when two ports write one tag in a
   cycle, which the interface forbids, so no legal test reaches it.
 - A read of the RTL against the interface description (`doc/interface.rst`)
