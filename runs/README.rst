@@ -60,6 +60,7 @@ P17   wider middle gap (trial)    placed    -19.7       -194.3     -8.6 / -9.0  
 P17   clock tree                  cts       +0.3        0.0        +19.3 / +10.0                n/a       n/a      7,032
 P17   global route, unrepaired    grt       -90.9       -29,238    +20.0 / +1.7                 0         n/a      7,032
 P17   global route, repaired      grt       +0.3        0.0        +21.7 / +10.1                0         n/a      7,118
+P17   detailed route, 13 rounds   drt       n/a         n/a        n/a                          0         0        7,118
 ====  ==========================  ========  ==========  =========  ===========================  ========  =======  ==========
 
 Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,

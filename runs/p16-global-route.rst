@@ -1,5 +1,5 @@
-P14 to P17: a global route without overflow
-============================================
+P14 to P17: a clean route
+=========================
 
 Three trials ran ``make global_route THREADS=8`` in fresh clones with empty
 ``build/`` folders, on the fixed outline of 242.838 x 60.750 um:
@@ -225,9 +225,24 @@ cells added after placement (P16: 2,196 and 825 of 4,533).
 
 Stage times in seconds at 8 threads: floorplan 91, global placement 405,
 repair 199, detailed placement 142, clock tree 650, global route with repair
-525. Scan hops across leaves fell from 2,436 to 702 at the tree. Detailed
-routing of P17 started at 14 threads right after its global route; it had
-not ended when this record was written.
+525. Scan hops across leaves fell from 2,436 to 702 at the tree.
+
+Detailed routing of P17 ran at 14 threads (``make route ROUTE_THREADS=14``,
+commit 03cfced) and ended clean after 13 rounds, in 3,213 s with pin access:
+
+.. code-block:: text
+
+   round   violations   minutes        round   violations   minutes
+   0       45,605       11.3           7           37        1.4
+   1       15,372       10.5           8           19        0.8
+   2       13,802       10.4           9           19        0.7
+   3        1,704        6.0           10            3        0.5
+   4          576        3.3           11            3        0.1
+   5          290        1.6           12            0        1.0
+   6          116        1.6
+   Total wire 481,862 um, 809,182 vias; the antenna check finds nothing.
+
+No stage after detailed routing had ended when this record was written.
 
 Pictures: ``p17-global-route.png`` and ``p16-global-route.png`` (cells by unit
 at global route) and ``p15-congestion.png`` (P15's few overflowing global

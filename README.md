@@ -22,8 +22,10 @@ after repair at global route (S3: -50.5 and -15.0 ps), and has 52,660 cells
 there (S3: 56,738). P16's detailed route came down from 51,261 violations
 after the first round to 2,238 after the tenth, nearly all in one spot where
 the gap between banks 1 and 2 meets the map band. P17 widens that gap, and
-its detailed route had not ended when this state was recorded. No stage
-after detailed routing has run since S3.
+its detailed route ended clean: 45,605 violations after the first round and
+none after the thirteenth, in 54 minutes at 14 threads. No stage after
+detailed routing had ended on the new placement when this state was
+recorded.
 
 ## RTL freeze
 
@@ -100,7 +102,7 @@ that includes a macro path is an estimate.
 | Vt mix | SLVT at most 32% of cells | 1.7% | S3 (`check-vt`) |
 | Static IR drop | within 3% per rail | sign-off: 1.49%; flow before routing: 2.32% VDD, 2.17% VSS (20% toggle rate, 3 mW a macro above Liberty) | S3 |
 | Power at TT | reported | 79.2 mW, of which 60.2 mW in the macros (estimate: typical-only macro view) | S3 |
-| Routing | signals on M1 to M7, clean | P17 and P16: no global route overflow. P16: 2,238 router violations after ten rounds of a route that was stopped. S3: overflow 700, 36,901 violations after two rounds, 846 shorts in the GDS | P16, P17, S3 |
+| Routing | signals on M1 to M7, clean | P17: no global route overflow, and no router violation after 13 rounds (54 minutes at 14 threads); no GDS yet. S3: overflow 700, 36,901 violations after two rounds, 846 shorts in the GDS | P17, S3 |
 | DRC and LVS | no class beyond a stock block's | drc fails (1,069 markers in classes that stock blocks do not have, on 36 of 175 windows); lvs fails on the 846 shorts, other items pass | S3 |
 | Scan | eight chains shift intact | pass on the final netlist (679 or 680 flops on clk, 66 on aclk, each chain in 1,364 to 1,365 bits) | S3 (`scan-shift`) |
 | Parasitic correlation | wire capacitance per layer class within 10%, 90% of nets over 20 um within 15% | fails with the platform's RC: M2-M3 -0.3%, M4-M5 -15.6%, M6-M7 -17.8%, 41.2% of nets; the fit now in the set-up gives +0.6% and 91.4% on the same nets | S3 (`check-parasitics`, `fit_rc.tcl`) |
@@ -145,19 +147,14 @@ Closed:
   (chains are now restitched by leaf after the tree), and the map's one-hot
   lookup lines (now binary nibbles), and the operand select squeezed out of
   the middle pair gap (now 12 um wide). P17's global route has no overflow
-  and meets setup and hold after repair.
+  and meets setup and hold after repair, and its detailed route ends with no
+  violation after 13 rounds.
 - The hand-off views with a read-back of each by its consumer (`make views`,
   `make views-check-fails`), and the integration guide
   (`doc/integration.rst`).
 
 Open:
-- Detailed routing has not yet ended clean. P16's route came down to 2,238
-  violations after ten rounds, nearly all where the gap between banks 1 and
-  2 meets the map band. The legalizer had pushed the operand select's cells
-  out of that 6 um gap into the map's lowest rows, which stood at 82 to 89%.
-  P17 widens the gap to 12 um, and those rows stand at 66 to 67% after
-  placement; its detailed route had not ended when this state was recorded.
-- No stage after detailed routing has run on the new placement, so timing
+- No stage after detailed routing has ended on P17's clean route, so timing
   on extracted wires, the clock and electrical checks, DRC, LVS, the unit RC
   fit on a clean route and the stage margins all stand at S3's figures.
 - The scripted ECO stage (`make eco`, commit e3babb1) has run only on S3's
