@@ -213,7 +213,7 @@ destination that has not retired. The result is granted when all of these hold:
 
 * F > 0;
 * F > R, or (``wb_seq`` - H) mod 256 < R;
-* the logic is not in reset and no flush recovery is running.
+* the logic is not held in reset in cycle 1, and no flush recovery runs in cycle 1.
 
 Otherwise it is refused. F, R and H are the values held in cycle 1, so a
 release, a retirement or a change of R in that cycle counts only for results
@@ -283,7 +283,7 @@ A read replays when any of these holds:
 
 * the tag had no register in cycle 1 (no grant yet, and none in cycle 1);
 * the slot was not among the two lowest-numbered slots that need its bank;
-* the logic is in reset, or a flush recovery runs in cycle 1.
+* the logic is held in reset in cycle 1, or a flush recovery runs in cycle 1.
 
 Two slots that read one tag are two requests for the bank. A read presented in
 the same cycle as its producer's writeback gets the operand if the writeback is
@@ -373,8 +373,14 @@ AXI4-Lite readies may rise             from the first ``aclk`` cycle after ``clk
 =====================================  ===========================================
 
 While the ``clk`` logic is held in reset every ``clk`` state register takes its
-reset value, results are refused, reads replay, retire beats are ignored, and
-the AXI4-Lite slave takes no transfer. The written configuration keeps its
+reset value, retire beats are ignored, and the AXI4-Lite slave takes no
+transfer. Results and reads are decided in their cycle 1, so a result whose
+cycle 1 falls in reset is refused and such a read replays. The window of the
+writeback and operand read ports therefore leads the logic's by one cycle. A
+result or read presented in the cycle after ``clk`` edge 3 of the entry is
+refused or replayed, and one presented in the cycle after ``clk`` edge 0 of
+the release is decided by the running logic, granted or served as in any other
+cycle. The written configuration keeps its
 values. The slave's own state is kept too, so a response that waits on
 ``axi_b`` or ``axi_r`` is still given, and a write of which only the address
 or the data has been taken completes once the readies rise again.
