@@ -371,7 +371,7 @@ check-parasitics: $(FLOW_BUILD)/routed.odb
 # check still feeds the fit.
 fit-rc: $(FLOW_BUILD)/routed.odb
 	-$(OPENROAD) -log $(FLOW_BUILD)/logs/parasitics.log scripts/parasitics.tcl
-	tclsh scripts/fit_rc.tcl $(FLOW_BUILD)/parasitics/nets.txt flow/tech/asap7_rc_fit.tcl
+	tclsh scripts/fit_rc.tcl $(FLOW_BUILD)/parasitics/nets.txt flow/tech/asap7_rc_fit.tcl $(FIT_RUN)
 
 # The project's physical checks must reject their bad inputs
 checks-fail: $(FLOW_BUILD)/routed.odb

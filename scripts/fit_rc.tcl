@@ -2,6 +2,7 @@
 
 set nets_path [lindex $argv 0]
 set fit_path [lindex $argv 1]
+set run_name [lindex $argv 2]
 if {$nets_path eq ""} {
     set nets_path $::env(FLOW_BUILD)/parasitics/nets.txt
 }
@@ -16,6 +17,7 @@ set shortest_um 2.0
 set least_share 0.01
 set least_layer_nets 20
 set least_via_nets 50
+set class_weight 0.01
 set supply_layers $tech(supply_only_layers)
 
 # Read the set-up values
@@ -35,6 +37,34 @@ foreach metal $tech(metals) {
         exit 1
     }
 }
+
+# Read the estimate's lengths by layer
+# Capacitance is fitted to the lengths and layers of the flow's global route,
+# which the estimate before routing uses, and resistance to the routed wires.
+set lengths_path [file join [file dirname $nets_path] estimated_lengths.txt]
+puts "fit rc: reading $lengths_path"
+if {![file exists $lengths_path]} {
+    puts "fit rc: FAIL no file at $lengths_path"
+    exit 1
+}
+set channel [open $lengths_path r]
+gets $channel lengths_header
+set estimate_metals [lrange $lengths_header 1 end]
+if {[lindex $lengths_header 0] ne "net" || ![llength $estimate_metals]} {
+    puts "fit rc: FAIL $lengths_path has no header"
+    exit 1
+}
+set estimated_lengths [dict create]
+set number 1
+while {[gets $channel line] >= 0} {
+    incr number
+    if {[llength $line] != [llength $lengths_header] || ![string is double -strict [lindex $line end]]} {
+        puts "fit rc: FAIL $lengths_path line $number unparsed: $line"
+        exit 1
+    }
+    dict set estimated_lengths [lindex $line 0] [lrange $line 1 end]
+}
+close $channel
 
 # Read the nets
 puts "fit rc: reading $nets_path"
@@ -57,6 +87,10 @@ if {$metals ne $tech(metals)} {
     exit 1
 }
 set rows {}
+set class_nets [dict create]
+set class_extracted [dict create]
+set names {}
+set classes {}
 set number 2
 while {[gets $channel line] >= 0} {
     incr number
@@ -64,12 +98,50 @@ while {[gets $channel line] >= 0} {
         puts "fit rc: FAIL $nets_path line $number unparsed: $line"
         exit 1
     }
+    set name [lindex $line 0]
+    set class [lindex $line 1]
+    if {[lindex $line end-2] > 0 && [dict exists $estimated_lengths $name]} {
+        dict lappend class_nets $class $name
+        dict set class_extracted $class [expr {([dict exists $class_extracted $class] ? [dict get $class_extracted $class] : 0.0) + [lindex $line end-2]}]
+    }
     if {[lindex $line 2] < $shortest_um || [lindex $line end-2] <= 0} {
         continue
     }
     lappend rows [lrange $line 3 end]
+    lappend names [lindex $line 0]
+    lappend classes [lindex $line 1]
 }
 close $channel
+
+# Give a net's estimated lengths in the set-up's layer order
+proc estimate_by_layer {name} {
+    global tech estimate_metals estimated_lengths
+    set by_layer {}
+    foreach metal $tech(metals) {
+        set index [lsearch -exact $estimate_metals $metal]
+        if {$index < 0} {
+            lappend by_layer 0.0
+        } else {
+            lappend by_layer [lindex [dict get $estimated_lengths $name] $index]
+        }
+    }
+    return $by_layer
+}
+
+set missing 0
+set estimates {}
+foreach name $names {
+    if {[dict exists $estimated_lengths $name]} {
+        lappend estimates [estimate_by_layer $name]
+    } else {
+        incr missing
+        lappend estimates [lrepeat [llength $tech(metals)] 0.0]
+    }
+}
+if {$missing > 0.01 * [llength $names]} {
+    puts "fit rc: FAIL $missing of [llength $names] nets have no estimated lengths"
+    exit 1
+}
 if {[llength $rows] < 20} {
     puts "fit rc: FAIL only [llength $rows] nets of at least $shortest_um um"
     exit 1
@@ -169,8 +241,11 @@ proc least_squares {matrix targets} {
 foreach quantity {capacitance resistance} {
     set matrix {}
     set targets {}
-    foreach row $rows {
+    foreach row $rows estimate $estimates {
         set lengths [lrange $row 0 [llength $metals]-1]
+        if {$quantity eq "capacitance"} {
+            set lengths $estimate
+        }
         set counts [lrange $row [llength $metals] end-3]
         lassign [lrange $row end-2 end] extracted_c estimated_c extracted_r
         if {$quantity eq "capacitance"} {
@@ -209,6 +284,32 @@ foreach quantity {capacitance resistance} {
         lappend matrix $unknowns
         lappend targets [expr {$measured - $known}]
     }
+
+    # Add the class totals
+    # Each layer class's total over every net, short ones too, is one more
+    # equation, weighted as a hundredth of a net. Short nets are estimated at
+    # about twice their extracted capacitance, so that an unweighted fit left
+    # M2-M3 within 1% of its 10% limit (run P17), and a fit to the totals
+    # alone left long nets far off.
+    if {$quantity eq "capacitance"} {
+        dict for {class members} $class_nets {
+            set sums [lrepeat [llength $metals] 0.0]
+            foreach name $members {
+                set sums [lmap sum $sums value [estimate_by_layer $name] {expr {$sum + $value}}]
+            }
+            set known 0.0
+            set unknowns {}
+            foreach metal $metals value $sums {
+                if {$metal in $fitted} {
+                    lappend unknowns [expr {$class_weight * $value}]
+                } else {
+                    set known [expr {$known + $setup_c($metal) * $value}]
+                }
+            }
+            lappend matrix $unknowns
+            lappend targets [expr {$class_weight * ([dict get $class_extracted $class] - $known)}]
+        }
+    }
     set solution($quantity) [least_squares $matrix $targets]
 }
 
@@ -235,22 +336,30 @@ foreach metal $metals {
     }
 }
 
-# Compare routed length times each set of values with extraction
+# Compare the estimate's lengths times each set of values with extraction
+# Classes count every net, as the correlation check does.
 foreach {label array} {current setup_c fitted fit_c} {
-    set modelled_total 0.0
-    set extracted_total 0.0
+    set deviations {}
+    dict for {class members} $class_nets {
+        set modelled 0.0
+        foreach name $members {
+            foreach metal $metals value [estimate_by_layer $name] {
+                set modelled [expr {$modelled + [set ${array}($metal)] * $value}]
+            }
+        }
+        set extracted_c [dict get $class_extracted $class]
+        lappend deviations [format "%s %+.1f%%" $class [expr {100 * ($modelled - $extracted_c) / $extracted_c}]]
+    }
     set long_nets 0
     set long_within 0
-    foreach row $rows {
+    foreach row $rows estimate $estimates {
         set modelled 0.0
         set net_length 0.0
-        foreach metal $metals value [lrange $row 0 [llength $metals]-1] {
+        foreach metal $metals value $estimate routed [lrange $row 0 [llength $metals]-1] {
             set modelled [expr {$modelled + [set ${array}($metal)] * $value}]
-            set net_length [expr {$net_length + $value}]
+            set net_length [expr {$net_length + $routed}]
         }
         set extracted_c [lindex $row end-2]
-        set modelled_total [expr {$modelled_total + $modelled}]
-        set extracted_total [expr {$extracted_total + $extracted_c}]
         if {$net_length > 20.0} {
             incr long_nets
             if {abs($modelled - $extracted_c) <= 0.15 * $extracted_c} {
@@ -258,8 +367,8 @@ foreach {label array} {current setup_c fitted fit_c} {
             }
         }
     }
-    puts [format "fit rc: %s values give %+.1f%% of the extracted total, and %d of %d nets over 20 um within 15%%" \
-        $label [expr {100 * ($modelled_total - $extracted_total) / $extracted_total}] $long_within $long_nets]
+    puts [format "fit rc: %s values give %s, and %d of %d nets over 20 um within 15%%" \
+        $label [join [lsort $deviations] {, }] $long_within $long_nets]
 }
 if {$failures} {
     exit 1
@@ -267,7 +376,7 @@ if {$failures} {
 
 # Write the fitted values
 set channel [open $fit_path w]
-puts $channel "# Unit RC fitted to OpenRCX extraction by scripts/fit_rc.tcl"
+puts $channel "# Unit RC fitted to OpenRCX extraction by scripts/fit_rc.tcl (generated[expr {$run_name eq {} ? {} : ", run $run_name"}])"
 puts $channel "# [llength $rows] routed nets of $design_name. [join $kept {, }] keep the set-up values."
 foreach metal $metals {
     if {$metal in $fitted} {

@@ -166,6 +166,45 @@ foreach spef [list $work/extracted.spef $estimated_path] {
 set extracted [read_spef_totals $work/extracted.spef]
 set estimated [read_spef_totals $estimated_path]
 
+# Measure the estimate's wire on each layer
+# With a unit capacitance on one layer and none on the others, the estimate of
+# a net gives its length on that layer, which the RC fit needs, since the
+# global route runs its own lengths and layers.
+set signal_metals [lsearch -all -inline -not -regexp $tech(metals) "^([join $tech(supply_only_layers) |])\$"]
+set estimated_lengths [dict create]
+foreach metal $signal_metals {
+    foreach other $signal_metals {
+        set_layer_rc -layer $other -capacitance [expr {$other eq $metal ? 1.0 : 1e-10}]
+    }
+    estimate_parasitics -global_routing -spef_file $work/length_$metal.spef
+    set length_path $work/length_${metal}_[lindex $design(corners) 0].spef
+    if {![file exists $length_path]} {
+        set length_path $work/length_$metal.spef
+    }
+    if {![file exists $length_path]} {
+        puts "parasitics: FAIL no file at $length_path"
+        exit 1
+    }
+    dict for {name totals} [read_spef_totals $length_path] {
+        dict lappend estimated_lengths $name [lindex $totals 0]
+    }
+    foreach path [glob -nocomplain $work/length_$metal*.spef] {
+        file delete $path
+    }
+}
+source $rc_path
+set channel [open $work/estimated_lengths.txt w]
+puts $channel "net [join $signal_metals]"
+dict for {name lengths} $estimated_lengths {
+    if {[llength $lengths] != [llength $signal_metals]} {
+        puts "parasitics: FAIL net $name lacks an estimated length on some layer"
+        exit 1
+    }
+    puts $channel "$name [join [lmap value $lengths {format %.3f $value}]]"
+}
+close $channel
+puts "parasitics: wrote $work/estimated_lengths.txt"
+
 # Compare the nets and write the table for the RC fit
 set channel [open $work/nets.txt w]
 puts $channel "# design [[block] getName]"

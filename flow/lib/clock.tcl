@@ -255,8 +255,10 @@ proc balance_clock {name reference cell max_buffers} {
         if {$count > 0 && $gap < $step / 2.0} {
             break
         }
+        # The net takes a name of its own, since SPEF readers take a node of a
+        # net named like an instance for a pin of that instance.
         set inst [odb::dbInst_create [block] $master ${name}_balance_$count]
-        set net [odb::dbNet_create [block] ${name}_balance_$count]
+        set net [odb::dbNet_create [block] ${name}_balance_net_$count]
         $net setSigType CLOCK
         set loads [$port_net getITerms]
         foreach iterm $loads {

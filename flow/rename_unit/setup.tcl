@@ -64,12 +64,11 @@ set design(route_rounds) 65
 # Rounds of repair on extracted parasitics after detailed routing. A round
 # that improves no figure ends the stage.
 set design(eco_rounds) 2
-# Detailed routing rounds within each ECO round. The first round only routes
-# the changed nets, and on S3's routed database it left 48,015 violations
-# against 36,901 before. The later rounds repair them, together with the
-# violations left anywhere in the route. A count of 0 leaves the changed nets
-# unrouted.
-set design(eco_route_rounds) 3
+# Detailed routing rounds within each ECO round, which stop early once a round
+# leaves no violation. On P17's clean route the 232 nets of the first round
+# left 1,777, 256 and 177 violations after three rounds, at 5 minutes a round
+# on 8 threads. A count of 0 leaves the changed nets unrouted.
+set design(eco_route_rounds) 20
 
 # Margins
 # Setup margins of the stages in ps, from the specification's stage margins.
