@@ -58,6 +58,7 @@
       "+test=flush",
       "+test=reset_core",
       "+test=reset_axi",
+      "+test=reset_core_ports",
       "+test=protocol",
       "+test=axi",
       "+test=starve"

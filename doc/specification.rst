@@ -892,6 +892,14 @@ You select a run with ``+test=NAME``.
        checked against the reset state.
    * - ``reset_axi``
      - ``aresetn`` alone in mid-traffic, with the same transfers
+   * - ``reset_core_ports``
+     - ``rst_n`` alone in mid-traffic, with results, operand reads and retire
+       beats presented in every cycle of the entry and release windows, a
+       group held on ``dec_`` and AXI4-Lite reads held on ``axi_ar``. Then
+       each port in the first cycle that the release lets it take: results
+       and reads of reset tags, an ignored beat followed by the first beat
+       taken (one micro-op, or a flush), the held group, and a RESERVE write
+       with a read of RESERVE at one edge.
    * - ``protocol``
      - The protocol errors listed in the interface description
    * - ``axi``

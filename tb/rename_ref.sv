@@ -104,6 +104,8 @@ package rename_ref;
     bit parked;
     // Port that a steered writeback presents it on
     int wb_port;
+    // Writes back a tag that reset left committed
+    bit reset_tag;
   endclass
 
   // One operand read as presented on iss_
@@ -116,6 +118,8 @@ package rename_ref;
     micro_op consumer;
     int source;
     bit oldest;
+    // Register that the tag's entry holds until op is granted, -1 for none
+    int prior_reg = -1;
   endclass
 
   // Retire beat as presented on ret_
@@ -405,7 +409,11 @@ package rename_ref;
       if (reg_state[reg_id] != REG_FREE)
         fail($sformatf("port %0d granted register %0d for tag %0d, but the register is %s, so it has two owners",
                        port, reg_id, op.tag, reg_state[reg_id].name()));
-      if (tag_state[op.tag] != TAG_RENAMED || tag_op[op.tag] != op)
+      if (op.reset_tag) begin
+        if (tag_state[op.tag] != TAG_COMMITTED || tag_op[op.tag] != null)
+          fail($sformatf("port %0d granted tag %0d, which reset left committed, after it was written back or freed", port, op.tag));
+        tag_op[op.tag] = op;
+      end else if (tag_state[op.tag] != TAG_RENAMED || tag_op[op.tag] != op)
         fail($sformatf("port %0d granted tag %0d, which has no live producer", port, op.tag));
       reg_state[reg_id] = REG_HELD;
       op.granted = 1'b1;
@@ -570,6 +578,7 @@ package rename_ref;
       for (int slot = 0; slot < 8; slot++) begin
         read_request request = requests[slot];
         bit has_reg = 1'b0;
+        bit known = 1'b0;
         int reg_id = 0;
         valid[slot] = 1'b0;
         replay[slot] = 1'b0;
@@ -583,6 +592,11 @@ package rename_ref;
           READ_OP: begin
             has_reg = request.op.granted && request.op.grant_cycle <= issued + 1;
             reg_id = request.op.reg_id;
+            known = has_reg;
+            if (!has_reg && request.prior_reg >= 0) begin
+              has_reg = 1'b1;
+              reg_id = request.prior_reg;
+            end
           end
           READ_RESET_TAG: begin
             has_reg = 1'b1;
@@ -595,7 +609,7 @@ package rename_ref;
         if (has_reg && taken[reg_id / BANK_REGS] < 2) begin
           taken[reg_id / BANK_REGS]++;
           valid[slot] = 1'b1;
-          if (request.kind == READ_OP) begin
+          if (known) begin
             data[slot] = request.op.value;
             data_known[slot] = 1'b1;
           end

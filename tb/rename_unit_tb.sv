@@ -120,6 +120,7 @@ module rename_unit_tb;
   typedef enum int {GEN_WORKLOAD, GEN_RANDOM, GEN_MULTI, GEN_NODST, GEN_BANK0} gen_mode_e;
   typedef enum int {WB_OFF, WB_SLOT, WB_RANDOM, WB_FORCED, WB_STEERED} wb_mode_e;
   typedef enum int {ISS_OFF, ISS_WORKLOAD, ISS_RANDOM, ISS_OLDEST, ISS_YOUNG_FIRST, ISS_COMMITTED, ISS_SWEEP} iss_mode_e;
+  typedef enum int {RESET_PORTS_OFF, RESET_PORTS_WINDOW, RESET_PORTS_RELEASE} reset_ports_e;
 
   bit dec_on = 1'b0;
   gen_mode_e gen_mode = GEN_RANDOM;
@@ -170,6 +171,12 @@ module rename_unit_tb;
   bit dec_after_core = 1'b0;
   bit axi_after_core = 1'b0;
   bit axi_after_axi = 1'b0;
+
+  // Ports kept busy through a core reset
+  reset_ports_e reset_ports = RESET_PORTS_OFF;
+  bit release_flush = 1'b0;
+  micro_op reset_results[PORTS][$];
+  int window_presented[string];
 
   // Decode and rename state
   decode_group presented = null;
@@ -268,6 +275,7 @@ module rename_unit_tb;
   int consume_cycle = -1000;
   int axi_reads_done = 0;
   bit [31:0] last_read_data = '0;
+  int last_read_edge = 0;
 
   // Common functions
   function automatic bit chance(int percent);
@@ -323,6 +331,12 @@ module rename_unit_tb;
 
   function automatic bit judge(int t);
     return t >= JUDGE_FROM && !core_unjudged(t) && !skip_checks;
+  endfunction
+
+  // Answers to results and reads stay judged through a core reset while the
+  // bench presents them there
+  function automatic bit judge_ports(int t);
+    return judge(t) || (reset_ports != RESET_PORTS_OFF && t >= JUDGE_FROM && !skip_checks);
   endfunction
 
   function automatic bit recovering(int t);
@@ -386,6 +400,15 @@ module rename_unit_tb;
       if (owner == null) begin
         request.kind = READ_RESET_TAG;
         request.reset_reg_id = model.entry_reg[tag];
+
+        // A result that writes the tag back moves its entry once granted
+        for (int port = 0; port < PORTS; port++)
+          foreach (reset_results[port][index])
+            if (reset_results[port][index].tag == tag) begin
+              request.kind = READ_OP;
+              request.op = reset_results[port][index];
+              request.prior_reg = model.entry_reg[tag];
+            end
       end else begin
         request.kind = READ_OP;
         request.op = owner;
@@ -531,7 +554,7 @@ module rename_unit_tb;
       end
       if (measuring && grant)
         measured_grants++;
-      if (judge(t)) begin
+      if (judge_ports(t)) begin
         if (op == null) begin
           if (grant || refuse || reg_id != 0)
             fail($sformatf("port %0d answers grant %0b refuse %0b register %0d with no result presented two cycles before",
@@ -556,9 +579,9 @@ module rename_unit_tb;
       if (op == null)
         continue;
       op.at_port = 1'b0;
-      if (grant && !refuse && judge(t))
+      if (grant && !refuse && judge_ports(t))
         model.record_grant(port, op, reg_id);
-      else if (grant && !refuse && !judge(t)) begin
+      else if (grant && !refuse && !judge_ports(t)) begin
         op.granted = 1'b1;
         op.reg_id = reg_id;
         op.grant_cycle = t - 1;
@@ -597,7 +620,7 @@ module rename_unit_tb;
         model.add_event(EV_REPLAYS, 1, t, t);
       end
     end
-    if (!judge(t))
+    if (!judge_ports(t))
       return;
     model.expect_reads(requests, t - 4, core_unjudged(t - 3), valid, replay, data, data_known);
     for (int slot = 0; slot < READ_SLOTS; slot++) begin
@@ -962,8 +985,14 @@ module rename_unit_tb;
     ret_reg = '0;
     ret_last = '0;
     ret_flush = 1'b0;
-    if (core_quiet(t, 3))
-      return;
+    if (core_quiet(t, reset_ports == RESET_PORTS_WINDOW ? 5 : 3)) begin
+      if (reset_ports == RESET_PORTS_OFF || (reset_ports == RESET_PORTS_RELEASE && t < core_high_now()))
+        return;
+
+      // Flush in the first and last ignored cycles and in every other one between
+      beat_force = ignored_beat(t - core_low == 5 || t == core_high_now() + 1 || (t - core_low) % 2 == 0);
+    end else if (reset_ports != RESET_PORTS_OFF && t == core_high_now() + 2)
+      beat_force = release_beat();
 
     // Drive noise where no micro-op or no destination is presented
     if (ret_noise) begin
@@ -1135,13 +1164,16 @@ module rename_unit_tb;
       wb_seq[8*port +: 8] = garbage ? noise[15:8] : 0;
       wb_data[64*port +: 64] = garbage ? data_noise : '0;
     end
-    if (core_quiet(t, 3))
+    if (core_quiet(t, reset_ports == RESET_PORTS_WINDOW ? 5 : 3)) begin
+      present_reset_results(t);
       return;
+    end
     for (int port = 0; port < PORTS; port++)
       if (wb_force[port] != null) begin
         present_result(t, port, wb_force[port]);
         wb_force[port] = null;
       end
+    present_reset_results(t);
     if (wb_mode == WB_OFF || wb_mode == WB_FORCED)
       return;
     foreach (window[position])
@@ -1227,13 +1259,18 @@ module rename_unit_tb;
     int refused[$];
     int cleared[$];
     micro_op bypass[$];
+    bit quiet = core_quiet(t, reset_ports == RESET_PORTS_WINDOW ? 5 : 1);
     for (int slot = 0; slot < READ_SLOTS; slot++) begin
       bit [7:0] noise = $urandom_range(255);
       rd_sent[t % RING][slot] = null;
       iss_valid[slot] = 1'b0;
       iss_tag[8*slot +: 8] = garbage ? noise : 0;
     end
-    if (core_quiet(t) || iss_mode == ISS_OFF || skip_checks)
+    if (quiet && reset_ports != RESET_PORTS_OFF && !skip_checks) begin
+      present_reset_reads(t);
+      return;
+    end
+    if (quiet || iss_mode == ISS_OFF || skip_checks)
       return;
     mark_dying();
     for (int tag = 0; tag < NUM_TAGS; tag++) begin
@@ -1403,6 +1440,150 @@ module rename_unit_tb;
     endcase
   endfunction
 
+  // Core reset traffic
+  // Pick two registers for each port, whose reset tags the port writes back
+  function automatic void plan_reset_results();
+    int registers[$];
+    for (int arch = 0; arch < ARCH_REGS; arch++)
+      registers.push_back(arch);
+    registers.shuffle();
+    for (int port = 0; port < PORTS; port++) begin
+      reset_results[port].delete();
+      for (int index = 0; index < 2; index++) begin
+        micro_op op = new();
+        op.reset_tag = 1'b1;
+        op.has_dst = 1'b1;
+        op.last = 1'b1;
+        op.dst = registers.pop_front();
+        op.tag = op.dst;
+        op.seq = 0;
+        op.value = random64();
+        op.wb_port = port;
+        reset_results[port].push_back(op);
+      end
+    end
+  endfunction
+
+  // Present results of tags that reset left committed, from the first cycle
+  // that the mode covers until each is granted. No tag is renamed after the
+  // reset until decode takes a group, so only these tags can be written back
+  // at the release.
+  function automatic void present_reset_results(int t);
+    int first = reset_ports == RESET_PORTS_WINDOW ? core_low + 5 : core_high_now();
+    if (reset_ports == RESET_PORTS_OFF || t < first)
+      return;
+    if (t == first)
+      plan_reset_results();
+    for (int port = 0; port < PORTS; port++) begin
+      if (wb_valid[port])
+        continue;
+      foreach (reset_results[port][index]) begin
+        micro_op op = reset_results[port][index];
+        bit owned = model.tag_state[op.tag] == TAG_COMMITTED;
+        if (model.tag_op[op.tag] != null)
+          owned = 1'b0;
+        if (!op.granted && !op.at_port && owned) begin
+          present_result(t, port, op);
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // Fill the ports that are idle in the last cycle before the logic enters
+  // reset with results that wait for a grant, those at a port already last.
+  // Such a result is presented twice, which is safe there because the reset
+  // refuses the second.
+  function automatic void fill_entry_results(int t);
+    for (int port = 0; port < PORTS; port++)
+      for (int pass = 0; pass < 2 && !wb_valid[port]; pass++)
+        foreach (window[position]) begin
+          micro_op op = window[position];
+          bit free = op.has_dst && !op.granted && !op.discarded && op.rename_cycle < t && op.at_port == (pass == 1);
+          for (int other = 0; other < PORTS; other++)
+            if (wb_sent[t % RING][other] == op)
+              free = 1'b0;
+          if (free) begin
+            present_result(t, port, op);
+            break;
+          end
+        end
+  endfunction
+
+  // Read tags that reset left committed on every slot, slots 0 to 3 through
+  // the results that the ports present in this cycle
+  function automatic void present_reset_reads(int t);
+    int high = core_high_now();
+    if (reset_ports == RESET_PORTS_RELEASE && t != high && t != high + 1)
+      return;
+    for (int slot = 0; slot < READ_SLOTS; slot++) begin
+      int tag = $urandom_range(ARCH_REGS - 1);
+      micro_op result = null;
+      if (slot < PORTS)
+        result = wb_sent[t % RING][slot];
+      if (result != null)
+        if (result.reset_tag)
+          tag = result.tag;
+      present_read(t, slot, request_for(tag));
+    end
+  endfunction
+
+  // Beat that the unit must ignore, four micro-ops without destinations and
+  // a flush if asked, any of which would show in the counters or as a recovery
+  function automatic retire_beat ignored_beat(bit flush);
+    retire_beat beat = new();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      micro_op op = new();
+      op.last = slot == SLOTS - 1;
+      beat.ops.push_back(op);
+    end
+    beat.flush = flush;
+    return beat;
+  endfunction
+
+  // First beat that the unit takes after a core reset, a flush or one micro-op without a destination
+  function automatic retire_beat release_beat();
+    retire_beat beat = new();
+    micro_op op = new();
+    op.last = 1'b1;
+    beat.flush = release_flush;
+    if (!release_flush)
+      beat.ops.push_back(op);
+    return beat;
+  endfunction
+
+  // Count what the ports present at the ends of the core reset windows
+  function automatic void note_reset_window(int t);
+    int high = core_high_now();
+    if (|wb_valid && t == core_low + 4)
+      window_presented["rst_n results in the first refused cycle"]++;
+    if (|wb_valid && t == high)
+      window_presented["rst_n results in the last refused cycle"]++;
+    if (|wb_valid && t == high + 1)
+      window_presented["rst_n results in the first cycle decided after release"]++;
+    if (|iss_valid && t == core_low + 4)
+      window_presented["rst_n operand reads in the first replayed cycle"]++;
+    if (|iss_valid && t == high)
+      window_presented["rst_n operand reads in the last replayed cycle"]++;
+    if (|iss_valid && t == high + 1)
+      window_presented["rst_n operand reads in the first cycle decided after release"]++;
+    if (|ret_valid && t == core_low + 5)
+      window_presented["rst_n retire beats in the first ignored cycle"]++;
+    if (|ret_valid && ret_flush && t == high + 1)
+      window_presented["rst_n retire beats in the last ignored cycle"]++;
+    if ((|ret_valid || ret_flush) && t == high + 2)
+      window_presented["rst_n retire beats in the first cycle taken after release"]++;
+  endfunction
+
+  task automatic check_presented(string names[$]);
+    foreach (names[position]) begin
+      int count = window_presented.exists(names[position]) ? window_presented[names[position]] : 0;
+      $display("[%0d] %s: %0d", cycle, names[position], count);
+      if (count == 0)
+        fail($sformatf("nothing presented: %s", names[position]));
+    end
+  endtask
+
   // AXI4-Lite master
   function automatic int depth_before(int edge_cycle);
     int value = RESET_DEPTH;
@@ -1441,6 +1622,7 @@ module rename_unit_tb;
     bit [11:0] addr = {op.addr[11:2], 2'b00};
     bit clean = window_clean(taken - 6, taken + 1);
     last_read_data = data;
+    last_read_edge = taken;
     axi_reads_done++;
     if (addr >= ADDR_COUNTERS && addr <= ADDR_COUNTERS + 4 * (EVENTS - 1)) begin
       int kind = (addr - ADDR_COUNTERS) / 4;
@@ -1700,8 +1882,10 @@ module rename_unit_tb;
     accepted.delete();
     for (int bank = 0; bank < BANKS; bank++)
       source_queue[bank].delete();
-    for (int port = 0; port < PORTS; port++)
+    for (int port = 0; port < PORTS; port++) begin
       wb_force[port] = null;
+      reset_results[port].delete();
+    end
     restart_program();
     shape_spread = 0;
     retire_position = 0;
@@ -1746,6 +1930,8 @@ module rename_unit_tb;
     drive_retire(t);
     drive_dec(t);
     drive_writeback(t);
+    if (reset_ports == RESET_PORTS_WINDOW && t == core_low + 4)
+      fill_entry_results(t);
     drive_issue(t);
     if (t % 2 == 0)
       drive_axi(t);
@@ -1757,6 +1943,8 @@ module rename_unit_tb;
       edge_transfers["rst_n retire in the first cycle of reset"]++;
     if (t == core_low && |iss_valid)
       edge_transfers["rst_n operand read in the first cycle of reset"]++;
+    if (reset_ports != RESET_PORTS_OFF)
+      note_reset_window(t);
   endfunction
 
   // Test sequencing, at rising edges
@@ -2857,6 +3045,144 @@ module rename_unit_tb;
     check_edges('{"aresetn AXI4-Lite in the first cycle of reset", "aresetn AXI4-Lite in the first ready cycle after reset"});
   endtask
 
+  // Read one register alone and compare it with the value that the interface gives
+  task automatic expect_register(bit [11:0] addr, int value, string name);
+    axi_read(addr);
+    axi_wait();
+    $display("[%0d] %s reads %0d", cycle, name, last_read_data);
+    if (last_read_data != value)
+      fail($sformatf("%s reads %0d, %0d is expected", name, last_read_data, value));
+  endtask
+
+  // Check the last RESERVE read, taken with a write, against the depth from before the write
+  task automatic check_paired_read(string what, int expected);
+    $display("[%0d] %s: RESERVE read taken at the edge ending cycle %0d reads %0d", cycle, what, last_read_edge, last_read_data);
+    if (last_read_data != expected)
+      fail($sformatf("%s: RESERVE reads %0d, %0d is expected", what, last_read_data, expected));
+  endtask
+
+  // Keep every port busy through two core resets: results, reads and beats
+  // in every cycle of the entry and release windows, a group held on dec_
+  // and AXI4-Lite reads held on axi_ar
+  task automatic test_reset_core_traffic();
+    set_depth(8);
+    random_traffic();
+    reset_ports = RESET_PORTS_WINDOW;
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(250);
+      read_counters();
+      axi_wait();
+      $display("[%0d] core reset %0d with every port busy", cycle, round);
+      core_reset_busy(round == 0 ? 12 : 9);
+      wait_cycles(30);
+      $display("[%0d] core reset %0d released: %0d grants, %0d refusals, %0d reads, %0d replays so far",
+               cycle, round, stat_grants, stat_refusals, stat_reads, stat_replays);
+      read_levels();
+      read_counters();
+      axi_wait();
+    end
+    reset_ports = RESET_PORTS_OFF;
+    wait_cycles(150);
+    read_levels();
+    read_counters();
+    drain();
+    check_presented('{"rst_n results in the first refused cycle", "rst_n results in the last refused cycle",
+                      "rst_n results in the first cycle decided after release",
+                      "rst_n operand reads in the first replayed cycle", "rst_n operand reads in the last replayed cycle",
+                      "rst_n operand reads in the first cycle decided after release",
+                      "rst_n retire beats in the first ignored cycle", "rst_n retire beats in the last ignored cycle",
+                      "rst_n retire beats in the first cycle taken after release"});
+  endtask
+
+  // Present on every port in the first cycle that the release lets it take:
+  // results and reads from the last cycle of reset on, an ignored beat and
+  // then the first beat taken, a group held on dec_ and an AXI4-Lite write
+  // with a read of the same register. The second round's first beat is a
+  // flush.
+  task automatic test_reset_core_first();
+    int kept = 10;
+    set_depth(kept);
+    random_traffic();
+    wait_cycles(150);
+    traffic_off();
+    ren_percent = 100;
+    reset_ports = RESET_PORTS_RELEASE;
+    for (int round = 0; round < 2; round++) begin
+      int start = cycle;
+      bit has_dst[$] = '{1'b1, 1'b1, 1'b1, 1'b1};
+      bit last[$] = '{1'b0, 1'b1, 1'b0, 1'b1};
+      decode_group group = null;
+      string first_beat = "one micro-op";
+      release_flush = round == 1;
+      if (release_flush)
+        first_beat = "a flush";
+
+      // Queue the group and the AXI4-Lite pair once the ports are held low
+      rst_n_next = 1'b0;
+      wait_cycles(6);
+      queue_program(has_dst, last, $urandom_range(ARCH_REGS - 1));
+      group = script[0];
+      if (round == 0) begin
+        axi_write(ADDR_RESERVE, 12, 4'b1111, 0, 0, 1'b1);
+        axi_read(ADDR_RESERVE);
+      end
+      wait_cycles(6);
+      rst_n_next = 1'b1;
+      wait_renamed($sformatf("first group after core reset %0d", round), start);
+      axi_wait();
+      wait_cycles(8);
+      $display("[%0d] round %0d: group %0d taken on dec_ %0d cycles after rst_n rose, first beat %s", cycle, round,
+               group.id, group.accept_cycle - core_high, first_beat);
+
+      // Results of the reset tags
+      for (int port = 0; port < PORTS; port++)
+        foreach (reset_results[port][index]) begin
+          micro_op op = reset_results[port][index];
+          if (op.granted)
+            $display("[%0d] port %0d: tag %0d granted register %0d, decided %0d cycles after rst_n rose",
+                     cycle, port, op.tag, op.reg_id, op.grant_cycle - core_high);
+          else
+            fail($sformatf("port %0d: the result of tag %0d was never granted after the core reset", port, op.tag));
+        end
+
+      if (round == 0) begin
+        $display("[%0d] AXI4-Lite write address and data taken at clk edges %0d and %0d of the release", cycle,
+                 aw_edge - core_high, w_edge - core_high);
+        check_paired_read("first access after rst_n, the written depth is kept", kept);
+
+        // Read the written tags back through the map
+        committed_known = 0;
+        for (int port = 0; port < PORTS; port++)
+          foreach (reset_results[port][index])
+            committed_reads.push_back(reset_results[port][index].dst);
+        iss_mode = ISS_COMMITTED;
+        while (committed_reads.size() > 0)
+          @(posedge clk);
+        iss_mode = ISS_OFF;
+        wait_cycles(6);
+        $display("[%0d] %0d written reset tags read back with their values", cycle, committed_known);
+        if (committed_known != 2 * PORTS)
+          fail($sformatf("%0d of %0d written reset tags were read back", committed_known, 2 * PORTS));
+        expect_register(ADDR_RESERVE, 12, "RESERVE");
+        expect_register(ADDR_COUNTERS + 4 * EV_RETIRED, 1, "RETIRED_UOPS");
+        expect_register(ADDR_COUNTERS + 4 * EV_FLUSHES, 0, "FLUSHES");
+      end else begin
+        expect_register(ADDR_COUNTERS + 4 * EV_RETIRED, 0, "RETIRED_UOPS");
+        expect_register(ADDR_COUNTERS + 4 * EV_FLUSHES, 1, "FLUSHES");
+      end
+      read_levels();
+      read_counters();
+      axi_wait();
+    end
+    reset_ports = RESET_PORTS_OFF;
+    release_flush = 1'b0;
+    check_presented('{"rst_n results in the last refused cycle", "rst_n results in the first cycle decided after release",
+                      "rst_n operand reads in the last replayed cycle",
+                      "rst_n operand reads in the first cycle decided after release",
+                      "rst_n retire beats in the last ignored cycle",
+                      "rst_n retire beats in the first cycle taken after release"});
+  endtask
+
   task automatic test_protocol();
     random_traffic();
     ret_whole = 1'b1;
@@ -3069,6 +3395,10 @@ module rename_unit_tb;
       end
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
+      "reset_core_ports": begin
+        test_reset_core_traffic();
+        test_reset_core_first();
+      end
       "protocol": test_protocol();
       "axi": test_axi();
       "starve": test_starve();
