@@ -59,6 +59,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_core_ports",
+      "+test=reset_axi_ports",
       "+test=protocol",
       "+test=axi",
       "+test=starve"

@@ -900,6 +900,14 @@ You select a run with ``+test=NAME``.
        and reads of reset tags, an ignored beat followed by the first beat
        taken (one micro-op, or a flush), the held group, and a RESERVE write
        with a read of RESERVE at one edge.
+   * - ``reset_axi_ports``
+     - An AXI4-Lite write of which only the address or only the data was
+       taken, and responses waiting on ``axi_b`` and ``axi_r``, through
+       ``rst_n``, which keeps them, and through ``aresetn``, which drops
+       them. The first access after each ``aresetn`` is a RESERVE write with
+       a read of RESERVE, and after a half write it presents the other half
+       first. ``clk`` traffic runs throughout and must go on while
+       ``aresetn`` is low.
    * - ``protocol``
      - The protocol errors listed in the interface description
    * - ``axi``

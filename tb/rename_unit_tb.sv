@@ -267,6 +267,8 @@ module rename_unit_tb;
   axi_op_t reads_waiting[$];
   int reads_edge[$];
   int axi_ready_percent = 100;
+  bit hold_bready = 1'b0;
+  bit hold_rready = 1'b0;
   depth_write_t depth_writes[$];
   int accepted_dst_history[MAX_CYCLES];
   bit idle_history[MAX_CYCLES];
@@ -1782,8 +1784,8 @@ module rename_unit_tb;
       axi_arvalid = 1'b1;
       axi_araddr = ar_op.addr;
     end
-    axi_bready = chance(axi_ready_percent);
-    axi_rready = chance(axi_ready_percent);
+    axi_bready = chance(axi_ready_percent) && !hold_bready;
+    axi_rready = chance(axi_ready_percent) && !hold_rready;
   endfunction
 
   // Sample in the second clk cycle, before the aclk edge that ends it
@@ -3061,6 +3063,11 @@ module rename_unit_tb;
       fail($sformatf("%s: RESERVE reads %0d, %0d is expected", what, last_read_data, expected));
   endtask
 
+  // Number of the aclk edge of the aresetn release that ends a clk cycle
+  function automatic int axi_release_edge(int t);
+    return (t - axi_high - 1) / 2;
+  endfunction
+
   // Keep every port busy through two core resets: results, reads and beats
   // in every cycle of the entry and release windows, a group held on dec_
   // and AXI4-Lite reads held on axi_ar
@@ -3181,6 +3188,153 @@ module rename_unit_tb;
                       "rst_n operand reads in the first cycle decided after release",
                       "rst_n retire beats in the last ignored cycle",
                       "rst_n retire beats in the first cycle taken after release"});
+  endtask
+
+  // Hold aresetn low while the clk side carries traffic, and return once the
+  // master may present again
+  task automatic axi_reset_traffic(int length);
+    int renamed = stat_renamed;
+    int grants = stat_grants;
+    int reads = stat_reads;
+    int retired = stat_retired;
+    aresetn_next = 1'b0;
+    wait_cycles(length);
+    aresetn_next = 1'b1;
+    $display("[%0d] aresetn low for %0d cycles: %0d micro-ops renamed, %0d grants, %0d reads and %0d retired meanwhile",
+             cycle, length, stat_renamed - renamed, stat_grants - grants, stat_reads - reads, stat_retired - retired);
+    if (stat_renamed == renamed || stat_grants == grants || stat_reads == reads || stat_retired == retired)
+      fail("the clk side stopped while aresetn was low");
+    while (!aresetn || cycle < axi_high + 1)
+      @(posedge clk);
+  endtask
+
+  // Take one half of a RESERVE write, then enter a reset with the other half
+  // held back. After an AXI4-Lite reset the first access presents the other
+  // half first, so a half that the slave kept would complete it early.
+  task automatic half_write_reset(bit core, bit address_first, int value, int next_value = 0);
+    int start = cycle;
+    string half = "data";
+    string other = "address";
+    string which = "AXI4-Lite";
+    if (address_first) begin
+      half = "address";
+      other = "data";
+    end
+    if (core)
+      which = "core";
+    axi_wait();
+    axi_write(ADDR_RESERVE, value, 4'b1111, address_first ? 0 : 5, address_first ? 5 : 0);
+    do
+      @(posedge clk);
+    while (!(write_busy && (aw_done || w_done)) && cycle - start < 100);
+    if (aw_done && w_done)
+      fail($sformatf("both halves of the write were taken before the %s reset", which));
+    $display("[%0d] write %s of RESERVE %0d taken, the other half held back through the %s reset", cycle, half, value, which);
+
+    if (core) begin
+      core_reset(12);
+      axi_wait();
+      $display("[%0d] write completed at clk edge %0d of the release", cycle, (aw_edge > w_edge ? aw_edge : w_edge) - core_high);
+      expect_register(ADDR_RESERVE, value, "RESERVE after the core reset");
+      return;
+    end
+
+    axi_reset_traffic(24);
+    axi_write(ADDR_RESERVE, next_value, 4'b1111, address_first ? 4 : 0, address_first ? 0 : 4, 1'b1);
+    axi_read(ADDR_RESERVE);
+    axi_wait();
+    $display("[%0d] first write after aresetn: %s taken at aclk edge %0d of the release", cycle,
+             other, axi_release_edge(address_first ? w_edge : aw_edge));
+    check_paired_read("first access after aresetn, the written depth is reset", RESET_DEPTH);
+    expect_register(ADDR_RESERVE, next_value, "RESERVE after the AXI4-Lite reset");
+  endtask
+
+  // Leave a write response and a read response waiting, then enter a reset.
+  // Through a core reset the write response is taken while the logic is
+  // held and the read response after the release.
+  task automatic responses_reset(bit core, int value, int next_value = 0);
+    int start = cycle;
+    int taken = -1;
+    bit withdrawn = 1'b0;
+    axi_wait();
+    hold_bready = 1'b1;
+    hold_rready = 1'b1;
+    axi_write(ADDR_RESERVE, value, 4'b1111, 0, 0, 1'b1);
+    axi_read(ADDR_RESERVE);
+    do
+      @(posedge clk);
+    while (!(b_wait && reads_waiting.size() > 0) && cycle - start < 100);
+    wait_cycles(2);
+    if (core)
+      $display("[%0d] write and read responses waiting, entering a core reset", cycle);
+    else
+      $display("[%0d] write and read responses waiting, entering an AXI4-Lite reset", cycle);
+
+    if (!core) begin
+      axi_reset_traffic(24);
+      hold_bready = 1'b0;
+      hold_rready = 1'b0;
+      axi_write(ADDR_RESERVE, next_value, 4'b1111, 0, 0, 1'b1);
+      axi_read(ADDR_RESERVE);
+      axi_wait();
+      $display("[%0d] first write after aresetn taken at aclk edge %0d of the release", cycle, axi_release_edge(w_edge));
+      check_paired_read("first access after aresetn, the written depth is reset", RESET_DEPTH);
+      expect_register(ADDR_RESERVE, next_value, "RESERVE after the AXI4-Lite reset");
+      return;
+    end
+
+    // Sample at falling edges, where the outputs of the last rising edge have settled
+    rst_n_next = 1'b0;
+    for (int step = 0; step < 30; step++) begin
+      @(negedge clk);
+      if (!withdrawn && ((b_wait && !axi_bvalid) || (reads_waiting.size() > 0 && !axi_rvalid))) begin
+        fail($sformatf("a response waiting on axi_b or axi_r was withdrawn in the cycle after clk edge %0d of the reset", cycle - core_low));
+        withdrawn = 1'b1;
+      end
+      if (taken < 0 && !b_wait)
+        taken = cycle;
+      if (step == 10)
+        hold_bready = 1'b0;
+      if (step == 12)
+        rst_n_next = 1'b1;
+      if (step == 24)
+        hold_rready = 1'b0;
+    end
+    axi_wait();
+    $display("[%0d] write response taken at clk edge %0d of the reset", cycle, taken - core_low);
+    check_paired_read("read response held through the core reset", depth_before(last_read_edge));
+    expect_register(ADDR_RESERVE, value, "RESERVE after the core reset");
+  endtask
+
+  // AXI4-Lite transfers across each reset: half writes and waiting
+  // responses, kept by the slave through a core reset and dropped by an
+  // AXI4-Lite reset, with clk traffic running throughout
+  task automatic test_reset_axi_traffic();
+    set_depth(8);
+    random_traffic();
+    wait_cycles(150);
+
+    // Core reset
+    half_write_reset(1'b1, 1'b1, 11);
+    wait_cycles(40);
+    half_write_reset(1'b1, 1'b0, 9);
+    wait_cycles(40);
+    responses_reset(1'b1, 13);
+    wait_cycles(40);
+
+    // AXI4-Lite reset
+    half_write_reset(1'b0, 1'b1, 10, 6);
+    wait_cycles(40);
+    half_write_reset(1'b0, 1'b0, 14, 5);
+    wait_cycles(40);
+    responses_reset(1'b0, 15, 7);
+    wait_cycles(100);
+
+    read_levels();
+    read_counters();
+    axi_wait();
+    drain();
+    check_edges('{"rst_n AXI4-Lite in the first ready cycle after reset", "aresetn AXI4-Lite in the first ready cycle after reset"});
   endtask
 
   task automatic test_protocol();
@@ -3399,6 +3553,7 @@ module rename_unit_tb;
         test_reset_core_traffic();
         test_reset_core_first();
       end
+      "reset_axi_ports": test_reset_axi_traffic();
       "protocol": test_protocol();
       "axi": test_axi();
       "starve": test_starve();
