@@ -122,7 +122,9 @@ proc clock_taps {} {
 proc attach_macro_clocks {detached advance_ps} {
     global clock
 
-    # Group the pins by bank pair
+    # Give each macro clock pin a group of its own
+    # A pin takes 25 fF, so that one buffer for a bank pair's four pins gave
+    # 321 ps of slew at SS (P17), against 60 ps for clock pins at TT.
     array set pair_pins {}
     foreach entry $detached {
         lassign $entry inst pin_name net_name
@@ -132,11 +134,12 @@ proc attach_macro_clocks {detached advance_ps} {
         if {$net_name ne "clk"} {
             error "clock: macro clock pin on net $net_name, expected clk"
         }
-        lappend pair_pins($bank) [$inst findITerm $pin_name]
+        set group ${bank}_[llength [array names pair_pins ${bank}_*]]
+        lappend pair_pins($group) [$inst findITerm $pin_name]
     }
     set banks [lsort [array names pair_pins]]
 
-    # Place one buffer in each pair's channel, by its clock pins
+    # Place one buffer by each group's clock pins
     foreach bank $banks {
         set sum_x 0.0
         set sum_y 0.0
@@ -159,7 +162,7 @@ proc attach_macro_clocks {detached advance_ps} {
         set correction($bank) 0.0
     }
 
-    # Pick every pair's tree net, then measure with all four in place
+    # Pick every group's tree net, then measure with all of them in place
     for {set pass 0} {$pass < 3} {incr pass} {
         sta::worst_slack_cmd max
         lassign [leaf_arrivals clk ff] mean
@@ -198,7 +201,7 @@ proc attach_macro_clocks {detached advance_ps} {
             set driver [[$net getFirstOutput] getInst]
             set tap_now [clock_arrival [get_pins [string map {\\ {}} [$driver getName]]/Y] ff]
             set correction($bank) [expr {$measured - $tap_now - $clock(macro_buffer_ps)}]
-            puts [format "clock: pass %d bank %d from %s at %.1f ps, macro clock at %.1f ps, %.1f ps ahead of the leaves" \
+            puts [format "clock: pass %d pin group %s from %s at %.1f ps, macro clock at %.1f ps, %.1f ps ahead of the leaves" \
                 $pass $bank [$net getName] $tap_now $measured [expr {$mean - $measured}]]
         }
     }

@@ -13,11 +13,11 @@ set clock(cluster_diameter) 25
 # Macro clock advance
 # The register file macros take their clock about 30 ps ahead of the register
 # leaves at FF, so that the 50 ps hold of their inputs is met by skew rather
-# than by buffer chains. Each bank pair has one buffer, whose delay is first
-# guessed and then measured.
+# than by buffer chains. Each macro clock pin has one buffer, whose delay is
+# first guessed and then measured.
 set clock(macro_advance_ps) 30
 set clock(macro_pins) {rclk wclk}
-set clock(macro_buffer) BUFx4_ASAP7_75t_L
+set clock(macro_buffer) BUFx12f_ASAP7_75t_L
 set clock(macro_buffer_ps) 15
 set clock(macro_ps_per_um) 0.2
 
