@@ -27,7 +27,9 @@ settings = awk -v want='$(1)' '/^\# [A-Z][a-z]*( [a-z]+)?$$/{keep = index(want, 
 
 # Stage inputs
 TECH_INPUTS := flow/tech/asap7.tcl $(wildcard flow/tech/asap7_rc_fit.tcl)
-SYNTH_INPUTS := $(LIB)/synth.tcl $(RTL_FILES) design.json
+# Synthesis takes from design.json only its list of RTL files, which the stamp
+# holds, so that a change of the bench settings does not rebuild the layout.
+SYNTH_INPUTS := $(LIB)/synth.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS := $(LIB)/flow.tcl $(LIB)/floorplan.tcl $(LIB)/power_grid.tcl $(LIB)/scan.tcl $(BLOCK)/floorplan.tcl
 GLOBAL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/global_place.tcl $(LIB)/scan.tcl $(SDC)
 REPAIR_INPUTS := $(LIB)/flow.tcl $(LIB)/repair.tcl $(LIB)/report.tcl $(SDC)
@@ -57,7 +59,7 @@ $(TECH_BUILD)/tech.hash: FORCE
 	$(call stamp,$(TECH_INPUTS))
 
 $(FLOW_BUILD)/synth.hash: $(TECH_BUILD)/tech.hash FORCE
-	$(call stamp,$(TECH_BUILD)/tech.hash $(SYNTH_INPUTS),NUM_TAGS=$(NUM_TAGS) $$($(call settings,Design Synthesis)))
+	$(call stamp,$(TECH_BUILD)/tech.hash $(SYNTH_INPUTS),NUM_TAGS=$(NUM_TAGS) RTL_FILES=$(RTL_FILES) $$($(call settings,Design Synthesis)))
 
 $(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/synth.hash FORCE
 	$(call stamp,$(FLOW_BUILD)/synth.hash $(FLOORPLAN_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Floorplan Power grid Scan)))
