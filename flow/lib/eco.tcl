@@ -175,7 +175,7 @@ for {set round 1} {$round <= $design(eco_rounds)} {incr round} {
     # pass (about 400 lines in a round).
     suppress_message RSZ 75
     eco_step "round $round setup repair" {
-        repair_timing -setup -setup_margin $design(setup_margin) -repair_tns 100 -skip_buffer_removal
+        repair_timing -setup -setup_margin $design(eco_setup_margin) -repair_tns 100 -skip_buffer_removal
     }
 
     # Repair hold at both corners

@@ -63,7 +63,11 @@ set design(route_rounds) 65
 # Eco
 # Rounds of repair on extracted parasitics after detailed routing. A round
 # that improves no figure ends the stage.
-set design(eco_rounds) 2
+set design(eco_rounds) 3
+# Setup margin of the ECO's repair in ps. Repair times the nets that it changes
+# from placement, which reads them faster than extraction does. On P17 its
+# rounds ended at +0.1 and +0.0 ps and extraction then read -29.6 and -21.9 ps.
+set design(eco_setup_margin) 25
 # Detailed routing rounds within each ECO round, which stop early once a round
 # leaves no violation. On P17's clean route the 232 nets of the first round
 # left 1,777, 256 and 177 violations after three rounds, at 5 minutes a round
