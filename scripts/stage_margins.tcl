@@ -52,6 +52,22 @@ foreach stage {placed cts final} {
         $stage $worst $margin($stage) $meeting [dict size $slacks($stage)]]
 }
 
+# Report each stage's change to the final stage
+# The 1st percentile stands beside the worst, since one path can lose more
+# than a margin should cover.
+foreach stage {placed cts} {
+    set changes {}
+    dict for {name slack} $slacks($stage) {
+        if {[dict exists $slacks(final) $name]} {
+            lappend changes [expr {[dict get $slacks(final) $name] - $slack}]
+        }
+    }
+    set changes [lsort -real $changes]
+    set percentile [lindex $changes [expr {int(0.01 * [llength $changes])}]]
+    puts [format "stage margins: %-6s to final, worst change %+.1f ps, 1st percentile %+.1f ps, median %+.1f ps over %d endpoints" \
+        $stage [lindex $changes 0] $percentile [lindex $changes [expr {[llength $changes] / 2}]] [llength $changes]]
+}
+
 # Hold every endpoint that met both margins to sign-off
 set held 0
 set offenders {}
