@@ -392,6 +392,18 @@ its phase at the boundary. The paths between the two clocks are synchronous and
 timed, so the constraints have no clock groups and the design has no
 synchronizers. A path from one clock to the other gets one ``clk`` period.
 
+Since these paths are timed, both trees must reach their registers at the same
+time. Left alone, the small ``aclk`` tree reached its registers 262 ps before
+the ``clk`` tree at SS (87.6 against 349.3 ps in S3). Hold repair then delayed
+paths from ``aclk`` registers that also carry ``clk`` setup paths, and the
+worst of these missed setup by 46.6 ps at global route. The flow therefore
+delays the ``aclk`` root once both trees are built. It adds BUFx4 buffers
+beside the ``aclk`` port one at a time, each driving all that the port drove
+before, until the mean arrival at the ``aclk`` registers at SS is within half
+a buffer delay of the mean arrival at the ``clk`` registers. The stage fails if
+40 buffers are not enough. In P13, 11 buffers brought the ``aclk`` registers to
+351.6 ps against 345.5 ps for ``clk``.
+
 Both resets arrive already synchronized to their clocks by the core's reset
 controller, and each is captured in ``reset_control`` beside its pin (``rst_n``
 at the west edge, ``aresetn`` at the east edge). No reset reaches logic of the
@@ -412,11 +424,18 @@ split evenly over chains 0 to 6, about 700 flops each, which loads in about
 7 µs at 100 MHz.
 
 The scan ports stand in the RTL with ``scan_out`` tied low. The flow swaps the
-flops for scan flops after floorplanning and stitches the chains by location
-after global placement. After the clock tree each chain is stitched again
-through the same flops, leaf net by leaf net, because neighbours on different
-leaves see the skew between them and need hold buffers. This cut the hops
-across leaves from 2,368 to 697 in trial P16.
+flops for scan flops in the floorplan stage and stitches the chains by location
+after global placement. Once the clock tree is built, two neighbours on
+different leaf nets see the skew between the leaves, and hold repair puts
+buffers on their hop (1,258 on scan inputs at the clock tree stage of S3).
+Each chain is therefore stitched again after the tree, through the same flops
+and to the same ends. It visits the leaf nets in the order in which it first
+met them, and within a leaf it goes each time to the nearest flop left. Buffers
+that the old order leaves without a load are removed. The order within a chain
+changes, but not its length. In P16 this cut the hops across leaves from 2,368
+to 697 and the hold buffers on scan inputs at the tree stage to 289, for about
+26% more stitch wire (11,354 to 14,296 µm on the tree of S3). In P17 the hops
+across leaves fell from 2,436 to 702.
 
 Clock gates are instances of ``clock_gate``. They gate the map entries in
 groups, both maps, the operand and writeback registers and the counters. Their
@@ -435,79 +454,114 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a 4:1 strip whose area is (cell area + 1,873 µm² of macros) /
-0.52. The macro area is 8 × 8.36 µm × 28.0 µm. Until the first synthesis the
-cell area is estimated as follows.
+The core is a strip of 242.838 by 60.750 µm (4,497 sites of 0.054 µm by 225
+rows of 0.27 µm), with an area of 14,752.4 µm². It was sized at RTL freeze for
+52% starting utilization at 4:1 from the synthesis of run S3, which gave
+5,792.5 µm² of cells and 1,872.6 µm² of macros (8 × 8.36 µm × 28.0 µm).
+Together they need 14,740.6 µm² at 52%, and a 4:1 strip of that area is
+242.82 µm wide. The width is rounded up to whole sites and the height, a
+quarter of it, up to whole rows, which gives 52.0% and an aspect ratio of 4.00.
 
-==========================================  ===========
-Item                                        Area (µm²)
-==========================================  ===========
-5,000 scan flops at 0.3645 µm² (SDFHx1)     1,823
-45,000 other cells at 0.085 µm² on average  3,825
-Cells                                       5,648
-Macros                                      1,873
-Outline at 52%                              14,460
-==========================================  ===========
-
-At 4:1 this is 240.5 by 60.1 µm, taken as 240 by 60 µm. The flow recomputes
-the outline from the synthesized cell area by the same formula, and the
-outline is fixed at RTL freeze. If you change the outline, the band heights
-and the map region below follow from it.
+The die adds 1.296 µm (24 sites) on the west and east and 1.08 µm (4 rows) on
+the south and north, so it measures 245.430 by 62.910 µm (15,440.0 µm²). The
+flow takes the core and the margins as fixed numbers, so a later change of cell
+area cannot move the outline, and the limits hold the die area to 15,441 µm².
+The frozen RTL, with the map's binary nibbles, synthesizes to 5,867.9 µm² of
+cells, which is 52.5% of this core. The floorplan check in CI keeps the
+starting utilization between 51% and 53% and the aspect ratio within 0.05 of 4.
 
 Regions
 ~~~~~~~
 
-Coordinates are in µm from the south-west corner of the 240 by 60 µm outline.
+Coordinates are in µm from the south-west corner of the core, which lies at
+(1.296, 1.08) in the die. The regions follow the data flow. The rename stage
+sits at the west under the decode and renamed pins, with the retire stage below
+it beside the retire pins. The macro row takes the middle of the strip, with
+the operand read under it and the map above it, and the east end holds the
+allocators of banks 2 and 3 and the AXI4-Lite slave.
+
+The west end is as wide as the rename stage, tag free list and commit map need
+at 55% over the full core height. East of it, a strip sized the same way holds
+the allocators of banks 0 and 1 beside their banks, and the macro row starts
+1 µm (its halo) further east. Sized for the first three units alone, the west
+end held all five at up to 87% after repair (S3), and the allocator of bank 1
+went to the east end, from where its write data ran back over banks 1 and 2 on
+M6. The added strip moved the row 10.3 µm east from P15 on.
+
+Two edges depend on the synthesized area of the units, and the floorplan
+computes them. The table marks them "about" and gives them as recorded for the
+rename box of P10 and the map columns of S3, which P15 to P17 kept. The other
+edges follow from the fixed outline and from the start of the row in P17.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 60
+   :widths: 16 19 19 46
 
    * - Region
-     - Extent
+     - x (µm)
+     - y (µm)
      - Contents
-   * - South band
-     - y 0 to 10, full width
-     - Operand select and operand registers under the macro row, writeback
-       input registers on the flanks (ports 0 and 1 to the west, 2 and 3 to
-       the east)
+   * - Rename fence
+     - 0 to about 82.4
+     - about 27.8 to 60.75
+     - Rename stage and tag free list at 55%, under the ``dec_`` and ``ren_``
+       pins
+   * - Retire fence
+     - 0 to 112.37
+     - 0 to about 27.8
+     - Commit map and the allocators of banks 0 and 1 at 58% (P15 to P17),
+       beside the ``ret_`` pins and the writeback pins of ports 0 and 1
    * - Macro row
-     - x 61.6 to 178.4, y 10 to 38
-     - Four bank pairs, banks 0 to 3 from west to east, with a 1 µm halo
-   * - North band
-     - x 61.6 to 221.6, y 39 to 60
-     - The map
-   * - West end
-     - x 0 to 61.6, y 10 to 60
-     - Rename stage and tag free list under the ``dec_`` and ``ren_`` pins,
-       retire stage and committed map beside the ``ret_`` pins
-   * - East end
-     - x 221.6 to 240, y 10 to 60
-     - AXI4-Lite slave, configuration, counters and scan ports, about
-       500 µm² of cells (54% of the region)
+     - 93.74 to 216.58
+     - 11.88 to 39.88
+     - Banks 0 to 3 from west to east, each macro with a 1 µm halo
+   * - Map fence
+     - about 83.4 to 242.84
+     - 41.04 to 60.75
+     - The map at 54%
+   * - Operand fence
+     - 112.37 to 198.02
+     - 0 to 41.04
+     - Operand read, under the middle of the row and around the macros of
+       banks 1 and 2
+   * - East fence
+     - 198.02 to 242.84
+     - 0 to 41.04
+     - Allocators of banks 2 and 3, ``axi_regs`` and ``event_counters`` at
+       40%, beside the writeback pins of ports 2 and 3
 
-Global placement holds five groups of units in fences, which are released before
-repair and legalization.
+The fences hold their units during global placement only, and they are
+released before repair and legalization. Each port buffer joins the fence of
+the unit that it serves, since the placer keeps other cells out of a fence.
+The other cells, among them ``reset_control`` with its capture registers held
+beside their pins, are placed without a region. A fence may not exceed 55% of
+the room it gives (60% for the retire fence), and the floorplan stops if it
+would. The placer takes the area of all fixed cells of the core, about
+910 µm², off each fence, which rules out small fences. The reasons for the
+fences are these:
 
-* The map in the north band, with its registers fixed in tag order (see Map
-  region).
-* The operand read under the middle of the macro row, up to the top of the
-  row.
-* The rename stage and tag free list in the north of the west end, at 55%.
-  Left free, the tag free list followed the map's clear lines east and its
-  pick logic spread over the whole strip.
-* The retire stage with the allocators of banks 0 and 1 in the south of the
-  west end, from the west edge to the operand read. The west end is sized
-  for these allocators too. Left free, the free vector and count of bank 1
-  followed the reserve logic to the east end, and the release path crossed
-  the strip twice.
-* The allocators of banks 2 and 3 in the east end, beside the writeback pins
-  of ports 2 and 3, with the AXI4-Lite registers and counters, up to the map.
-  Left free, the allocators went west after the retire stage.
-
-Each port buffer joins the fence of the unit that it serves, since the placer
-keeps other cells out of a fence. The other units are placed without a
-region.
+* The map is spread over the north band so that its eight lookups do not crowd
+  the middle of the strip (see Map region).
+* The operand read collects the read data of all eight macros, and its pins lie
+  under the row. Left free, it went east of the row and pulled the read data of
+  banks 0 and 1 through the east half (P2). Its fence starts and ends three
+  quarters of a pair into the row, which leaves the ends of the row to the
+  allocators, and reaches up to the map, since a fence of the south band alone
+  read 148% full (P4).
+* Left free, the tag free list followed the map's clear lines east, and its
+  pick logic stretched over the whole strip (−423 ps at global route, P9).
+* The free counts of all four allocators feed the reserve level in
+  ``axi_regs`` at the east end. Left free, the free vector and count of bank 1
+  followed them there, and the release path from the commit map crossed the
+  strip twice (−131.1 ps after placement, P14). A fence of the two allocators
+  alone failed global placement (GPL-0301), and they share the fence of the
+  retire stage instead.
+* Ports 2 and 3 enter east of the row. Left free, their allocators went west
+  after the retire stage, and their write data crossed the row twice (P9). A
+  fence of the two allocators under half the row's height diverged (GPL-0305)
+  once the row moved east. The fence therefore reaches up to the map and also
+  takes the AXI4-Lite registers and the counters, which sit at the east end
+  anyway.
 
 Macro row
 ~~~~~~~~~
@@ -525,51 +579,62 @@ Supply pins            VDD and VSS stripes across the macro on M4
 Blockage               M1 to M4 over the whole macro
 Read delay             218 ps from ``rclk``
 Setup and hold         50 ps each on the inputs
+Clock pins             25 fF each on ``rclk`` and ``wclk``
 Clock energy           1.345 pJ per edge on each of ``rclk`` and ``wclk``
 =====================  ==============================================
 
-The two copies of a bank face their pins into a common channel of 8 µm, where
-the write data fans out to both. The western copy is mirrored (orientation FN)
-and the eastern copy is not (N). A pair is 8.36 + 8 + 8.36 = 24.72 µm wide,
-and four pairs with 6 µm between them take 4 × 24.72 + 3 × 6 = 116.9 µm. The
-gap between banks 1 and 2 is 12 µm instead, so the row takes 122.9 µm. The
-operand select gathers the map's result and the read data of all eight macros
-at the middle of the row, and with a 6 µm gap there the legalizer found too
-few sites for its cells in the gap and pushed them into the map's lowest rows,
-which then stood at 82 to 89% and held nearly all of the detailed router's
-violations (trial P16). The row starts east of the west end, with its lower
-edge 10 µm above the south edge, and each macro has a 1 µm halo. Soft
-blockages in the pair channels keep cells away from the pins.
+The two copies of a bank face their pins into a common channel, where the
+write data fans out to both. The western copy is mirrored (MY) and the eastern
+copy is not (R0). Macros are placed on a grid of 0.432 by 2.16 µm (8 sites by
+8 rows) from the die origin, so the 8 µm channel that the floorplan asks for
+becomes 8.06 µm and a pair takes 24.78 µm. The pairs stand 5.9 µm apart,
+except banks 1 and 2, which stand 11.9 µm apart. The row runs from x = 93.74
+to 216.58 µm (122.84 µm). Its lower edge is the grid step nearest 11 µm above
+the south edge, at y = 11.88 µm, which leaves 40 rows under the halo for the
+operand read. Its upper edge is at y = 39.88 µm.
+
+The middle gap is twice as wide as the others because the operand select
+gathers the map's result and the read data of all eight macros at the middle of
+the row. With a 6 µm gap there (P16), the legalizer found too few sites for
+the select's cells between the halos and pushed them north into the map's
+lowest rows. These stood at 82 to 89% after placement, and after round 5 of
+detailed routing 2,908 of the 3,144 violations lay in or under that gap. With
+12 µm (P17) the bins above the gap stood at 66 and 67%, and the detailed route
+ended with no violation after 13 rounds. No pins face the outer gaps, and they
+keep 6 µm.
+
+Soft blockages cover the pair channels, so that global placement keeps out of
+them and repair buffers can still go in. The floorplan holds the tie cells of
+the macros' tied inputs beside their pins, since global placement otherwise
+pushed them out of the channels, up to 90 µm away. Rows are cut around each
+macro's halo, and the short rows beside the macros are given taps as well.
 
 A channel carries about 210 signals north and south (128 read data, 64 write
-data, the addresses, enables and clocks). Its 8 µm give 222 tracks on M3, 166
-on M5 and 125 on M7, so it is about 40% full before the power straps.
+data, the addresses, enables and clocks). Its 8.06 µm give 223 tracks on M3,
+167 on M5 and 125 on M7, so it is about 40% full before the power straps.
 
 Map region
 ~~~~~~~~~~
 
-The map's area was estimated from its cells at the planned 160 tags, and the
-chosen 128 tags make it 20% smaller. Its 1,280 flops take 373 µm²
-(467 µm² once swapped to scan flops). The eight read ports need 64
-multiplexers of 160 inputs, each about 107 AOI22, NAND4 and NOR4 gates of
-0.0875 µm², or about 600 µm² in all. Write selection takes about 400 µm², and
-decoders and buffers the rest, for about 1,730 µm² before scan insertion and
-1,823 µm² after it.
+The map takes the north band from the top of the row's halo, rounded up to a
+whole row, to the north edge, which is y = 41.04 to 60.75 µm, 19.71 µm high. At
+128 tags the frozen RTL gives the map 1,706 µm² of cells after scan insertion,
+among them the 1,024 map registers. Over the 122.84 µm of the macro row alone
+the map would sit at 70%, too dense for eight 128-way lookups once repair adds
+buffers. At the cap of 55% it needs 1,706 / (0.55 × 19.71) = 157 µm of the
+band. The map fence therefore runs over the 159.4 µm from the west end to the
+east edge, where the map sits at 54%, and the rename stage and tag free list
+move to the west end.
 
-Above the macro row and its halo the north band is 21 µm high. Over the 117 µm
-of the macro row alone the map would sit at 70% (74% after scan insertion),
-too dense for eight 160-way read multiplexers once repair adds buffers. At
-the cap of 55% it needs 1,823 / (0.55 × 21) = 158 µm of the band, so the map
-region runs about 160 µm from the west edge of the macro row, and the rename
-stage and tag free list move to the west end.
-
-The map's registers are placed in tag order, two tags to a column of 2.5 µm,
-with bit b of every entry in one horizontal lane of the band. Each slice of
-sixteen tags is synthesized on its own, so that its lookup logic stays within
-its 20 µm of the band and only the merge of the slices' results, the tags and
-the writes run along the band. Synthesized as one module, the lookup paired
-tags from opposite ends of the band, and 1,872 nets crossed its middle against
-about 1,000 horizontal tracks (run F1).
+The floorplan places the map's registers in tag order, two tags to a column,
+in 64 columns 2.46 µm apart (S3). The band is split into 16 lanes of 1.23 µm,
+two for each bit of an entry (even and odd tags), so bit b of every entry lies
+in one pair of horizontal lanes. Each slice of sixteen tags is synthesized on
+its own, so that its lookup logic stays within its 19.7 µm of the band and only
+the merge of the slices' results, the tags and the writes run along the band.
+Synthesized as one module, the lookup paired tags from opposite ends of the
+band, and 1,872 nets crossed its middle against about 1,000 horizontal tracks
+(run F1).
 
 The high nibble of each write and lookup tag is decoded once in
 ``register_map``, one select line per slice. The low nibble goes to every
@@ -583,90 +648,169 @@ Pins
 ~~~~
 
 Pins on the north and south edges are on M5, and those on the east and west
-edges on M4. Both layers have a 48 nm track pitch.
+edges on M4. Both layers have a 48 nm track pitch. Pins stand at least two
+tracks apart, and the table counts slots of 96 nm. Positions are in µm from the
+west end of the core for the north and south edges, and from its south edge
+for the west and east edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 34 10 24 20
+   :widths: 10 36 9 33 12
 
    * - Edge
      - Ports
-     - Signals
-     - Length used
-     - Tracks used
+     - Pins
+     - Place
+     - Slots used
    * - North
-     - ``dec_`` and ``ren_``, and ``clk`` at the centre
-     - 253
-     - 61.6 µm above the west end
-     - 20%
+     - ``dec_`` and ``ren_``
+     - 252
+     - 0 to 56, above the rename stage
+     - 43%
+   * - North
+     - ``clk``
+     - 1
+     - 121.44, the centre of the die
+     -
    * - South
      - ``opr_``
      - 528
-     - 117 µm under the macro row
-     - 22%
+     - 93.82 to 216.58, under the macro row, in fixed order
+     - 41%
    * - South
-     - ``iss_`` and ``wb_``
-     - 436
-     - 2 × 61.6 µm on the flanks
-     - 17%
+     - ``wb_`` ports 0 and 1, ``iss_`` slots 0 to 3
+     - 218
+     - 0 to 92.82, west of the row
+     - 23%
+   * - South
+     - ``wb_`` ports 2 and 3, ``iss_`` slots 4 to 7
+     - 218
+     - 217.58 to 242.84, east of the row
+     - 83%
    * - West
-     - ``ret_`` and ``rst_n``
+     - ``ret_``, and ``rst_n`` fixed at 30.36 beside its capture register
      - 94
-     - 60 µm
-     - 8%
+     - Whole edge
+     - 14%
    * - East
-     - ``axi_``, ``aclk``, ``aresetn`` and ``scan_``
+     - ``axi_``, ``aclk``, ``scan_``, and ``aresetn`` fixed at 30.36 beside
+       its capture register
      - 131
-     - 60 µm
-     - 10%
+     - Whole edge
+     - 20%
 
-The operand pins are bit-sliced, with bit i of all eight slots together, so
-each of the 64 slices has 1.83 µm of edge. Half of the 512 macro read outputs
-cross the middle of the row to reach their slices. The horizontal tracks across
-that line are M6 over the row and the south band (38 µm, about 590 tracks) and
-M4 in the south band (about 200 tracks, since M4 is blocked over the macros),
-so the 256 crossings take about a third of them before the straps.
+The pins east of the row are the most crowded, since the row ends 26 µm from
+the east edge. P17 routed them with no violation.
+
+The operand pins are bit-sliced. The valid and replay pins of the eight slots
+come first, and then bit i of all eight slots together, so each of the 64
+slices has 1.86 µm of edge. Half of the 512 macro read outputs cross the
+middle of the row to reach their slices. The horizontal tracks across that
+line are M6 over the row and the south band (40.9 µm, about 560 tracks after
+the straps) and M4 in the south band (10.9 µm, about 225 tracks, since M4 is
+blocked over the macros), so the 256 crossings take about a third of them.
 
 Clock entry
 ~~~~~~~~~~~
 
+``clk`` enters on M5 at the centre of the north edge. Its tree is built from
+BUFx4, BUFx8 and BUFx12f cells of the low Vt, with a BUFx12f at the root. Wires
+are estimated on M5 and routed on M4 to M7. The sinks are clustered into
+leaves of at most 20 within 25 µm.
+
+The cluster size comes from the clock slew limit of 60 ps at TT. Twenty scan
+flops take 9.8 fF of clock pin (0.49 fF each). Within 25 µm they need about 130
+µm of wire, a trunk across the cluster and a branch to each flop of 5.3 µm on
+average (the mean distance from a diameter of points spread over the circle),
+or 21 fF on M5. With 31 fF in all, a BUFx8 drives the leaf with about 37 ps of
+slew at TT and a BUFx12f with 27 ps. A BUFx4 reaches 60 ps at about 29 fF, and
+a cluster of the full width therefore needs one of the larger buffers. Forty
+flops would take the leaf to about 58 fF and a BUFx8 past 60 ps.
+
+The tree runs through the units' clock gates. Gated leaves arrive later than
+the others, and those of the allocators' port registers arrive up to 22 ps
+after the mean arrival at FF (P16), from which the input budgets count. Hold
+repair pads their inputs.
+
 The macros take their clock from the tree ahead of the register leaves, about
-30 ps early at FF, so that the 50 ps hold of their inputs is met by skew
-instead of by buffer chains. The flow derives this skew. The macro clock pins
-are taken off the clock before the tree is built, and each bank pair then gets
-one buffer in its channel, driven from the ungated tree net whose arrival
-comes closest to the leaves' mean arrival less 30 ps at FF. At SS the same tree
-puts the macros about 60 ps early, because the kit's clock buffers are about
-twice as slow at SS as at FF, and this is charged to the allocation budget
-below.
+30 ps early at FF, so that the hold of their inputs is met by skew instead of
+by buffer chains. A macro input must hold 50 ps plus the 8 ps of hold
+uncertainty after the macro's clock. A scan flop's clock-to-output at FF is
+about 30 ps (31 ps for the SDFHx1 of low Vt at 1 fF), so with the macro clocked
+30 ps ahead a flop that drives a macro input directly meets hold through its
+clock-to-output alone. A larger advance would cost setup on the macro inputs,
+which the allocation cycle cannot spare.
+
+The macro clock pins are taken off the clock before the tree is built, since
+the tree builder would put the macros on a separate tree. After the tree,
+each of the 16 pins (``rclk`` and ``wclk`` of eight macros) gets its own
+BUFx12f beside it. The buffer is driven from the ungated ``clk`` tree net
+whose arrival at FF, plus the buffer's delay, comes closest to the mean arrival
+at the register leaves less 30 ps, and each micrometre between the net and the
+pin counts as 0.2 ps. The buffer's delay is taken as 15 ps at first. All 16
+choices are then made twice more, each time with the delay that was measured
+with all buffers in place. One BUFx4 for the four clock pins of a bank pair
+gave 321 ps of slew at SS on the extracted route of P17, while a BUFx12f on
+one pin gives about 22 ps at TT and 32 ps at SS.
+
+S3, with one buffer for each bank pair, put the macros 24.7 to 28.0 ps ahead
+at FF. No recorded run has yet measured the advance with a buffer on each pin.
+At SS the same tree puts the macros about 60 ps early, because the kit's clock
+buffers are nearly twice as slow at SS as at FF, and the allocation cycle
+carries this (see Timing, section Allocation cycle).
 
 Power grid
 ----------
 
-========  ==========  =====================================================
-Layer     Direction   Use
-========  ==========  =====================================================
-M1, M2    Horizontal  Cell rails
-M5        Vertical    Straps, and the macro grid over the macros' M4 supply
-                      stripes
-M6        Horizontal  Straps
-M7        Vertical    Straps joining M6 to M8
-M8        Horizontal  Power-only straps
-M9        Vertical    Power-only straps, the block's supply pins
-========  ==========  =====================================================
+The grid is sized for the macros. Each macro draws 10.4 mA from each rail
+(7.3 mW at 0.7 V), or 44.6 µA/µm² over its 8.36 by 28.0 µm. That is about
+twenty times the density of the logic, which drew 19.0 mW at TT in S3 over the
+12,270 µm² outside the macros and their halos (2.2 µA/µm²). The 7.3 mW come
+from the macro's Liberty model, which gives 1.345 pJ on both edges of each
+clock pin, or 2 × 1.345 pJ × 800 MHz = 2.15 mW per pin and 4.3 mW for its two
+clock pins at full clock activity. Sign-off adds the 3 mW per macro of the
+targets, which gives 7.3 mW per macro and 58 mW for the row (an estimate, from
+the typical model). The limit of 3% is 21 mV on each of VDD and VSS at TT.
 
-M7 straps are needed because M6 and M8 both run horizontally, and without them
-the supply pins on M9 never reach the cells. The vias from M6 to M7 use a cut
-pitch that keeps the V6 spacing rule.
+The supply enters at the M9 straps, which are the block's supply pins, and
+each layer takes its current from the layer above at each crossing. M7 straps
+are needed because M6 and M8 both run horizontally, and without them the
+supply pins on M9 never reach the cells. Widths, spacings (between the VDD and
+the VSS strap of a pair) and pitches are in µm.
 
-The grid over the macro row is sized for 7.3 mW per macro. Each macro's
-Liberty gives 1.345 pJ on both edges of each clock pin, which at 800 MHz is
-2 × 1.345 pJ × 800 MHz = 2.15 mW per pin, or 4.3 mW for its two clock pins at
-full clock activity. Sign-off adds the 3 mW per macro of the targets, which
-gives 7.3 mW per macro and 58 mW for the row (an estimate, from the typical
-model). At 0.7 V that is about 10.4 mA per macro. The limit of 3% is 21 mV on
-each of VDD and VSS at TT. The flow checks static drop before routing, and
-sign-off checks it at the power of the ``workload`` run.
+========  ==========  =====  =======  =====  ===========  =======  ========
+Layer     Direction   Width  Spacing  Pitch  Fed from     Current  Drop
+========  ==========  =====  =======  =====  ===========  =======  ========
+M1, M2    Horizontal  0.018           Rows   M5
+M5 core   Vertical    0.120  0.072    5.4    M6, 5.4      0.07 mA  0.2 mV
+M5 macro  Vertical    0.504  0.096    2.16   M6, 5.4      0.52 mA  0.3 mV
+M6        Horizontal  0.288  0.096    5.4    M7, 10.8     2.0 mA   3.6 mV
+M7        Vertical    0.544  0.128    10.8   M8, 5.4      2.0 mA   1.0 mV
+M8        Horizontal  1.6    0.4      5.4    M9, 10.8     2.0 mA   0.6 mV
+M9        Vertical    1.6    0.4      10.8   Supply pins
+========  ==========  =====  =======  =====  ===========  =======  ========
+
+The M5 macro straps run over each macro and land on its M4 supply stripes,
+and the M5 core straps run everywhere else. "Fed from" gives the layer above
+and the length of a strap segment between two feeds. Current is that of one
+segment, over a macro for all straps but the M5 core strap, which is taken
+over the logic. Each segment of M6, M7 and M8 over a macro carries the current
+of an 8.36 by 5.4 µm slice of it. The drop is that of a segment fed at both
+ends with its load spread along it, with each layer's resistance per square
+taken from the unit R of the technology set-up.
+
+Along the way from an M9 pin to a macro, the straps drop about 5.5 mV, and
+most of it on M6. Its straps are kept narrow because M6 is the only horizontal
+signal layer over the macros. The straps take 6% of M5, 12% of M6 and 11% of
+M7, and the macro straps take half of M5 over the macros. M8 and M9 carry no
+signals and can take wide straps. The vias from M6 to M7 use a cut pitch of
+0.34 by 0.08 µm, which keeps the V6 spacing rule.
+
+The estimate above leaves out the vias and the cell rails. The flow checks
+static drop before routing, on the clock tree database at a 20% toggle rate
+with 3 mW added to each macro's Liberty power, and sign-off checks it at the
+power of the ``workload`` run. In S3 the flow read 16.22 mV (2.32%) on VDD and
+15.22 mV (2.17%) on VSS, and sign-off read 1.49%.
 
 Timing
 ------
