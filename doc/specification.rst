@@ -509,7 +509,7 @@ edges follow from the fixed outline and from the start of the row in P17.
    * - Retire fence
      - 0 to 112.37
      - 0 to about 27.8
-     - Commit map and the allocators of banks 0 and 1 at 58% (P15 to P17),
+     - Commit map and the allocators of banks 0 and 1 at 58%,
        beside the ``ret_`` pins and the writeback pins of ports 0 and 1
    * - Macro row
      - 93.74 to 216.58
