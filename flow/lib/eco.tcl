@@ -127,15 +127,19 @@ proc destroy_wire {net} {
 
 stage_begin eco
 load_stage routed
-set ::clock_tree_built 1
-read_sdc $design(sdc)
-set_propagated_clock [all_clocks]
 file delete $flow(reports)/eco_rounds.rpt
 
 # Time the routed database
+# The constraints follow the parasitics, since their port budgets take the
+# clock arrival that is timed when they are read. Read ahead of the SPEF on
+# P17's final database, they gave ren_seq[8] -21.9 ps of setup, against
+# -34.8 ps when read after it and -32.8 ps at sign-off.
 eco_step "extraction" {
     extract_routed
 }
+set ::clock_tree_built 1
+read_sdc $design(sdc)
+set_propagated_clock [all_clocks]
 report_stage eco_start extracted
 set figures [eco_figures start]
 

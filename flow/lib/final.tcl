@@ -6,9 +6,6 @@ source $lib_dir/report.tcl
 source $lib_dir/endpoints.tcl
 stage_begin final
 load_stage eco
-set ::clock_tree_built 1
-read_sdc $design(sdc)
-set_propagated_clock [all_clocks]
 
 # Fill the rows
 # The placer fills a gap only with fillers of the Vt of the cells beside it,
@@ -40,6 +37,9 @@ write_spef $flow(build)/final.spef
 foreach corner $design(corners) {
     read_spef -corner $corner $flow(build)/final.spef
 }
+set ::clock_tree_built 1
+read_sdc $design(sdc)
+set_propagated_clock [all_clocks]
 
 # Report on extracted parasitics
 report_stage final extracted
