@@ -167,16 +167,16 @@ Open:
   arrival that the input budgets count from.
 - Mutant 23 of the sliced map shows only when two ports write one tag in a
   cycle, which the interface forbids, so no legal test reaches it.
-- A read of the RTL against the interface description (`doc/interface.rst`)
-  found that a result or read presented in the last cycle of a core reset,
-  after the first release edge, is granted or served, while the description
-  says that results are refused and reads replay until the logic leaves
-  reset. No bench run presents writeback, read or retire traffic while the
-  core is in reset, none checks an operand read in the first cycle after
-  `rst_n`, and none crosses either reset with a half-taken AXI4-Lite write
-  or a waiting response. A flush presented in the last recovery cycle holds
-  `dec_ready` low one more cycle. These need an RTL decision and new bench
-  runs.
+- Results and reads are decided in their cycle 1, so the windows in which
+  the writeback and operand read ports refuse or replay lead the core
+  reset of the logic by one cycle. The interface description
+  (`doc/interface.rst`, section Resets) now states this, and the bench runs
+  `reset_core_ports` and `reset_axi_ports` present traffic on every port
+  through each reset window, an access in the first cycle after each reset,
+  and AXI4-Lite half writes and waiting responses across both resets (both
+  pass). A flush presented in the last recovery cycle still holds
+  `dec_ready` low one more cycle. The description lets `dec_ready` rise
+  from cycle 5 of a recovery without requiring it, and no target counts it.
 
 Every miss stands in `signoff/pending` with its figure.
 
