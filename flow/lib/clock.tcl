@@ -101,6 +101,13 @@ proc clock_taps {} {
         if {[[$inst getMaster] getName] ni $clock(buffers)} {
             continue
         }
+
+        # Keep the macro clock buffers off the taps
+        # With a buffer for each pin, a pass hung a macro's buffer on another
+        # macro buffer's net, and the clock no longer reached its pin.
+        if {[string match macro_clock_buffer_* [$inst getName]]} {
+            continue
+        }
         set output [$inst findITerm Y]
         set net [$output getNet]
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![on_free_clock_tree $inst clk]} {
@@ -113,12 +120,12 @@ proc clock_taps {} {
     return $taps
 }
 
-# Hang each bank pair's macro clocks on the register tree
-# Each pair gets one buffer in its channel, driven from the ungated tree net
-# whose arrival, with the buffer, comes closest to the register leaves' mean
-# arrival less the advance at FF. The pairs load the tree nets they hang on,
-# so every pair is picked again twice against the arrivals measured with all
-# four in place, each time corrected by its own measured error.
+# Hang each macro clock pin on the register tree
+# Each pin gets one buffer beside it, driven from the ungated tree net whose
+# arrival, with the buffer, comes closest to the register leaves' mean arrival
+# less the advance at FF. The buffers load the tree nets they hang on, so every
+# pin is picked again twice against the arrivals measured with all of them in
+# place, each time corrected by its own measured error.
 proc attach_macro_clocks {detached advance_ps} {
     global clock
 
