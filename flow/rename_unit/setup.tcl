@@ -68,6 +68,8 @@ set design(eco_rounds) 3
 # from placement, which reads them faster than extraction does. On P17 its
 # rounds ended at +0.1 and +0.0 ps and extraction then read -29.6 and -21.9 ps.
 set design(eco_setup_margin) 25
+# Buffer for nets that repair_design leaves over the slew limit
+set design(eco_slew_buffer) BUFx6f_ASAP7_75t_L
 # Detailed routing rounds within each ECO round, which stop early once a round
 # leaves no violation. On P17's clean route the 232 nets of the first round
 # left 1,777, 256 and 177 violations after three rounds, at 5 minutes a round
