@@ -36,8 +36,9 @@ Three causes showed:
   constant port of the rename stage, and has 29 loads over 36 um. Its slew
   was 463 ps after placement and 528 ps at SS after routing, and
   ``repair_design`` never visited it, at any stage or in the ECO (its debug
-  trace lists the other drivers of the stage). The block's ECO edits now
-  buffer it. The buffers ``macro_clock_buffer_1`` and ``_2`` (BUFx4, each
+  trace lists the other drivers of the stage). The ECO stage now
+  buffers every signal net that the slew report still lists after
+  ``repair_design``; on P17's ECO database that took the count from 34 to 4. The buffers ``macro_clock_buffer_1`` and ``_2`` (BUFx4, each
   driving four 25 fF macro clock pins) gave 321 ps. Each macro clock pin now
   has a BUFx12f of its own.
 
