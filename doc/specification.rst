@@ -926,6 +926,55 @@ After routing the margin is zero and the timing is that of sign-off. The
 margin script compares the endpoints that met these margins after placement
 and after CTS with the sign-off timing of the final run.
 
+Parasitic correlation
+~~~~~~~~~~~~~~~~~~~~~
+
+Repair before routing times each net from the global route's own lengths and
+layers, with unit R and C per layer. The unit capacitance comes from a fit to
+OpenRCX (``make fit-rc``). The correlation check
+(``scripts/parasitics.tcl``) routes the routed database globally again, with
+its wires taken off, and writes each net's estimated length on each layer
+(a unit capacitance on one layer at a time). The fit takes capacitance from
+those lengths, by least squares over every net of at least 2 µm, with the
+total of each layer class as three more equations at a weight of 0.01. The
+class totals count every net, and short nets are estimated at about twice
+their extracted capacitance, so an unweighted fit left M2-M3 at +9.8%.
+Resistance is fitted to the routed lengths and via counts.
+
+The values in the technology set-up were fitted on trial P17's clean route
+(24,382 nets of at least 2 µm) and checked on run S4, which the fit did not
+use.
+
+=====  ==================  ================  =============
+Layer  R (kΩ/µm)           C (fF/µm), P17    C before (S3)
+=====  ==================  ================  =============
+M2     0.02971             0.1654            0.2051
+M3     0.03127             0.1734            0.1878
+M4     0.01801             0.2294            0.2243
+M5     0.01896             0.1615            0.2022
+M6     0.01187             0.2221            0.2344
+M7     0.01250             0.1786            0.1924
+=====  ==================  ================  =============
+
+M1 carries no estimated wire, and M8 and M9 carry only supplies. They keep
+the platform's values and those of its extraction rules.
+
+=================================  ===============  ==============  =========
+Figure                             P17, S3's fit    P17, new fit    S4
+=================================  ===============  ==============  =========
+M2-M3 wire capacitance             +21.7%           +5.8%           +6.0%
+M4-M5                              +6.9%            -2.1%           -2.1%
+M6-M7                              +7.3%            +0.1%           +0.3%
+Nets over 20 µm within 15%         74.4%            69.2%           69.8%
+=================================  ===============  ==============  =========
+
+The classes meet their 10% limit on S4. The long nets do not reach 90%, and
+no choice of unit values can bring them there. On P17 the global route's
+length lies within 15% of the routed length for 92.3% of the long nets, and
+their extracted capacitance per µm spreads from 0.174 to 0.227 fF/µm (10th to
+90th percentile) with the neighbours that each net meets. Even the routed
+lengths themselves, with fitted values, put only 88.8% within 15%.
+
 Flow
 ----
 

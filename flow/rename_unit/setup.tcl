@@ -62,8 +62,11 @@ set design(route_rounds) 65
 
 # Eco
 # Rounds of repair on extracted parasitics after detailed routing. A round
-# that improves no figure ends the stage.
-set design(eco_rounds) 3
+# that improves no figure ends the stage. One round is run, since on S4 the
+# first round's repair moved or resized about 1,800 cells and its router
+# started from 9,557 violations, so that three rounds would not fit the whole
+# run into one working session.
+set design(eco_rounds) 1
 # Setup margin of the ECO's repair in ps. Repair times the nets that it changes
 # from placement, which reads them faster than extraction does. On P17 its
 # rounds ended at +0.1 and +0.0 ps and extraction then read -29.6 and -21.9 ps.
