@@ -62,11 +62,12 @@ set design(route_rounds) 65
 
 # Eco
 # Rounds of repair on extracted parasitics after detailed routing. A round
-# that improves no figure ends the stage. One round is run, since on S4 the
-# first round's repair moved or resized about 1,800 cells and its router
-# started from 9,557 violations, so that three rounds would not fit the whole
-# run into one working session.
-set design(eco_rounds) 1
+# that improves no figure ends the stage. No round is run: on S4 the reroute
+# of a round's 393 changed nets stalled at 3,995 violations (shorts and
+# end-of-line keep-outs in the rename and retire fences) from its fifth to
+# its twentieth router round, and P17's second round had stalled at 371 the
+# same way. The stage then only extracts the routed database and passes it on.
+set design(eco_rounds) 0
 # Setup margin of the ECO's repair in ps. Repair times the nets that it changes
 # from placement, which reads them faster than extraction does. On P17 its
 # rounds ended at +0.1 and +0.0 ps and extraction then read -29.6 and -21.9 ps.

@@ -116,67 +116,55 @@ that includes a macro path is an estimate.
 ## Status
 
 Closed:
-- Block specification, interface description and design review table
-  (`doc/`), with each review case R1 to R14 tied to its run.
+- Block specification, interface description, integration guide and design
+  review table (`doc/`), with each review case tied to its run. The
+  specification's floorplan, clock tree and power grid sections describe the
+  flow as it builds them, with their sizes derived, and hold the correlation
+  table.
 - Full-size RTL with the macro model, and the sliced map proved equal to the
-  frozen one; the self-checking testbench with its reference model (ten
-  runs, `BENCH PASS`, with a sweep of every map entry); mutants, coverage and
-  the four-state reset run in CI.
-- The first whole pass: S3 ran every stage to a routed, filled, extracted
-  and streamed database, the hand-off views (LEF, Liberty at SS and FF each
-  in a session of its own, SDC without driving cells) and the whole sign-off
-  command in both modes at every corner, with every group, beside the
-  project's own checks (IR drop before routing, scan shift on the final
-  netlist, four-state run, Vt share, outline, stage margins, parasitic
-  correlation). `make signoff` rebuilds it from a clean checkout.
-- The project's own Tcl flow: floorplan with the map registers in tag order
-  and the macro tie cells beside their pins, power grid, scan insertion and
-  stitching, placement in fences, clock tree with the macro clock advance
-  and, from commit 8f67473, the aclk root delayed to meet clk, global route
-  with repair on its parasitics, detailed routing on M2 to M7 for a set
-  number of rounds, and the final stage (fill in every Vt, OpenRCX
-  extraction, final netlist, KLayout stream-out). A database is saved after
-  each stage.
-- The first unit RC fit to OpenRCX, in the technology set-up (commit
-  3df2fb5, from S3's routed nets).
+  frozen one; the self-checking testbench with its reference model (twelve
+  runs, `BENCH PASS`), among them `reset_core_ports` and `reset_axi_ports`,
+  which take every port through each reset window and into its first cycle
+  after each reset; mutants, coverage and the four-state reset run in CI.
+- The project's own Tcl flow from synthesis to GDS and the hand-off views,
+  with a database saved after each stage. Synthesis sorts the design, so that
+  one commit gives one netlist (commit 9c5dea5; S4's synthesis predates it).
+- A clean route: in S4 the global route has no overflow and the detailed
+  router ends with no violation after 22 rounds.
+- The unit RC fit on the global route's own lengths (fitted on P17, checked
+  on S4): every layer class lies within 10% of OpenRCX on S4.
 - The project's own checks. Each rejected its bad input when it was written,
   and `make checks-fail-all` repeats that.
-- The causes of S3's congestion, counted by `make cut-crossings` and `make
-  cell-growth`, and removed in trials P14 to P17: the allocator of bank 1
-  split across the strip, hold buffers on scan hops between clock leaves
-  (chains are now restitched by leaf after the tree), and the map's one-hot
-  lookup lines (now binary nibbles), and the operand select squeezed out of
-  the middle pair gap (now 12 um wide). P17's global route has no overflow
-  and meets setup and hold after repair, and its detailed route ends with no
-  violation after 13 rounds.
-- The hand-off views with a read-back of each by its consumer (`make views`,
-  `make views-check-fails`), and the integration guide
-  (`doc/integration.rst`).
+- The causes of S3's congestion, found and removed in trials P14 to P17
+  (`runs/p16-global-route.rst`).
 
 Open:
-- No stage after detailed routing has ended on P17's clean route, so timing
-  on extracted wires, the clock and electrical checks, DRC, LVS, the unit RC
-  fit on a clean route and the stage margins all stand at S3's figures.
-- The scripted ECO stage (`make eco`, commit e3babb1) has run only on S3's
-  unclean route. There its first round cleared hold at FF and most slew
-  violations, but one router round on the changed nets left setup at
-  -197.2 ps; its in-stage detailed route and a second round have not run.
-- Hold repair still makes more than half of the added cells (1,624 of 2,996
-  after placement in P17). The largest share sits on the 81 port registers
-  of each allocator, whose gated leaves arrive up to 22 ps after the mean clock
-  arrival that the input budgets count from.
+- The block is not signed off; the sign-off command's verdict on S4 and the
+  items that fail are in the targets table above and in `signoff/pending`.
+- S4's ECO stage ran one round. Its repair, which times the nets that it
+  changes from placement, reaches its own margin, and extraction then reads
+  less. More rounds were cut to fit the run into one working session.
+- Long nets miss the correlation target (69.8% within 15%, against 90%). No
+  set of unit values can reach it, since the global route's lengths and the
+  extracted capacitance per um each spread by about 15%
+  (`runs/p17-eco.rst`).
+- The unit RC fit brought the estimate to the extracted mean, and with it
+  the margin that S3's values had given: S4 extracted -84.1 ps of setup and
+  1,361 slew violations before the ECO, against P17's -46.5 ps and 258. The
+  stages before routing now need a margin of their own.
+- Hold repair still makes more than half of the added cells. The largest
+  share sits on the 81 port registers of each allocator, whose gated leaves
+  arrive up to 22 ps after the mean clock arrival that the input budgets
+  count from.
+- `repair_design` passes over one rename stage net with an input tied low
+  through a constant port, at every stage; the ECO stage buffers such nets.
 - Mutant 23 of the sliced map shows only when two ports write one tag in a
   cycle, which the interface forbids, so no legal test reaches it.
-- Results and reads are decided in their cycle 1, so the windows in which
-  the writeback and operand read ports refuse or replay lead the core
-  reset of the logic by one cycle. The interface description
-  (`doc/interface.rst`, section Resets) now states this, and the bench runs
-  `reset_core_ports` and `reset_axi_ports` present traffic on every port
-  through each reset window, an access in the first cycle after each reset,
-  and AXI4-Lite half writes and waiting responses across both resets (both
-  pass). A flush presented in the last recovery cycle still holds
-  `dec_ready` low one more cycle. The description lets `dec_ready` rise
-  from cycle 5 of a recovery without requiring it, and no target counts it.
+- A flush presented in the last recovery cycle holds `dec_ready` low one
+  more cycle. The interface description lets `dec_ready` rise from cycle 5
+  of a recovery without requiring it, and no target counts it.
+- Release 1.0 is not made: it needs a `make signoff` from a clean checkout
+  of the final commit, which takes longer than the rest of this session.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -208,6 +196,8 @@ The project needs these tools, as installed on the machine:
 `build/` holds every result. Make it a link to a folder under `/var/cache`
 on a working machine. Every stage reruns when the content of its inputs
 changes. `THREADS` (8 by default) is part of each stage's stamp, so that runs
-repeat exactly, and a different count rebuilds from the floorplan.
+repeat at one thread count, and a different count rebuilds from the
+floorplan. Synthesis gave a different order of wires in each run until
+commit 9c5dea5, so runs before it do not repeat.
 `ROUTE_THREADS` (`THREADS` by default) sets the threads of detailed routing
 alone, and is part of that stage's stamp only.
