@@ -926,6 +926,27 @@ After routing the margin is zero and the timing is that of sign-off. The
 margin script compares the endpoints that met these margins after placement
 and after CTS with the sign-off timing of the final run.
 
+The margin check (``make check-margins``) reads each stage's endpoint slacks.
+On the final database of run S4, which had no repair on extracted wires:
+
+=========================================  ==========  ==========  ==========
+Figure                                     Placement   CTS         Sign-off
+=========================================  ==========  ==========  ==========
+Margin                                     90 ps       60 ps       0 ps
+Worst slack                                -17.7 ps    -2.2 ps     -84.1 ps
+Endpoints that meet the margin             15,393      15,535      15,490
+Worst change to sign-off                   -493.9 ps   -322.9 ps
+1st percentile of the change               -389.8 ps   -301.3 ps
+Median change                              -59.1 ps    -20.9 ps
+=========================================  ==========  ==========  ==========
+
+Of the 15,393 endpoints that met both margins (of 15,990), 73 miss at
+sign-off, the worst by 21.8 ps at ``u_rename_stage.spec_map[10]``: 46 map
+entries and 27 registers of the rename stage's speculative map. The rule is
+therefore not met on S4. The worst changes belong to clock gate enables with
+over 2 ns of slack (the scan enable's multicycle paths in the flow's
+constraints), and say nothing of the margins.
+
 Parasitic correlation
 ~~~~~~~~~~~~~~~~~~~~~
 

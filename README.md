@@ -141,9 +141,11 @@ Closed:
 Open:
 - The block is not signed off; the sign-off command's verdict on S4 and the
   items that fail are in the targets table above and in `signoff/pending`.
-- S4's ECO stage ran one round. Its repair, which times the nets that it
-  changes from placement, reaches its own margin, and extraction then reads
-  less. More rounds were cut to fit the run into one working session.
+- The ECO stage runs no round. On S4 the reroute of one round's 393 changed
+  nets stalled at 3,995 violations, in the rename and retire fences, from
+  its fifth router round to its twentieth (`runs/s4-full-pass.rst`), and the
+  cause is not found. The timing and slew misses of S4 are therefore those
+  of the routed database, without repair on extracted wires.
 - Long nets miss the correlation target (69.8% within 15%, against 90%). No
   set of unit values can reach it, since the global route's lengths and the
   extracted capacitance per um each spread by about 15%
