@@ -11,8 +11,8 @@ banks, form one row across the middle of the strip, and the map is built in
 flops above them. The block runs on ``clk`` at 800 MHz and on ``aclk`` at
 400 MHz, which is ``clk`` divided by two and synchronous with it. Signals use M1
 to M7, and M8 and M9 carry power only. The block is not signed off, and every
-figure below names the run that made it. Run S3 is the last full pass to GDS
-and sign-off, and P13 and P16 are later trials that stopped at global route.
+figure below names the run that made it. Run S4 is the last full pass to GDS
+and sign-off. S3 is the pass before it, and P13 and P16 are trials.
 
 Pins
 ----
@@ -70,18 +70,18 @@ than your own registers, so that the block's registers and yours see one edge.
 ========================================================  ========================  ===
 Figure                                                    Value                     Run
 ========================================================  ========================  ===
-``clk`` latency at SS on the extracted route (sign-off)   395.5 ps, skew 150.1 ps   S3
-``clk`` register leaves at SS after the clock tree        mean 349.3 ps, 301.3 to   S3
-                                                          387.5 ps
+``clk`` mean register arrival at SS, sign-off            306.9 ps                  S4
+``aclk`` mean register arrival at SS, sign-off           302.3 ps                  S4
+``clk`` mean register arrival at FF, sign-off            177.0 ps                  S4
+``clk`` register leaves at SS after the clock tree        mean 324.6 ps, 256.9 to   S4
+                                                          353.4 ps
 ``aclk`` register leaves at SS, before the root delay     mean 87.6 ps              S3
-``aclk``, ``clk`` leaves at SS, 11 root delay buffers     351.6 and 345.5 ps        P13
-``clk`` mean arrival at FF after the clock tree           198.0 ps                  P16
 ========================================================  ========================  ===
 
 The macros take their clock about 30 ps ahead of the register leaves at FF
-(24.7 to 28.0 ps in S3), which the block absorbs. No run with the ``aclk`` root
-delay has reached extraction yet, and the sign-off latency of both clocks
-together is not yet measured.
+(21.9 to 39.5 ps in S4, each macro clock pin with a buffer of its own), which
+the block absorbs. With the ``aclk`` root delay both clocks reach their
+registers within 5 ps of each other at SS (S4).
 
 Both resets are active low and must arrive already synchronized to their
 clocks by the core's reset controller. The block captures each in one register
@@ -146,8 +146,8 @@ derived in the Rename unit specification, section Port budgets.
 
 Because the budgets count from the mean arrival, a port register clocked later
 than the mean loses the difference from its inside time. Sign-off allows port
-registers within 62.5 ps (5% of the period) of the mean. S3 missed this on 2 of
-1,588 port registers, at 74 to 79 ps. In P16 the gated leaves of the
+registers within 62.5 ps (5% of the period) of the mean. S4 met this on all
+1,591 port registers (41.0 ps at SS at most); S3 had missed it on 2. In P16 the gated leaves of the
 allocators' port registers arrived up to 22 ps after the mean at FF. The clock
 tree stage repairs hold 10 ps beyond zero, since flat timing of the block inside
 a larger design reads hold a few picoseconds worse than the block alone.
@@ -183,12 +183,12 @@ left against the pre-route figure, or 1.51% against the sign-off figure.
 ==============================  ================================================  ===
 Figure                          Value                                             Run
 ==============================  ================================================  ===
-Static drop, sign-off ``ir``    1.49%, on the routed block at the power of the    S3
-                                ``workload`` testbench run
-Static drop before routing      VDD 2.32% (16.22 mV), VSS 2.17% (15.22 mV), on    S3
+Static drop, sign-off ``ir``    VDD 1.57%, VSS 1.35%, on the routed block at the  S4
+                                power of the ``workload`` testbench run
+Static drop before routing      VDD 2.22% (15.56 mV), VSS 2.06% (14.45 mV), on    S4
                                 the clock tree database at a 20% toggle rate and
                                 3 mW a macro above its Liberty power
-Power at TT (estimate)          79.2 mW, 60.2 mW of it in the macros              S3
+Power at TT (estimate)          77.1 mW on the ``workload`` run                   S4
 ==============================  ================================================  ===
 
 Scan
@@ -202,23 +202,22 @@ leaf net, keeping its flops and ends, so that fewer hops cross clock leaves (in
 P16, 2,368 such hops fell to 697). Restitching changes the order inside a
 chain, not its length.
 
-In S3 the 4,823 flops formed clk chains of 679 or 680 flops and an aclk chain of
-66. Later commits give each unit its own copy of the ``clk`` reset register,
-for 4,837 flops, and no full pass has measured the chains since.
+In S4 the 4,837 flops formed clk chains of 681 or 682 flops and an aclk chain
+of 66.
 
 The kit's scan flop (SDFH) has only an inverted output, and each hop of a
 chain inverts. The scan outputs are driven through buffers. A chain of n flops returns its
-input after n shift cycles, inverted when n is odd. Chain 7, at 66 flops in S3,
-returns true data, and a clk chain of 679 flops returns inverted data. The scan
+input after n shift cycles, inverted when n is odd. Chain 7, at 66 flops in S4,
+returns true data, and a clk chain of 681 flops returns inverted data. The scan
 shift simulation (``make scan-shift``) traces each chain on the final netlist
 and prints its length and polarity, and you should take both from its report
-on the netlist that you receive. S3 passed it with all eight chains.
+on the netlist that you receive. S4 passed it with all eight chains.
 
 To shift, you hold ``scan_en`` at 1 and clock ``clk`` and ``aclk`` together at
 up to 100 MHz, with a 10 ns period and rising edges together, as
 ``constraints/rename_unit_shift.sdc`` assumes. Every clock gate is open while
 ``scan_en`` is high. Present ``scan_in`` and sample ``scan_out`` within the
-5 ns shift budget. S3's longest chain of 680 flops loads in 6.8 µs. Capture
+5 ns shift budget. S4's longest chain of 682 flops loads in 6.8 µs. Capture
 with ``scan_en`` at 0 is the functional mode. The reset capture registers are
 on the chains, so after a shift you must apply both resets before functional
 use.
@@ -273,59 +272,33 @@ netlist with its SPEF and cannot be applied to the abstract. Set ``::clock_tree_
 to 1 before you read them, so that the clocks are propagated, or the budgets
 count from the ideal clock edge.
 
-S3 wrote the LEF, the SS and FF models and one SDC. The TT model, the SDC of
-each mode, the netlist without fill and ``make views-check`` came later and
-have not yet run on a full pass. The views of S3 rest on a route that is not
-clean (see Known misses), and their SPEF and models carry the parasitics of
-that route.
+S4 wrote every view from its final database and read each back
+(``make views-check``). Its route is clean, but S4 had no repair on extracted
+wires, so its models carry its setup and slew misses (see Known
+misses).
 
 Known misses
 ------------
 
-The block is not signed off. The sign-off command on S3 gave ``SIGNOFF FAIL``
-with 20 checks passed, and each miss stands in ``signoff/pending`` with its
-figure. The misses that come from the unclean route carry over to the views
-that you receive until a full pass routes the block clean.
+The block is not signed off. The sign-off command on S4 passes routing, DRC,
+LVS, clocks, static drop, power, gate-level simulation, equivalence and the
+RTL comparison, and fails slack and electrical, which ``signoff/pending``
+lists with the project's own misses (``SIGNOFF OPEN``).
 
 =====================  ====================================================================  =======
 Item                   Figure                                                                Run
 =====================  ====================================================================  =======
-Detailed routing       The route stopped after two rounds with 36,901 violations, mostly     S3
-                       end-of-line keep-outs and shorts on M2 to M4 in the map band and
-                       over the rename stage. A route bounded at 14 rounds left 16,882
-                       after its fourth round, at 23 to 29 minutes a round
-Routing check          4 of 41 items pass. Among the failures are 9,105 end-of-line          S3
-                       keep-outs on M2 and cut spacing on V3 (1,039) and V4 (906)
-DRC                    Markers in classes that stock blocks do not have (M4.S.2 493,         S3
-                       M4.AUX.3 156, M4.S.1 140, M5.S.2 116, V4.S.1-2-3 89 and more), on
-                       the 36 of 175 windows that the deck ran on
-LVS                    846 shorts, VDD to VSS among them. Every other item passes            S3
-Setup and hold         Setup at SS -106.7 ps on 768 of 10,299 endpoints (29.9 ns in all),    S3
-                       output setup -8.1 ps on ``ren_uop_valid``, hold -4.8 ps at FF
-                       (10 endpoints) and -1.8 ps at TT, on the extraction of the
-                       unclean route
-Setup at global route  -23.8 ps at SS after repair (TNS -75.3 ps), with hold at FF met by    P16
-                       9.7 ps. S3 missed setup by 50.5 ps
-Clocks                 Clock pin slew at TT 248 ps against 60 ps on 37 of 4,823 pins, and    S3
-                       port register skew of 74 to 79 ps against 62.5 ps on 2 of 1,588
-                       port registers
-Slew and capacitance   Slew over 320 ps on 2,290 pins at SS (worst 591 ps) and 364 to        S3
-                       391 ps at TT and FF, and one pin 1 fF over its limit at FF, on nets
-                       with shorts
-Stage margins          Endpoints that met their placement and clock tree margins miss at     S3
-                       the end, to -43.2 ps in map slice 6 and -41.9 ps in the
-                       speculative map
-Parasitic correlation  With the platform's RC, M4-M5 at -15.6% and M6-M7 at -17.8% of        S3
-                       OpenRCX, and 41.2% of the nets over 20 µm within 15%. The fit now
-                       in the technology set-up gives +0.6% and 91.4% on the same nets,
-                       and no flow has run with it yet
-Placed cells           54,149 at global route against the planned 50,000 (56,738 in S3)      P16
-Congestion             S3's global route overflowed by 700. P16 routes with none, and no     S3, P16
-                       full pass from its commit has reached sign-off yet
+Setup                  -84.1 ps at SS on 458 of 10,327 endpoints (14.7 ns in all), from the  S4
+                       flush fan-out into the map's valid bits; output setup -31.9 ps on
+                       ``ren_seq`` (40 of 781). Hold passes at +5.3 ps
+Slew                   Over 320 ps on 1,361 pins at SS and 30 at TT, worst 532 ps on one     S4
+                       rename stage net that ``repair_design`` never repairs
+Stage margins          73 of the 15,393 endpoints that met their placement and clock tree    S4
+                       margins miss at sign-off, by up to 21.8 ps
+Parasitic correlation  Layer classes within 6.0%, but 69.8% of the nets over 20 µm within    S4
+                       15% against 90%
 =====================  ====================================================================  =======
 
-No run has yet taken the ``aclk`` root delay, the separate reset registers, the
-restitched scan chains, P16's floorplan or the fitted unit RC through detailed
-routing and extraction. The figures of this guide that depend on them (clock
-latency, chain lengths and timing at the ports) will change with the next full
-pass.
+The ECO stage, which would repair setup and slew on the extracted wires, runs
+no round: on S4 its reroute stalled at 3,995 violations. The figures above
+are therefore those of the routed database as it leaves detailed routing.

@@ -107,3 +107,54 @@ Two starts of the ECO stage were stopped:
 
 The stage now runs no round (commit 4ce77c4) and passes the clean routed
 database on, extracted.
+
+Sign-off
+--------
+
+``make signoff`` ran the sign-off command on the final database and GDS
+beside the project's own checks. The command's report, with the pending list
+as it stood before the run:
+
+.. code-block:: text
+
+   PASS  placement, size, grid, structure, macros, design, bench, crossings, equiv, coverage,
+         parasitics, corners, rtl, gatesim, mutants, power, exceptions, clocks, constrained,
+         sdc, ir, goals, lock
+   FAIL  routing, drc, lvs   only their pending rows failed: "nothing fails under the pending row"
+   OPEN  slack        setup/func/SS: -0.084084 ns, u_commit_map.recovery_stage[1]$_SDFF_PP0_/QN to
+                      u_register_map.gen_slice[0].u_slice.gen_entry[3].valid$_SDFFE_PP1P_/D; 458 of 10327 endpoints miss
+                      output_setup/func/SS: -0.031868 ns, u_rename_stage.out_valid[0]$_SDFF_PP0_/QN to ren_seq[10]; 40 of 781
+   OPEN  electrical   slew/func/SS: 1361 pins over; worst u_rename_stage._12420_/A2 0.5318 ns (at most 0.32)
+   figures: cell_area_um2=7106.4 wire_length_um=4.7625e+05 power_mw=77.082 setup_slack_ns=-0.084084 hold_slack_ns=0.005327
+
+Routing has no violation, open or short; LVS finds no short and no open; the
+DRC deck on 36 of 175 windows finds nothing beyond a stock block's classes.
+Clocks pass: port register skew 41.0 ps at SS (at most 62.5), clock slew
+47.9 ps at TT (at most 60). Static drop is 1.57% on VDD and 1.35% on VSS.
+
+The routing, DRC and LVS rows were then removed from the pending list.
+
+The project's own checks:
+
+.. code-block:: text
+
+   ir: VDD worst static drop 15.56 mV (2.22%)
+   ir: VSS worst static drop 14.45 mV (2.06%)
+   scan_shift: chain 0: clk, 681 flops, inverted: pass, 1369 bits   (and chains 1 to 7)
+   xcheck: PASS in 1 s
+   vt share: passed, SLVT 0.7% of 52757 cells, limit 32%
+   outline: passed
+   stage margins: 73 of 15393 endpoints miss at the final stage
+   parasitics: 5308 of 7608 nets over 20 um within 15% (69.8%, at least 90%) FAIL
+
+The worst setup paths run from the commit map's recovery stage into the map's
+valid bits (the flush fan-out), and from the rename stage's output registers
+to ``ren_seq``. The slew misses come from S4's extracted wires against an
+estimate that the new fit no longer inflates, and from the rename stage net
+that ``repair_design`` never visits.
+
+Not run
+-------
+
+No ECO round ran, so nothing was repaired on extracted wires. The views were
+written and read back, and the release bars were not applied.

@@ -8,24 +8,19 @@ registers of four retiring micro-ops. It is built on ASAP7 at 800 MHz as a 4:1
 strip with eight fakeregfile_64x64 macros, two for each of the four register
 banks, and the map in flops.
 
-![Cells by unit at global route, trial P17](runs/p17-global-route.png)
+![Cells by unit on the routed database, run S4](runs/s4-routed.png)
 
-The block is **not signed off**. The last whole pass is run S3 (`make
-signoff` from clean checkouts, figures of commit fc15471, record
-`runs/s3-full-pass.rst`): it reached a routed and streamed database and ran
-the whole sign-off command and the project's own checks on it, on a route
-that its detailed router left with 36,901 violations. Trials P14 to P17
-(`runs/p16-global-route.rst`) then found the causes of that route's
-congestion and removed them. P17, at commit 03cfced, routes globally with no
-overflow (S3: 700), meets setup at SS (+0.3 ps) and hold at FF (+10.1 ps)
-after repair at global route (S3: -50.5 and -15.0 ps), and has 52,660 cells
-there (S3: 56,738). P16's detailed route came down from 51,261 violations
-after the first round to 2,238 after the tenth, nearly all in one spot where
-the gap between banks 1 and 2 meets the map band. P17 widens that gap, and
-its detailed route ended clean: 45,605 violations after the first round and
-none after the thirteenth, in 54 minutes at 14 threads. No stage after
-detailed routing had ended on the new placement when this state was
-recorded.
+The block is **not signed off**. The last whole pass is run S4 (`make
+signoff` in a fresh clone, figures of commit 4ce77c4, record
+`runs/s4-full-pass.rst`). Its route is clean: the global route has no
+overflow, the detailed router ends with no violation after 22 rounds, and
+the sign-off command passes routing, DRC and LVS on its GDS. It also passes
+the clocks, the grid and static IR drop, power, gate-level simulation,
+equivalence and the RTL comparison. Setup at SS (-84.1 ps) and the slew
+limit (1,361 pins at SS) fail, because S4 had no repair on extracted wires:
+the ECO stage's reroute stalled at 3,995 violations and now runs no round.
+The sign-off verdict with the misses listed in `signoff/pending` is
+`SIGNOFF OPEN`.
 
 ## RTL freeze
 
@@ -74,44 +69,43 @@ the die area to it.
 
 ## Targets against results
 
-Figures come from the run named in the last column (records in `runs/`).
-S3 is `make signoff` in fresh clones with empty `build/` folders: the stages
-to global route at commit 2b2ff80 with 8 threads, detailed routing at commit
-805cde7 with 5 threads (`ROUTE_THREADS=5`), and the final stage, views,
-sign-off command and own checks at commit fc15471 (`make -j3 signoff
-THREADS=8 ROUTE_THREADS=5 RECORD=1`); each stage's inputs are the same in
-those commits up to the one it ran at, so every S3 figure is that of commit
-fc15471. `.ci/run` (`make ci`) passed on a clean checkout of commit
-03cfced, the last change of code in this state, with an empty `HOME`
-(17 minutes). There is
-one level, so the flat timing of the sign-off command is the sign-off
-timing. The macro has a typical-only Liberty view, so every timing figure
-that includes a macro path is an estimate.
+Figures come from run S4 unless the last column names another run (records
+in `runs/`). S4's stages ran in one clone at commits 5d33a54, 397a907 and
+4ce77c4, with 8 threads (14 for detailed routing), and each stage's inputs
+are those of commit 4ce77c4. There is one level, so the sign-off command's
+flat timing is the sign-off timing. The macro has a typical-only Liberty
+view, so every timing figure that includes a macro path is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | sign-off on the extracted two-round route: -106.7 ps at SS, 768 of 10,299 endpoints (estimate). At global route after repair: +0.3 ps in P17, -50.5 ps in S3 | S3, P17 |
-| Hold at SS and FF | met | sign-off: +5.2 ps SS, -1.8 ps TT, -4.8 ps FF (10 endpoints, estimate). At global route after repair: +21.7 ps SS, +10.1 ps FF in P17 | S3, P17 |
-| Sustained rename rate | 3.2 G renames/s | 3.2 | S3 (sign-off `bench`, `+test=workload`) |
-| Operand reads per cycle | 8 | 8.0 | S3 |
-| Allocations per cycle | 4 | 4.0 | S3 |
-| Placed cells | about 50,000 | 49,664 after placement, 52,045 after the clock tree, 52,660 at global route (without taps and fill); S3: 50,200, 53,966 and 56,738 | P17, S3 |
-| Outline | 4:1 at 52% starting utilization | core 242.8 x 60.8 um (aspect 4.00), 52.0%; 64.0% at the end | S3 (`check-outline`) |
-| Macro clock advance | about 30 ps at FF | 24.7 to 28.0 ps | S3 |
-| Related clocks | aclk timed with clk | aclk leaves 262 ps before clk at SS in S3; 6 ps apart in P13 after the aclk root delay | S3, P13 |
-| Vt mix | SLVT at most 32% of cells | 1.7% | S3 (`check-vt`) |
-| Static IR drop | within 3% per rail | sign-off: 1.49%; flow before routing: 2.32% VDD, 2.17% VSS (20% toggle rate, 3 mW a macro above Liberty) | S3 |
-| Power at TT | reported | 79.2 mW, of which 60.2 mW in the macros (estimate: typical-only macro view) | S3 |
-| Routing | signals on M1 to M7, clean | P17: no global route overflow, and no router violation after 13 rounds (54 minutes at 14 threads); no GDS yet. S3: overflow 700, 36,901 violations after two rounds, 846 shorts in the GDS | P17, S3 |
-| DRC and LVS | no class beyond a stock block's | drc fails (1,069 markers in classes that stock blocks do not have, on 36 of 175 windows); lvs fails on the 846 shorts, other items pass | S3 |
-| Scan | eight chains shift intact | pass on the final netlist (679 or 680 flops on clk, 66 on aclk, each chain in 1,364 to 1,365 bits) | S3 (`scan-shift`) |
-| Parasitic correlation | wire capacitance per layer class within 10%, 90% of nets over 20 um within 15% | fails with the platform's RC: M2-M3 -0.3%, M4-M5 -15.6%, M6-M7 -17.8%, 41.2% of nets; the fit now in the set-up gives +0.6% and 91.4% on the same nets | S3 (`check-parasitics`, `fit_rc.tcl`) |
-| Stage margins | endpoints that met 90 ps at placement and 60 ps after the tree meet at the end | fails, to -43.2 ps | S3 (`check-margins`) |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95.0% (19 of 20) | S3 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | S3 |
-| Gate-level simulation | bench passes on the netlists | 20 of 20 items pass | S3 |
-| Structure, equivalence, RTL comparison | pass | pass, pass, pass (the only rtl item that fails is the stale pending row, now removed) | S3 |
-| Whole sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 20 checks pass; rtl (stale row), routing, drc, lvs, slack, clocks and electrical fail; lock is not applicable in a clone without the lock beside it | S3 |
+| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | -84.1 ps, 458 of 10,327 endpoints (estimate), output setup -31.9 ps on 40 of 781; +0.1 ps at global route after repair | S4 |
+| Hold at SS and FF | met | +5.3 ps (estimate) | S4 |
+| Sustained rename rate | 3.2 G renames/s | 3.2 | S4 (sign-off `bench`, `+test=workload`) |
+| Operand reads per cycle | 8 | 8.0 | S4 |
+| Allocations per cycle | 4 | 4.0 | S4 |
+| Placed cells | about 50,000 | 49,582 after placement, 52,228 after the clock tree, 52,757 at global route (without taps and fill); 46,271 synthesized | S4 |
+| Outline | 4:1 at 52% starting utilization, die at most 15,441 um2 | core 242.838 x 60.750 um, die 15,440 um2; 52.5% at the start, 61.5% at the end | S4 (`check-outline`, goal `die_area_um2`) |
+| Port register skew | at most 62.5 ps | 41.0 ps at SS | S4 |
+| Clock slew at TT | at most 60 ps | 47.9 ps | S4 |
+| Macro clock advance | about 30 ps at FF | 21.9 to 39.5 ps | S4 |
+| Slew, capacitance | Liberty limits | slew over 320 ps on 1,361 pins at SS and 30 at TT | S4 |
+| Vt mix | SLVT at most 32% of cells | 0.7% | S4 (`check-vt`) |
+| Static IR drop | within 3% per rail | sign-off 1.57% VDD, 1.35% VSS; flow before routing 2.22% and 2.06% | S4 |
+| Power at TT | reported | 77.1 mW on the workload (estimate: typical-only macro view) | S4 |
+| Routing | signals on M1 to M7, clean | no overflow; no router violation after 22 rounds (4,613 s at 14 threads); sign-off routing passes | S4 |
+| DRC and LVS | no class beyond a stock block's | pass (DRC on 36 of 175 windows); LVS no short and no open | S4 |
+| Scan | eight chains shift intact | pass on the final netlist (681 or 682 flops on clk, 66 on aclk) | S4 (`scan-shift`) |
+| Parasitic correlation | per layer class within 10%, 90% of nets over 20 um within 15% | classes +6.0%, -2.1%, +0.3% (fitted on P17); long nets 69.8%, fails | S4 (`check-parasitics`) |
+| Stage margins | endpoints that met 90 ps at placement and 60 ps after the tree meet at sign-off | 73 of 15,393 miss, by up to 21.8 ps | S4 (`check-margins`) |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95.0% (19 of 20) | S4 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | S4 |
+| Gate-level simulation | bench passes on the netlists | 24 of 24 items pass | S4 |
+| Whole sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` with `signoff/pending`: slack and electrical fail, every other check passes or is not applicable | S4 |
+
+Stage times of S4 in seconds: floorplan 110, global placement 537, repair
+262, detailed placement 177, clock tree 693, global route 444, detailed
+route 4,613, ECO (extraction only) 193, final 159. The sign-off command took
+13 minutes beside the project's own checks.
 
 ## Status
 
