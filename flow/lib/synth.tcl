@@ -49,6 +49,12 @@ opt_clean -purge
 splitnets
 yosys rename -wire {t:$_*DFF*}
 
+# Sort the design
+# Without it the wires of a module came in another order in each run, so that
+# ABC and the later numbering gave a different netlist, and a different
+# layout, from the same RTL.
+sort
+
 # Map flops to the first Vt
 set dont_use_args {}
 foreach pattern $tech(dont_use) {
@@ -57,6 +63,7 @@ foreach pattern $tech(dont_use) {
 set flop_lib [lsearch -inline -glob $tech(libs,ss) *SEQ_[lindex $tech(vts) 0]_*]
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
+sort
 
 # Map logic for delay over every Vt
 setundef -zero
@@ -66,6 +73,7 @@ foreach lib $tech(libs,ss) {
 }
 abc {*}$liberty_args {*}$dont_use_args -D $design(synth_period)
 opt_clean -purge
+sort
 
 # Flatten
 # Each module is mapped on its own and its cells are given public names first,
