@@ -20,9 +20,10 @@ at, so every S4 figure is that of commit 4ce77c4. Commit 9c5dea5, which
 sorts the design in synthesis, came while S4 ran and was taken out again in
 commit 4ce77c4, so that S4's stages kept their inputs; a make run in the clone
 had rewritten the stage stamps for it, and they were computed again at
-commit 4ce77c4 with the stage outputs then touched in stage order. Synthesis
-without the sort gives another order of wires in each run, so a rebuild of
-commit 4ce77c4 gives another netlist order and layout.
+commit 4ce77c4 with the stage outputs then touched in stage order. The sort
+came back after S4 in commit 505df6b. Synthesis without the sort gives
+another order of wires in each run, so a rebuild of commit 4ce77c4 gives
+another netlist order and layout.
 
 The unit RC values are those fitted on P17's route (commit bbe9860), so S4 is
 the first run on them and the first run that the fit did not use.

@@ -122,7 +122,7 @@ Closed:
   after each reset; mutants, coverage and the four-state reset run in CI.
 - The project's own Tcl flow from synthesis to GDS and the hand-off views,
   with a database saved after each stage. Synthesis sorts the design, so that
-  one commit gives one netlist (commit 9c5dea5; S4's synthesis predates it).
+  one commit gives one netlist (commit 505df6b, after S4; S4's synthesis predates it).
 - A clean route: in S4 the global route has no overflow and the detailed
   router ends with no violation after 22 rounds.
 - The unit RC fit on the global route's own lengths (fitted on P17, checked
@@ -194,6 +194,6 @@ on a working machine. Every stage reruns when the content of its inputs
 changes. `THREADS` (8 by default) is part of each stage's stamp, so that runs
 repeat at one thread count, and a different count rebuilds from the
 floorplan. Synthesis gave a different order of wires in each run until
-commit 9c5dea5, so runs before it do not repeat.
+commit 505df6b, so runs before it do not repeat.
 `ROUTE_THREADS` (`THREADS` by default) sets the threads of detailed routing
 alone, and is part of that stage's stamp only.
