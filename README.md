@@ -180,7 +180,8 @@ The project needs these tools, as installed on the machine:
 | `make ci` | the test command: bench, mutants and coverage through `signoff`, the four-state run and its failing copies, the flow through global placement with its checks, `signoff --early`, and the floorplan check |
 | `make signoff` | every stage to GDS, the sign-off command on the final database and GDS, and the project's own checks beside it (`RECORD=1` renews `runs/signoff.csv`) |
 | `make final` | synthesis, floorplan, placement, clock tree, routing, the ECO stage, fill, extraction and GDS |
-| `make eco` | repair on the extracted routed database, with the block's own edits, rerouting what changed |
+| `make eco` | extraction of the routed database and, for each round that `setup.tcl` sets (none at present), repair on it with the block's own edits and a reroute of what changed |
+| `make check-parasitics`, `make fit-rc` | the correlation check on the routed database, and the unit RC fit from its net table (`FIT_RUN` names the run in the generated file) |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode) in `build/flow/views/`, each read back by its consumer |
 | `make cut-crossings`, `make cell-growth` | nets across cuts of the global route by layer and bus, and cells added by stage, type and unit |
 | `make equiv-map` | proves the sliced map equal to the frozen map of commit 7443591 |
