@@ -133,7 +133,13 @@ DRC deck on 36 of 175 windows finds nothing beyond a stock block's classes.
 Clocks pass: port register skew 41.0 ps at SS (at most 62.5), clock slew
 47.9 ps at TT (at most 60). Static drop is 1.57% on VDD and 1.35% on VSS.
 
-The routing, DRC and LVS rows were then removed from the pending list.
+The routing, DRC and LVS rows were then removed from the pending list, and
+``signoff run signoff/rename_unit.toml`` ran again on the same database:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN rename_unit (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The project's own checks:
 

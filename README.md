@@ -100,7 +100,7 @@ view, so every timing figure that includes a macro path is an estimate.
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95.0% (19 of 20) | S4 |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | S4 |
 | Gate-level simulation | bench passes on the netlists | 24 of 24 items pass | S4 |
-| Whole sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` with `signoff/pending`: slack and electrical fail, every other check passes or is not applicable | S4 |
+| Whole sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, slack and electrical fail and are listed in `signoff/pending`, five are not applicable (the command run again on S4's database after the pending list was brought up to date; `record` passes against `runs/signoff.csv`) | S4 |
 
 Stage times of S4 in seconds: floorplan 110, global placement 537, repair
 262, detailed placement 177, clock tree 693, global route 444, detailed
