@@ -23,7 +23,8 @@ Round 1    -29.6       -774.3       +6.3          34     1,777, 256, 177 (868 s)
 Round 2    -21.9       -519.9       +10.0         34     736, 377, 371 (987 s)
 =========  ==========  ===========  ===========  =====  ==========================
 
-Three causes showed:
+Three causes showed. The fixes below went into run S4, whose ECO reroute
+then stalled, so that the stage now runs no round (see S4's record):
 
 - Repair times every net that it changes from placement, and its own figure
   ended at +0.1 and +0.0 ps in the two rounds. Extraction then read 22 to 30
