@@ -72,7 +72,9 @@ the die area to it.
 Figures come from run S4 unless the last column names another run (records
 in `runs/`). S4's stages ran in one clone at commits 5d33a54, 397a907 and
 4ce77c4, with 8 threads (14 for detailed routing), and each stage's inputs
-are those of commit 4ce77c4. There is one level, so the sign-off command's
+are those of commit 4ce77c4. `.ci/run` (`make ci`) passed on a clean checkout of commit 9520c3f,
+whose code is that of this state, with an empty `HOME` (18 minutes). There is
+one level, so the sign-off command's
 flat timing is the sign-off timing. The macro has a typical-only Liberty
 view, so every timing figure that includes a macro path is an estimate.
 
