@@ -32,12 +32,12 @@ TECH_INPUTS := flow/tech/asap7.tcl $(wildcard flow/tech/asap7_rc_fit.tcl)
 SYNTH_INPUTS := $(LIB)/synth.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS := $(LIB)/flow.tcl $(LIB)/floorplan.tcl $(LIB)/power_grid.tcl $(LIB)/scan.tcl $(BLOCK)/floorplan.tcl
 GLOBAL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/global_place.tcl $(LIB)/scan.tcl $(SDC)
-REPAIR_INPUTS := $(LIB)/flow.tcl $(LIB)/repair.tcl $(LIB)/report.tcl $(SDC)
-DETAIL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/detail_place.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(SDC)
-CTS_INPUTS := $(LIB)/flow.tcl $(LIB)/cts.tcl $(LIB)/clock.tcl $(LIB)/scan_leaves.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(BLOCK)/clock.tcl $(SDC)
-GLOBAL_ROUTE_INPUTS := $(LIB)/flow.tcl $(LIB)/global_route.tcl $(LIB)/report.tcl $(SDC)
+REPAIR_INPUTS := $(LIB)/flow.tcl $(LIB)/repair.tcl $(LIB)/repair_nets.tcl $(LIB)/report.tcl $(SDC)
+DETAIL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/detail_place.tcl $(LIB)/repair_nets.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(SDC)
+CTS_INPUTS := $(LIB)/flow.tcl $(LIB)/cts.tcl $(LIB)/repair_nets.tcl $(LIB)/clock.tcl $(LIB)/scan_leaves.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(BLOCK)/clock.tcl $(SDC)
+GLOBAL_ROUTE_INPUTS := $(LIB)/flow.tcl $(LIB)/global_route.tcl $(LIB)/repair_nets.tcl $(LIB)/report.tcl $(SDC)
 DETAIL_ROUTE_INPUTS := $(LIB)/flow.tcl $(LIB)/detail_route.tcl
-ECO_INPUTS := $(LIB)/flow.tcl $(LIB)/eco.tcl $(LIB)/extract.tcl $(LIB)/report.tcl $(BLOCK)/eco.tcl $(SDC)
+ECO_INPUTS := $(LIB)/flow.tcl $(LIB)/eco.tcl $(LIB)/repair_nets.tcl $(LIB)/extract.tcl $(LIB)/report.tcl $(BLOCK)/eco.tcl $(SDC)
 FINAL_INPUTS := $(LIB)/flow.tcl $(LIB)/final.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(LIB)/stream.py $(SDC)
 
 # A stage that fails leaves no database behind
@@ -68,22 +68,22 @@ $(FLOW_BUILD)/global_place.hash: $(FLOW_BUILD)/floorplan.hash FORCE
 	$(call stamp,$(FLOW_BUILD)/floorplan.hash $(GLOBAL_PLACE_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Scan Placement)))
 
 $(FLOW_BUILD)/repair.hash: $(FLOW_BUILD)/global_place.hash FORCE
-	$(call stamp,$(FLOW_BUILD)/global_place.hash $(REPAIR_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Reports)))
+	$(call stamp,$(FLOW_BUILD)/global_place.hash $(REPAIR_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Repair Reports)))
 
 $(FLOW_BUILD)/detail_place.hash: $(FLOW_BUILD)/repair.hash FORCE
-	$(call stamp,$(FLOW_BUILD)/repair.hash $(DETAIL_PLACE_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Reports)))
+	$(call stamp,$(FLOW_BUILD)/repair.hash $(DETAIL_PLACE_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Repair Reports)))
 
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/detail_place.hash FORCE
-	$(call stamp,$(FLOW_BUILD)/detail_place.hash $(CTS_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Clock tree Reports)))
+	$(call stamp,$(FLOW_BUILD)/detail_place.hash $(CTS_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Repair Clock tree Reports)))
 
 $(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/cts.hash FORCE
-	$(call stamp,$(FLOW_BUILD)/cts.hash $(GLOBAL_ROUTE_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Clock tree Reports)))
+	$(call stamp,$(FLOW_BUILD)/cts.hash $(GLOBAL_ROUTE_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Repair Clock tree Reports)))
 
 $(FLOW_BUILD)/detail_route.hash: $(FLOW_BUILD)/global_route.hash FORCE
 	$(call stamp,$(FLOW_BUILD)/global_route.hash $(DETAIL_ROUTE_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS) $$($(call settings,Design Detailed route)))
 
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/detail_route.hash FORCE
-	$(call stamp,$(FLOW_BUILD)/detail_route.hash $(ECO_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Clock tree Eco Reports)))
+	$(call stamp,$(FLOW_BUILD)/detail_route.hash $(ECO_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Repair Clock tree Eco Reports)))
 
 $(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.hash FORCE
 	$(call stamp,$(FLOW_BUILD)/eco.hash $(FINAL_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Clock tree Reports)))

@@ -6,6 +6,7 @@ source $lib_dir/report.tcl
 source $lib_dir/clock.tcl
 source $lib_dir/endpoints.tcl
 source $lib_dir/scan_leaves.tcl
+source $lib_dir/repair_nets.tcl
 source [file join [file dirname $::env(DESIGN_CONFIG)] clock.tcl]
 stage_begin cts
 load_stage placed
@@ -49,8 +50,8 @@ detailed_placement
 
 # Repair setup, then hold at both corners
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $design(setup_margin) -repair_tns 100
+repair_nets
+repair_timing -setup -setup_margin $design(cts_setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $design(hold_margin) -max_buffer_percent 20
 detailed_placement
 check_placement -verbose

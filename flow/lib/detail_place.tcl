@@ -4,6 +4,7 @@ set lib_dir [file dirname [info script]]
 source $lib_dir/flow.tcl
 source $lib_dir/report.tcl
 source $lib_dir/endpoints.tcl
+source $lib_dir/repair_nets.tcl
 stage_begin detail_place
 load_stage repair
 
@@ -14,7 +15,7 @@ optimize_mirroring
 
 # Repair the slew that legalization leaves and place the new buffers
 estimate_parasitics -placement
-repair_design
+repair_nets
 detailed_placement
 check_placement -verbose
 

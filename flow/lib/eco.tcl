@@ -3,6 +3,7 @@
 set lib_dir [file dirname [info script]]
 source $lib_dir/flow.tcl
 source $lib_dir/report.tcl
+source $lib_dir/repair_nets.tcl
 
 # Run one step and report its time
 proc eco_step {label body} {
@@ -79,49 +80,6 @@ proc eco_better {before after} {
         }
     }
     return 0
-}
-
-# Buffer the signal nets that still break the slew limit
-# repair_design passes over some nets at every stage, among them P17's
-# u_rename_stage._1559_, an AO21x1 with one input tied low through a constant
-# port that drove 29 loads at 528 ps. Each such net gets one buffer beside its
-# driver's loads. Clock nets are left to the tree.
-proc buffer_slow_nets {cell} {
-    tee -quiet -variable text {report_check_types -max_slew -violators}
-    set nets [dict create]
-    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
-        set net [get_nets -quiet -of_objects [get_pins -quiet [string map {\[ \\[ \] \\]} $pin]]]
-        if {$net eq ""} {
-            continue
-        }
-        set db_net [[block] findNet [get_full_name $net]]
-        if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        dict set nets [get_full_name $net] $db_net
-    }
-    set count 0
-    dict for {name db_net} $nets {
-        set sum_x 0.0
-        set sum_y 0.0
-        set loads 0
-        foreach iterm [$db_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [$iterm getAvgXY] found x y
-                set sum_x [expr {$sum_x + [to_um $x]}]
-                set sum_y [expr {$sum_y + [to_um $y]}]
-                incr loads
-            }
-        }
-        if {$loads < 2} {
-            continue
-        }
-        set location [list [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]]
-        insert_buffer -buffer_cell $cell -net $name -location $location -buffer_name eco_slew_$count
-        puts "eco: buffered $name ($loads loads) at $location"
-        incr count
-    }
-    return $count
 }
 
 # Record the master and location of a cell
@@ -212,8 +170,8 @@ for {set round 1} {$round <= $design(eco_rounds)} {incr round} {
 
     # Repair slew and capacitance
     eco_step "round $round repair_design" {
-        repair_design
-        buffer_slow_nets $design(eco_slew_buffer)
+        repair_nets
+        buffer_slow_nets $design(slow_net_buffer) eco_slow_net
     }
 
     # Repair setup and keep the buffers that it would remove

@@ -3,6 +3,7 @@
 set lib_dir [file dirname [info script]]
 source $lib_dir/flow.tcl
 source $lib_dir/report.tcl
+source $lib_dir/repair_nets.tcl
 stage_begin global_route
 load_stage cts
 set ::clock_tree_built 1
@@ -19,13 +20,15 @@ report_stage global_route_unrepaired global_routing
 
 # Repair on global-route parasitics
 # Nets of new buffers are estimated from placement until the incremental route
-# after legalization.
-repair_design
+# after legalization. The nets that repair_design passes over get a buffer here,
+# ahead of routing.
+repair_nets
+buffer_slow_nets $design(slow_net_buffer) grt_slow_net
 global_route -start_incremental -congestion_iterations 10 -allow_congestion
 detailed_placement
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $flow(reports)/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $design(setup_margin) -repair_tns 100
+repair_timing -setup -setup_margin $design(route_setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $design(hold_margin) -max_buffer_percent 20
 global_route -start_incremental -congestion_iterations 10 -allow_congestion
 detailed_placement

@@ -48,6 +48,26 @@ set design(place_density) 0.62
 set design(setup_margin) 0
 set design(corners) {ss ff}
 
+# Repair
+# Margins of the repair before routing, which the estimate needs since the
+# unit RC fit matches the extracted wire on average, not net by net. S4 read
+# setup +0.1 ps after repair at global route and -84.1 ps extracted, and 1,361
+# pins over the 320 ps slew limit at SS. The forced comparison of S4's worst
+# paths put most of the loss on the far loads of nets with 48 to 89 loads
+# spread along the map band (26 to 52 ps each against the global route's
+# estimate), and 2 to 17 ps on the other stages of those paths. Such nets are
+# split at 32 loads, slew and capacitance are repaired 20% inside their
+# limits (S4's slew misses were 21 ps over at the median and 50 ps at the
+# 95th percentile, apart from the tied net below), and setup is repaired
+# 20 ps beyond zero after the clock tree and 25 ps at global route.
+set design(max_fanout) 32
+set design(slew_margin) 20
+set design(cap_margin) 20
+set design(cts_setup_margin) 20
+set design(route_setup_margin) 25
+# Buffer for nets that repair_design leaves over the slew limit
+set design(slow_net_buffer) BUFx6f_ASAP7_75t_L
+
 # Clock tree
 # Hold is repaired 10 ps beyond zero, since flat timing of the block inside a
 # larger design has read hold 4 to 6 ps worse than the block alone.
@@ -72,8 +92,6 @@ set design(eco_rounds) 0
 # from placement, which reads them faster than extraction does. On P17 its
 # rounds ended at +0.1 and +0.0 ps and extraction then read -29.6 and -21.9 ps.
 set design(eco_setup_margin) 25
-# Buffer for nets that repair_design leaves over the slew limit
-set design(eco_slew_buffer) BUFx6f_ASAP7_75t_L
 # Detailed routing rounds within each ECO round, which stop early once a round
 # leaves no violation. On P17's clean route the 232 nets of the first round
 # left 1,777, 256 and 177 violations after three rounds, at 5 minutes a round
