@@ -126,6 +126,89 @@ proc destroy_wire {net} {
     }
 }
 
+# Swap cells on failing setup paths to a faster Vt
+# The library's three Vt flavours of each cell share one outline and one set of
+# pin and blockage shapes, apart from the implant layers, so a swap on the
+# routed database changes no wire and needs no legalization or routing.
+# Each round takes every cell on the worst path to each failing setup endpoint
+# at SS one step faster (RVT to LVT, LVT to SLVT). A swap that takes a hold
+# path below the floor at either corner is undone and not tried again.
+proc vt_faster {master} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $master]} {
+            return [string range $master 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+
+# Instances along the worst paths below a slack, at one corner and kind
+proc path_instances {scene kind slack_max} {
+    set names [dict create]
+    foreach end [find_timing_paths -scenes $scene -path_delay $kind -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $slack_max] {
+        foreach point [get_property $end points] {
+            if {[regexp {^(.*)/[^/]+$} [get_full_name [get_property $point pin]] -> name]} {
+                dict set names $name 1
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
+proc vt_swap {rounds hold_floor} {
+    global flow
+    set db [ord::get_db]
+    set original [dict create]
+    set frozen [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set swapped {}
+        foreach name [path_instances ss max 0] {
+            set inst [[block] findInst $name]
+            if {$inst eq "NULL" || [dict exists $frozen $name]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            set faster [vt_faster $master]
+            if {$faster eq ""} {
+                continue
+            }
+            set target [$db findMaster $faster]
+            if {$target eq "NULL"} {
+                continue
+            }
+            if {![dict exists $original $name]} {
+                dict set original $name $master
+            }
+            $inst swapMaster $target
+            lappend swapped $name $master
+        }
+        # Undo the swaps on hold paths below the floor
+        set undone 0
+        foreach scene {ff ss} {
+            foreach name [path_instances $scene min $hold_floor] {
+                if {![dict exists $original $name]} {
+                    continue
+                }
+                set inst [[block] findInst $name]
+                $inst swapMaster [$db findMaster [dict get $original $name]]
+                dict unset original $name
+                dict set frozen $name 1
+                incr undone
+            }
+        }
+        set line [format "vt swap round %d: %d cells swapped, %d undone for hold" $round [expr {[llength $swapped] / 2}] $undone]
+        puts "eco: $line"
+        set channel [open $flow(reports)/eco_rounds.rpt a]
+        puts $channel $line
+        close $channel
+        if {![llength $swapped]} {
+            break
+        }
+    }
+    return [dict size $original]
+}
+
 stage_begin eco
 load_stage routed
 file delete $flow(reports)/eco_rounds.rpt
@@ -278,6 +361,15 @@ for {set round 1} {$round <= $design(eco_rounds)} {incr round} {
         puts "eco: round $round made nothing better, so the ECO stops here"
         break
     }
+}
+
+# Swap Vt on the paths that still fail setup
+if {$design(eco_vt_rounds) > 0 && [eco_failing $figures]} {
+    eco_step "Vt swap" {
+        set count [vt_swap $design(eco_vt_rounds) $design(eco_hold_floor)]
+    }
+    puts "eco: $count cells run at a faster Vt"
+    set figures [eco_figures "Vt swap"]
 }
 
 report_stage eco extracted

@@ -92,6 +92,12 @@ set design(eco_rounds) 0
 # from placement, which reads them faster than extraction does. On P17 its
 # rounds ended at +0.1 and +0.0 ps and extraction then read -29.6 and -21.9 ps.
 set design(eco_setup_margin) 25
+# Rounds of Vt swaps on the paths that still fail setup after the ECO rounds.
+# A swap changes no wire (see flow/lib/eco.tcl), so it needs no reroute.
+set design(eco_vt_rounds) 4
+# Hold slack in ps below which a swap is undone, at either corner. S4's
+# routed database read +5.7 ps at FF in the flow and +5.3 ps at sign-off.
+set design(eco_hold_floor) 3
 # Detailed routing rounds within each ECO round, which stop early once a round
 # leaves no violation. On P17's clean route the 232 nets of the first round
 # left 1,777, 256 and 177 violations after three rounds, at 5 minutes a round
