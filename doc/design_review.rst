@@ -166,7 +166,8 @@ tags, and a read and a write of one macro word at one edge.
        average cell area.
      - Minor
      - The outline is (cell area + 1,873 µm²) / 0.52 at 4:1, taken from the
-       first synthesis. The present estimate is about 240 by 60 µm.
+       first synthesis. The outline is now frozen at a core of
+       242.838 by 60.750 µm.
      - Floorplan and scan check in CI (utilization and aspect ratio)
      - Floorplan check passes on the P3 placement: 51.9%, 244.67 by
        61.29 µm, aspect 3.99

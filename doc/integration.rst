@@ -302,3 +302,10 @@ Parasitic correlation  Layer classes within 6.0%, but 69.8% of the nets over 20 
 The ECO stage, which would repair setup and slew on the extracted wires, runs
 no round: on S4 its reroute stalled at 3,995 violations. The figures above
 are therefore those of the routed database as it leaves detailed routing.
+
+Since S4 the flow repairs to margins before routing, and the ECO stage swaps
+cells on failing setup paths to a faster Vt, which changes no wire. On S4's
+routed database the swap alone took setup at SS to +1.2 ps in a test session
+(441 cells, hold unchanged). Run S5, the first pass with both, met its margins
+up to global route, but its detailed route had not converged when this guide
+was written, so none of its figures stands here.

@@ -899,8 +899,17 @@ Stage margins
 
 Each stage of the flow has a fixed setup margin above the constraints, so that
 what meets the margin also meets timing at sign-off. The margins cover what a
-stage cannot see yet. The flow repairs to zero slack at every stage, and the
-margin script checks the margins afterwards.
+stage cannot see yet, and the margin script checks them afterwards.
+
+The flow's repair works to smaller margins of its own: zero after placement,
+20 ps after the clock tree and 25 ps at global route, with nets split at 32
+loads and slew and capacitance repaired 20% inside their limits. Those repair
+margins come from run S4, whose worst paths lost 26 to 52 ps on the wire to
+far loads of nets with 48 to 89 loads and 2 to 17 ps on each other stage
+between global route and extraction (the comparison is in the S5 run
+record). What extraction still finds is repaired by the ECO stage, which
+swaps cells on the failing paths to a faster Vt; the flavours share their
+layout, so the swap changes no wire.
 
 =====================  =========  =====
 Item not yet seen      Placement  CTS
@@ -1022,6 +1031,7 @@ Detailed placement   Legalization and repair at SS and FF to the placement
 Clock tree           ``clk`` and ``aclk`` trees with the macro advance, repair
                      to the CTS margin
 Routing              Global and detailed routing on M1 to M7, repair
+ECO                  OpenRCX extraction, Vt swaps on paths that fail setup
 Extraction           OpenRCX, then timing at every corner
 GDS                  Streamed with KLayout
 ===================  ========================================================

@@ -22,6 +22,19 @@ the ECO stage's reroute stalled at 3,995 violations and now runs no round.
 The sign-off verdict with the misses listed in `signoff/pending` is
 `SIGNOFF OPEN`.
 
+Two changes since S4 address those misses (commits 49cdf8c and bbe3516).
+The repair before routing now works to margins: nets are split at 32 loads,
+slew and capacitance are repaired 20% inside their limits, and setup 20 ps
+beyond zero after the clock tree and 25 ps at global route. The ECO stage
+swaps cells on the paths that still fail setup to a faster Vt, which changes
+no wire; on S4's routed database it took setup at SS from -84.1 ps to +1.2 ps
+in a test session. Run S5, a full pass on them (record
+`runs/s5-full-pass.rst`), met its margins up to global route (+25.2 ps, no
+overflow), but its detailed router had not converged when this state was
+written: 30 violations after 17 rounds, in one corner of the retire fence.
+S5's figures therefore appear only in its record, and the table below still
+comes from S4.
+
 ## RTL freeze
 
 The RTL was frozen at commit 7443591. Three changes followed, each with its
@@ -72,8 +85,8 @@ the die area to it.
 Figures come from run S4 unless the last column names another run (records
 in `runs/`). S4's stages ran in one clone at commits 5d33a54, 397a907 and
 4ce77c4, with 8 threads (14 for detailed routing), and each stage's inputs
-are those of commit 4ce77c4. `.ci/run` (`make ci`) passed on a clean checkout of commit 9520c3f,
-whose code is that of this state, with an empty `HOME` (18 minutes). There is
+are those of commit 4ce77c4. `.ci/run` (`make ci`) passed on a clean checkout of commit bbe3516,
+whose code is that of this state, with an empty `HOME`. There is
 one level, so the sign-off command's
 flat timing is the sign-off timing. The macro has a typical-only Liberty
 view, so every timing figure that includes a macro path is an estimate.
@@ -137,32 +150,41 @@ Closed:
 Open:
 - The block is not signed off; the sign-off command's verdict on S4 and the
   items that fail are in the targets table above and in `signoff/pending`.
-- The ECO stage runs no round. On S4 the reroute of one round's 393 changed
-  nets stalled at 3,995 violations, in the rename and retire fences, from
-  its fifth router round to its twentieth (`runs/s4-full-pass.rst`), and the
-  cause is not found. The timing and slew misses of S4 are therefore those
-  of the routed database, without repair on extracted wires.
+- The ECO stage runs no round of repair with new cells. On S4 the reroute
+  of one round's 393 changed nets stalled at 3,995 violations, in the
+  rename and retire fences, from its fifth router round to its twentieth
+  (`runs/s4-full-pass.rst`), and the cause is not found. The stage now
+  repairs setup by Vt swaps alone, which need no reroute; slew misses on the
+  extracted wires would still need new buffers.
+- S5's detailed route converges slowly. With the repair margins the fences
+  hold 1 to 3 points more of all cells than in S4, and from the eleventh
+  round on each router round took 7 to 23 minutes on one hot spot of commit
+  map nets at x = 40 to 45 um, y = 20 to 25 um (45 of the 64 markers after
+  round 16). The counts are in `runs/s5-full-pass.rst`.
 - Long nets miss the correlation target (69.8% within 15%, against 90%). No
   set of unit values can reach it, since the global route's lengths and the
   extracted capacitance per um each spread by about 15%
   (`runs/p17-eco.rst`).
 - The unit RC fit brought the estimate to the extracted mean, and with it
   the margin that S3's values had given: S4 extracted -84.1 ps of setup and
-  1,361 slew violations before the ECO, against P17's -46.5 ps and 258. The
-  stages before routing now need a margin of their own.
+  1,361 slew violations before the ECO, against P17's -46.5 ps and 258. A
+  path by path comparison of S4's global route and extraction put most of the
+  loss on the far loads of nets with 48 to 89 loads; the repair margins of
+  commit 49cdf8c answer it, and no finished run has measured them yet.
 - Hold repair still makes more than half of the added cells. The largest
   share sits on the 81 port registers of each allocator, whose gated leaves
   arrive up to 22 ps after the mean clock arrival that the input budgets
   count from.
 - `repair_design` passes over one rename stage net with an input tied low
-  through a constant port, at every stage; the ECO stage buffers such nets.
+  through a constant port, at every stage. The global route stage now
+  buffers such nets (S5 buffered one); S4 predates it.
 - Mutant 23 of the sliced map shows only when two ports write one tag in a
   cycle, which the interface forbids, so no legal test reaches it.
 - A flush presented in the last recovery cycle holds `dec_ready` low one
   more cycle. The interface description lets `dec_ready` rise from cycle 5
   of a recovery without requiring it, and no target counts it.
-- Release 1.0 is not made: it needs a `make signoff` from a clean checkout
-  of the final commit, which takes longer than the rest of this session.
+- Release 1.0 is not made: its `make signoff` from a clean checkout of the
+  final code (run S5) had not finished its detailed route.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -182,7 +204,7 @@ The project needs these tools, as installed on the machine:
 | `make ci` | the test command: bench, mutants and coverage through `signoff`, the four-state run and its failing copies, the flow through global placement with its checks, `signoff --early`, and the floorplan check |
 | `make signoff` | every stage to GDS, the sign-off command on the final database and GDS, and the project's own checks beside it (`RECORD=1` renews `runs/signoff.csv`) |
 | `make final` | synthesis, floorplan, placement, clock tree, routing, the ECO stage, fill, extraction and GDS |
-| `make eco` | extraction of the routed database and, for each round that `setup.tcl` sets (none at present), repair on it with the block's own edits and a reroute of what changed |
+| `make eco` | extraction of the routed database, for each round that `setup.tcl` sets (none at present) repair on it with the block's own edits and a reroute of what changed, then Vt swaps on the paths that still fail setup |
 | `make check-parasitics`, `make fit-rc` | the correlation check on the routed database, and the unit RC fit from its net table (`FIT_RUN` names the run in the generated file) |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode) in `build/flow/views/`, each read back by its consumer |
 | `make cut-crossings`, `make cell-growth` | nets across cuts of the global route by layer and bus, and cells added by stage, type and unit |
