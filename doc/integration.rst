@@ -306,6 +306,8 @@ are therefore those of the routed database as it leaves detailed routing.
 Since S4 the flow repairs to margins before routing, and the ECO stage swaps
 cells on failing setup paths to a faster Vt, which changes no wire. On S4's
 routed database the swap alone took setup at SS to +1.2 ps in a test session
-(441 cells, hold unchanged). Run S5, the first pass with both, met its margins
-up to global route, but its detailed route had not converged when this guide
-was written, so none of its figures stands here.
+(441 cells, hold unchanged). Run S5, the first pass with both and the release
+run, passes setup (+19.7 ps at SS) and hold (+0.4 ps at FF) at sign-off after
+15 swaps, and the stage margin check; 12 pins at SS remain over the slew
+limit, by up to 10.4 ps. The table above gives S4's figures; the README's
+table of targets gives S5's, which supersede them.

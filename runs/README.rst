@@ -74,7 +74,9 @@ S4    Vt swap test (ECO)          eco       +1.2        0.0        n/a / +5.7   
 S5    fifth full pass, placed     placed    -22.5       -168.6     -8.0 / -8.8                  n/a       n/a      7,050
 S5    clock tree                  cts       +20.0       0.0        +21.0 / +10.0                n/a       n/a      7,361
 S5    global route, repaired      grt       +25.2       0.0        +14.0 / +9.9                 0         n/a      7,410
-S5    detailed route, 17 rounds   drt       n/a         n/a        n/a                          0         30       7,410
+S5    detailed route, 28 rounds   drt       n/a         n/a        n/a                          0         0        7,410
+S5    ECO, 15 Vt swaps            eco       +19.7       0.0        +13.7 / +2.4                 0         0        7,410
+S5    whole sign-off              signoff   +19.7       n/a        n/a / +0.4                   n/a       0        7,410
 ====  ==========================  ========  ==========  =========  ===========================  ========  =======  ==========
 
 Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,

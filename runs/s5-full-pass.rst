@@ -59,13 +59,31 @@ spacing 6, cut spacing 4).
 Outcome
 -------
 
-When this record was written the router was in its eighteenth round, after
-30 violations at the seventeenth (07:32 UTC on 2026-12-22, 2 h 36 min after
-it started). No extracted timing, ECO or sign-off figure of S5 exists yet.
-The hot spot is the next thing to fix: 45 of 64 markers in one 5 um window
-point at local pin density in the retire fence, where the buffers of the
-split commit map nets were placed, and not at a shortage of tracks over the
-block (no global route overflow).
+The router reached 30 violations after 17 rounds, 6 after 21, 1 from the
+22nd to the 27th and none after the 28th (10,630 s in all). The hot spot
+window at x = 40 to 45 um, y = 20 to 25 um holds 163 cells at 84% local cell
+area, 61 of them repair buffers. Later stages:
+
+.. code-block:: text
+
+   eco: start: setup WNS -10.2 ps, TNS SS -68.1 ps, hold WNS 2.4 ps, TNS FF 0.0 ps, 12 slew and 0 capacitance violations
+   eco: vt swap round 1: 15 cells swapped, 0 undone for hold
+   eco: Vt swap: setup WNS 19.7 ps, TNS SS 0.0 ps, hold WNS 2.4 ps, TNS FF 0.0 ps, 12 slew and 0 capacitance violations
+   stage margins: passed, all 15522 meet at the final stage
+   parasitics: M2-M3 +4.6% ok, M4-M5 -4.9% ok, M6-M7 -1.2% ok
+   parasitics: 5603 of 8464 nets over 20 um within 15% (66.2%, at least 90%) FAIL
+   SIGNOFF OPEN rename_unit (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ECO 288 s, final 216 s. The first sign-off at commit bbe3516 failed only on
+pending rows that no longer failed (slack) and on the record of S4's figures;
+commit 1a0a4bd brought the pending list to S5, and ``make signoff
+RECORD=1`` in the same clone gave the verdict above (setup +19.7 ps at SS,
+hold +0.4 ps at FF, port skew 37.3 ps, clock slew at TT 48.6 ps, IR drop
+1.51%, power 78.1 mW, DRC and router violations 0). Electrical stays open:
+12 pins at SS over the 320 ps slew limit, worst 330.4 ps on
+``gen_alloc[2].u_bank_allocator._2020_/C``.
+
+.. image:: s5-final.png
 
 Cause of S4's setup loss
 ------------------------

@@ -8,32 +8,26 @@ registers of four retiring micro-ops. It is built on ASAP7 at 800 MHz as a 4:1
 strip with eight fakeregfile_64x64 macros, two for each of the four register
 banks, and the map in flops.
 
-![Cells by unit on the routed database, run S4](runs/s4-routed.png)
+![Cells by unit on the final database, run S5](runs/s5-final.png)
 
-The block is **not signed off**. The last whole pass is run S4 (`make
-signoff` in a fresh clone, figures of commit 4ce77c4, record
-`runs/s4-full-pass.rst`). Its route is clean: the global route has no
-overflow, the detailed router ends with no violation after 22 rounds, and
-the sign-off command passes routing, DRC and LVS on its GDS. It also passes
-the clocks, the grid and static IR drop, power, gate-level simulation,
-equivalence and the RTL comparison. Setup at SS (-84.1 ps) and the slew
-limit (1,361 pins at SS) fail, because S4 had no repair on extracted wires:
-the ECO stage's reroute stalled at 3,995 violations and now runs no round.
-The sign-off verdict with the misses listed in `signoff/pending` is
-`SIGNOFF OPEN`.
+The block is **not signed off**: the sign-off command's verdict is
+`SIGNOFF OPEN`, with one item open, 12 pins up to 330.4 ps against the
+320 ps slew limit at SS, listed in `signoff/pending`. Release 1.0 is commit
+1a0a4bd (tag `v1.0`), and its figures come from run S5 (record
+`runs/s5-full-pass.rst`): `make signoff THREADS=8 ROUTE_THREADS=14` in a
+fresh clone with the locked limits beside it, then `signoff run
+signoff/rename_unit.toml --release` on the same build. S5 passes setup
+(+19.7 ps at SS) and hold (+0.4 ps at FF), routing, DRC, LVS, clocks, the
+grid and IR drop, power, gate-level simulation, equivalence, the RTL
+comparison and the stage margin check. Beside the slew miss, the parasitic
+correlation of long nets misses its target (66.2% within 15%, against 90%).
 
-Two changes since S4 address those misses (commits 49cdf8c and bbe3516).
-The repair before routing now works to margins: nets are split at 32 loads,
-slew and capacitance are repaired 20% inside their limits, and setup 20 ps
-beyond zero after the clock tree and 25 ps at global route. The ECO stage
-swaps cells on the paths that still fail setup to a faster Vt, which changes
-no wire; on S4's routed database it took setup at SS from -84.1 ps to +1.2 ps
-in a test session. Run S5, a full pass on them (record
-`runs/s5-full-pass.rst`), met its margins up to global route (+25.2 ps, no
-overflow), but its detailed router had not converged when this state was
-written: 30 violations after 17 rounds, in one corner of the retire fence.
-S5's figures therefore appear only in its record, and the table below still
-comes from S4.
+Two changes since S4 made the difference (commits 49cdf8c and bbe3516). The
+repair before routing works to margins: nets are split at 32 loads, slew and
+capacitance are repaired 20% inside their limits, and setup 20 ps beyond
+zero after the clock tree and 25 ps at global route. The ECO stage swaps
+cells on the paths that still fail setup to a faster Vt, which changes no
+wire: on S5 it swapped 15 cells and took setup from -10.2 ps to +19.7 ps.
 
 ## RTL freeze
 
@@ -82,45 +76,44 @@ the die area to it.
 
 ## Targets against results
 
-Figures come from run S4 unless the last column names another run (records
-in `runs/`). S4's stages ran in one clone at commits 5d33a54, 397a907 and
-4ce77c4, with 8 threads (14 for detailed routing), and each stage's inputs
-are those of commit 4ce77c4. `.ci/run` (`make ci`) passed on a clean checkout of commit bbe3516,
-whose code is that of this state, with an empty `HOME`. There is
-one level, so the sign-off command's
-flat timing is the sign-off timing. The macro has a typical-only Liberty
-view, so every timing figure that includes a macro path is an estimate.
+Figures come from run S5, of commit bbe3516, whose stages ran in one fresh
+clone with 8 threads (14 for detailed routing); the sign-off command then ran
+on it at commit 1a0a4bd, which changes only the pending list (records in
+`runs/`). `.ci/run` (`make ci`) passed on a clean checkout of commit
+bbe3516, whose code is that of this state, with an empty `HOME`. There is
+one level, so the sign-off command's flat timing is the sign-off timing. The
+macro has a typical-only Liberty view, so every timing figure that includes
+a macro path is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | -84.1 ps, 458 of 10,327 endpoints (estimate), output setup -31.9 ps on 40 of 781; +0.1 ps at global route after repair | S4 |
-| Hold at SS and FF | met | +5.3 ps (estimate) | S4 |
-| Sustained rename rate | 3.2 G renames/s | 3.2 | S4 (sign-off `bench`, `+test=workload`) |
-| Operand reads per cycle | 8 | 8.0 | S4 |
-| Allocations per cycle | 4 | 4.0 | S4 |
-| Placed cells | about 50,000 | 49,582 after placement, 52,228 after the clock tree, 52,757 at global route (without taps and fill); 46,271 synthesized | S4 |
-| Outline | 4:1 at 52% starting utilization, die at most 15,441 um2 | core 242.838 x 60.750 um, die 15,440 um2; 52.5% at the start, 61.5% at the end | S4 (`check-outline`, goal `die_area_um2`) |
-| Port register skew | at most 62.5 ps | 41.0 ps at SS | S4 |
-| Clock slew at TT | at most 60 ps | 47.9 ps | S4 |
-| Macro clock advance | about 30 ps at FF | 21.9 to 39.5 ps | S4 |
-| Slew, capacitance | Liberty limits | slew over 320 ps on 1,361 pins at SS and 30 at TT | S4 |
-| Vt mix | SLVT at most 32% of cells | 0.7% | S4 (`check-vt`) |
-| Static IR drop | within 3% per rail | sign-off 1.57% VDD, 1.35% VSS; flow before routing 2.22% and 2.06% | S4 |
-| Power at TT | reported | 77.1 mW on the workload (estimate: typical-only macro view) | S4 |
-| Routing | signals on M1 to M7, clean | no overflow; no router violation after 22 rounds (4,613 s at 14 threads); sign-off routing passes | S4 |
-| DRC and LVS | no class beyond a stock block's | pass (DRC on 36 of 175 windows); LVS no short and no open | S4 |
-| Scan | eight chains shift intact | pass on the final netlist (681 or 682 flops on clk, 66 on aclk) | S4 (`scan-shift`) |
-| Parasitic correlation | per layer class within 10%, 90% of nets over 20 um within 15% | classes +6.0%, -2.1%, +0.3% (fitted on P17); long nets 69.8%, fails | S4 (`check-parasitics`) |
-| Stage margins | endpoints that met 90 ps at placement and 60 ps after the tree meet at sign-off | 73 of 15,393 miss, by up to 21.8 ps | S4 (`check-margins`) |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95.0% (19 of 20) | S4 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | S4 |
-| Gate-level simulation | bench passes on the netlists | 24 of 24 items pass | S4 |
-| Whole sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, slack and electrical fail and are listed in `signoff/pending`, five are not applicable (the command run again on S4's database after the pending list was brought up to date; `record` passes against `runs/signoff.csv`) | S4 |
+| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | +19.7 ps (estimate); -10.2 ps extracted before the ECO's 15 Vt swaps, +25.2 ps at global route | S5 |
+| Hold at SS and FF | met | +0.4 ps at FF, +13.7 ps at SS (estimate) | S5 |
+| Sustained rename rate | 3.2 G renames/s | 3.2 | S5 (sign-off `bench`, `+test=workload`) |
+| Operand reads per cycle | 8 | 8.0 | S5 |
+| Allocations per cycle | 4 | 4.0 | S5 |
+| Placed cells | about 50,000 | 51,490 after placement, 54,242 after the clock tree, 54,679 at global route (without taps and fill); 45,964 synthesized | S5 |
+| Outline | 4:1 at 52% starting utilization, die at most 15,441 um2 | core 242.838 x 60.750 um, die 15,440 um2; 63.5% at the end | S5 (`check-outline`, goal `die_area_um2`) |
+| Port register skew | at most 62.5 ps | 37.3 ps | S5 |
+| Clock slew at TT | at most 60 ps | 48.6 ps | S5 |
+| Slew, capacitance | Liberty limits | slew over 320 ps on 12 pins at SS, worst 330.4 ps; capacitance met | S5 |
+| Vt mix | SLVT at most 32% of cells | 0.6% | S5 (`check-vt`) |
+| Static IR drop | within 3% per rail | sign-off 1.51% | S5 |
+| Power at TT | reported | 78.1 mW on the workload (estimate: typical-only macro view) | S5 |
+| Routing | signals on M1 to M7, clean | no overflow; no router violation after 28 rounds (10,630 s at 14 threads); sign-off routing passes | S5 |
+| DRC and LVS | no class beyond a stock block's | pass, no violation outside the stock classes; LVS no short and no open | S5 |
+| Scan | eight chains shift intact | pass on the final netlist | S5 (`scan-shift`) |
+| Parasitic correlation | per layer class within 10%, 90% of nets over 20 um within 15% | classes +4.6%, -4.9%, -1.2% (fitted on P17); long nets 66.2%, fails | S5 (`check-parasitics`) |
+| Stage margins | endpoints that met 90 ps at placement and 60 ps after the tree meet at sign-off | all 15,522 meet | S5 (`check-margins`) |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95.0% (19 of 20) | S5 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | S5 |
+| Whole sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, electrical is open and listed in `signoff/pending`, six are not applicable (`record` among them, since the run wrote `runs/signoff.csv`) | S5 |
+| Release bars | `signoff run --release` | `SIGNOFF FAIL`: 28 checks pass, electrical fails (the release bars take no pending row), five not applicable | S5 |
 
-Stage times of S4 in seconds: floorplan 110, global placement 537, repair
-262, detailed placement 177, clock tree 693, global route 444, detailed
-route 4,613, ECO (extraction only) 193, final 159. The sign-off command took
-13 minutes beside the project's own checks.
+Stage times of S5 in seconds: floorplan 99, global placement 453, repair
+146, detailed placement 165, clock tree 680, global route 458, detailed
+route 10,630, ECO 288, final 216. Detailed routing took 2.3 times S4's
+4,613 s (see Open).
 
 ## Status
 
@@ -138,54 +131,50 @@ Closed:
 - The project's own Tcl flow from synthesis to GDS and the hand-off views,
   with a database saved after each stage. Synthesis sorts the design, so that
   one commit gives one netlist (commit 505df6b, after S4; S4's synthesis predates it).
-- A clean route: in S4 the global route has no overflow and the detailed
-  router ends with no violation after 22 rounds.
+- Timing: setup and hold pass at sign-off on S5, and every endpoint that
+  met its placement and clock tree margins meets at sign-off.
+- A clean route: in S5 the global route has no overflow and the detailed
+  router ends with no violation after 28 rounds.
 - The unit RC fit on the global route's own lengths (fitted on P17, checked
-  on S4): every layer class lies within 10% of OpenRCX on S4.
+  on S4 and S5): every layer class lies within 10% of OpenRCX on S5.
 - The project's own checks. Each rejected its bad input when it was written,
   and `make checks-fail-all` repeats that.
 - The causes of S3's congestion, found and removed in trials P14 to P17
   (`runs/p16-global-route.rst`).
 
 Open:
-- The block is not signed off; the sign-off command's verdict on S4 and the
-  items that fail are in the targets table above and in `signoff/pending`.
-- The ECO stage runs no round of repair with new cells. On S4 the reroute
-  of one round's 393 changed nets stalled at 3,995 violations, in the
-  rename and retire fences, from its fifth router round to its twentieth
-  (`runs/s4-full-pass.rst`), and the cause is not found. The stage now
-  repairs setup by Vt swaps alone, which need no reroute; slew misses on the
-  extracted wires would still need new buffers.
-- S5's detailed route converges slowly. With the repair margins the fences
-  hold 1 to 3 points more of all cells than in S4, and from the eleventh
-  round on each router round took 7 to 23 minutes on one hot spot of commit
-  map nets at x = 40 to 45 um, y = 20 to 25 um (45 of the 64 markers after
-  round 16). The counts are in `runs/s5-full-pass.rst`.
-- Long nets miss the correlation target (69.8% within 15%, against 90%). No
-  set of unit values can reach it, since the global route's lengths and the
-  extracted capacitance per um each spread by about 15%
+- The block is not signed off: 12 pins at SS lie up to 10.4 ps over the
+  320 ps slew limit on S5 (`signoff/pending`). The ECO stage repairs setup by
+  Vt swaps alone, which need no reroute, and runs no round of repair with
+  new cells: on S4 the reroute of one round's 393 changed nets stalled at
+  3,995 violations in the rename and retire fences
+  (`runs/s4-full-pass.rst`), and the cause is not found.
+- S5's detailed route took 28 rounds and 10,630 s, against S4's 22 and
+  4,613 s. With the repair margins the fences hold 1 to 3 points more of all
+  cells, and from the eleventh round on each round took 7 to 23 minutes on
+  one hot spot of commit map nets at x = 40 to 45 um, y = 20 to 25 um, where
+  61 of the 163 cells are repair buffers at 84% local cell area
+  (`runs/s5-full-pass.rst`).
+- Long nets miss the correlation target (66.2% within 15% on S5, against
+  90%). No set of unit values can reach it, since the global route's lengths
+  and the extracted capacitance per um each spread by about 15%
   (`runs/p17-eco.rst`).
-- The unit RC fit brought the estimate to the extracted mean, and with it
-  the margin that S3's values had given: S4 extracted -84.1 ps of setup and
-  1,361 slew violations before the ECO, against P17's -46.5 ps and 258. A
-  path by path comparison of S4's global route and extraction put most of the
-  loss on the far loads of nets with 48 to 89 loads; the repair margins of
-  commit 49cdf8c answer it, and no finished run has measured them yet.
+- Hold at FF passes with only +0.4 ps on S5, inside the 4 to 6 ps by which
+  flat timing in a larger design has read hold worse than the block alone;
+  the flow repairs hold 10 ps beyond zero before routing, and routing took
+  the rest.
 - Hold repair still makes more than half of the added cells. The largest
   share sits on the 81 port registers of each allocator, whose gated leaves
   arrive up to 22 ps after the mean clock arrival that the input budgets
   count from.
 - `repair_design` passes over one rename stage net with an input tied low
   through a constant port, at every stage. The global route stage now
-  buffers such nets (S5 buffered one); S4 predates it.
+  buffers such nets (S5 buffered one).
 - Mutant 23 of the sliced map shows only when two ports write one tag in a
   cycle, which the interface forbids, so no legal test reaches it.
 - A flush presented in the last recovery cycle holds `dec_ready` low one
   more cycle. The interface description lets `dec_ready` rise from cycle 5
   of a recovery without requiring it, and no target counts it.
-- Release 1.0 is not made: its `make signoff` from a clean checkout of the
-  final code (run S5) had not finished its detailed route.
-
 Every miss stands in `signoff/pending` with its figure.
 
 ## Tools
