@@ -156,14 +156,87 @@ proc path_instances {scene kind slack_max} {
     return [dict keys $names]
 }
 
-proc vt_swap {rounds hold_floor} {
+# Pins over the slew limit at SS, from the slew report
+# Every line of the report between its header and its end is either a
+# violation or a known part of the layout; any other line stops the stage, and
+# so does a count that differs from the timer's own.
+proc slew_violators {} {
+    with_output_to_variable report {
+        report_check_types -max_slew -violators -scenes ss
+    }
+    set pins {}
+    foreach line [split $report "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^(max slew|Pin|-+|Limit|Slew|Slack|Scene:?.*|Pin +Limit +Slew +Slack.*)$} $line]} {
+            continue
+        }
+        if {[regexp {^(\S+)\s+(?:\S+\s+)?[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+            continue
+        }
+        error "eco: unparsed line in the slew report: $line"
+    }
+    set count [sta::max_slew_violation_count]
+    if {[llength $pins] != $count} {
+        error "eco: the slew report lists [llength $pins] pins, the timer counts $count"
+    }
+    return $pins
+}
+
+# The database net of a pin name from the timer
+# The timer gives names without the escapes that the database keeps ahead of
+# brackets within an instance name, so both spellings are tried; a port is
+# looked up among the block terminals. A name found by neither stops the stage.
+proc pin_net {pin} {
+    set iterm [[block] findITerm $pin]
+    if {$iterm eq "NULL" && [regexp {^(.*)/([^/]+)$} $pin -> inst mterm]} {
+        set iterm [[block] findITerm [string map {[ \\[ ] \\]} $inst]/$mterm]
+    }
+    if {$iterm ne "NULL"} {
+        return [$iterm getNet]
+    }
+    set bterm [[block] findBTerm $pin]
+    if {$bterm ne "NULL"} {
+        return [$bterm getNet]
+    }
+    error "eco: pin $pin of the slew report is not in the database"
+}
+
+# Drivers of the nets of the pins over the slew limit
+# A violation on an output pin names its own cell. A net driven only by an
+# input port has no driver to swap.
+proc slew_drivers {} {
+    set names [dict create]
+    foreach pin [slew_violators] {
+        set net [pin_net $pin]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                dict set names [[$term getInst] getName] 1
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
+# Setup: the cells on the worst path to each failing endpoint at SS
+proc setup_instances {} {
+    return [path_instances ss max 0]
+}
+
+# Swap the cells that a finder names one Vt step faster, in rounds
+# The finder is a command that returns instance names. A swap that takes a
+# hold path below the floor at either corner is undone and not tried again.
+proc vt_swap {label finder rounds hold_floor} {
     global flow
     set db [ord::get_db]
     set original [dict create]
     set frozen [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
         set swapped {}
-        foreach name [path_instances ss max 0] {
+        foreach name [{*}$finder] {
             set inst [[block] findInst $name]
             if {$inst eq "NULL" || [dict exists $frozen $name]} {
                 continue
@@ -197,7 +270,7 @@ proc vt_swap {rounds hold_floor} {
                 incr undone
             }
         }
-        set line [format "vt swap round %d: %d cells swapped, %d undone for hold" $round [expr {[llength $swapped] / 2}] $undone]
+        set line [format "%s vt swap round %d: %d cells swapped, %d undone for hold" $label $round [expr {[llength $swapped] / 2}] $undone]
         puts "eco: $line"
         set channel [open $flow(reports)/eco_rounds.rpt a]
         puts $channel $line
@@ -363,13 +436,21 @@ for {set round 1} {$round <= $design(eco_rounds)} {incr round} {
     }
 }
 
-# Swap Vt on the paths that still fail setup
+# Swap Vt on the paths that still fail setup, then on the drivers of the
+# nets that still break the slew limit
 if {$design(eco_vt_rounds) > 0 && [eco_failing $figures]} {
     eco_step "Vt swap" {
-        set count [vt_swap $design(eco_vt_rounds) $design(eco_hold_floor)]
+        set count [vt_swap setup setup_instances $design(eco_vt_rounds) $design(eco_hold_floor)]
     }
-    puts "eco: $count cells run at a faster Vt"
+    puts "eco: $count cells on setup paths run at a faster Vt"
     set figures [eco_figures "Vt swap"]
+}
+if {$design(eco_vt_rounds) > 0 && [dict get $figures slew] > 0} {
+    eco_step "slew Vt swap" {
+        set count [vt_swap slew slew_drivers $design(eco_vt_rounds) $design(eco_hold_floor)]
+    }
+    puts "eco: $count drivers of nets over the slew limit run at a faster Vt"
+    set figures [eco_figures "slew Vt swap"]
 }
 
 report_stage eco extracted

@@ -92,7 +92,9 @@ set design(eco_rounds) 0
 # from placement, which reads them faster than extraction does. On P17 its
 # rounds ended at +0.1 and +0.0 ps and extraction then read -29.6 and -21.9 ps.
 set design(eco_setup_margin) 25
-# Rounds of Vt swaps on the paths that still fail setup after the ECO rounds.
+# Rounds of Vt swaps on the paths that still fail setup after the ECO rounds,
+# and then on the drivers of the nets that still break the slew limit at SS
+# (S5: 12 pins up to 10.4 ps over the 320 ps limit on the extracted route).
 # A swap changes no wire (see flow/lib/eco.tcl), so it needs no reroute.
 set design(eco_vt_rounds) 4
 # Hold slack in ps below which a swap is undone, at either corner. S4's
