@@ -156,13 +156,15 @@ proc path_instances {scene kind slack_max} {
     return [dict keys $names]
 }
 
-# Pins over the slew limit at SS, from the slew report
-# Every line of the report between its header and its end is either a
-# violation or a known part of the layout; any other line stops the stage, and
-# so does a count that differs from the timer's own.
+# Pins over the slew limit at any corner, from the slew report
+# Every line of the report is either a violation or a known part of its
+# layout; any other line stops the stage, and so does a count that differs
+# from the timer's own. The timer counts every corner, and a report of SS
+# alone listed 3,728 pins where it counted 3,732 (S6's global route database
+# under a 150 ps limit), so the report takes every corner too.
 proc slew_violators {} {
     with_output_to_variable report {
-        report_check_types -max_slew -violators -scenes ss
+        report_check_types -max_slew -violators
     }
     set pins {}
     foreach line [split $report "\n"] {

@@ -80,7 +80,8 @@ Figures come from run S5, of commit bbe3516, whose stages ran in one fresh
 clone with 8 threads (14 for detailed routing); the sign-off command then ran
 on it at commit 1a0a4bd, which changes only the pending list (records in
 `runs/`). `.ci/run` (`make ci`) passed on a clean checkout of commit
-bbe3516, whose code is that of this state, with an empty `HOME`. There is
+44cdd73 with an empty `HOME`; the one later code change touches only the
+ECO stage, which CI does not run. There is
 one level, so the sign-off command's flat timing is the sign-off timing. The
 macro has a typical-only Liberty view, so every timing figure that includes
 a macro path is an estimate.
@@ -144,7 +145,13 @@ Closed:
 
 Open:
 - The block is not signed off: 12 pins at SS lie up to 10.4 ps over the
-  320 ps slew limit on S5 (`signoff/pending`). The ECO stage repairs setup by
+  320 ps slew limit on S5 (`signoff/pending`). The ECO stage now also swaps
+  the driver of each net over the slew limit to a faster Vt, which needs no
+  reroute; it has been tried only on a global route database under a trial
+  limit of 150 ps (19,296 pins to 3,732), not yet on an extracted route.
+  Run S6, which repeats S5's stages with this ECO stage, gave S5's figures to
+  the last digit up to its ninth detailed routing round, and had not ended
+  when this state was written (`runs/s6-repeat.rst`). The ECO stage repairs setup by
   Vt swaps alone, which need no reroute, and runs no round of repair with
   new cells: on S4 the reroute of one round's 393 changed nets stalled at
   3,995 violations in the rename and retire fences
@@ -193,7 +200,7 @@ The project needs these tools, as installed on the machine:
 | `make ci` | the test command: bench, mutants and coverage through `signoff`, the four-state run and its failing copies, the flow through global placement with its checks, `signoff --early`, and the floorplan check |
 | `make signoff` | every stage to GDS, the sign-off command on the final database and GDS, and the project's own checks beside it (`RECORD=1` renews `runs/signoff.csv`) |
 | `make final` | synthesis, floorplan, placement, clock tree, routing, the ECO stage, fill, extraction and GDS |
-| `make eco` | extraction of the routed database, for each round that `setup.tcl` sets (none at present) repair on it with the block's own edits and a reroute of what changed, then Vt swaps on the paths that still fail setup |
+| `make eco` | extraction of the routed database, for each round that `setup.tcl` sets (none at present) repair on it with the block's own edits and a reroute of what changed, then Vt swaps on the paths that still fail setup and on the drivers of nets over the slew limit |
 | `make check-parasitics`, `make fit-rc` | the correlation check on the routed database, and the unit RC fit from its net table (`FIT_RUN` names the run in the generated file) |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode) in `build/flow/views/`, each read back by its consumer |
 | `make cut-crossings`, `make cell-growth` | nets across cuts of the global route by layer and bus, and cells added by stage, type and unit |
