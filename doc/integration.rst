@@ -10,9 +10,10 @@ strip). Eight fakeregfile_64x64 macros, two copies of each of the four register
 banks, form one row across the middle of the strip, and the map is built in
 flops above them. The block runs on ``clk`` at 800 MHz and on ``aclk`` at
 400 MHz, which is ``clk`` divided by two and synchronous with it. Signals use M1
-to M7, and M8 and M9 carry power only. The block is not signed off, and every
-figure below names the run that made it. Run S4 is the last full pass to GDS
-and sign-off. S3 is the pass before it, and P13 and P16 are trials.
+to M7, and M8 and M9 carry power only. The block is signed off on run S7
+(``SIGNOFF PASS``), and every figure below names the run that made it. S7 is
+the last full pass to GDS and sign-off; S4 and S3 are earlier passes, and P13
+and P16 are trials.
 
 Pins
 ----
@@ -70,18 +71,19 @@ than your own registers, so that the block's registers and yours see one edge.
 ========================================================  ========================  ===
 Figure                                                    Value                     Run
 ========================================================  ========================  ===
-``clk`` mean register arrival at SS, sign-off            306.9 ps                  S4
-``aclk`` mean register arrival at SS, sign-off           302.3 ps                  S4
-``clk`` mean register arrival at FF, sign-off            177.0 ps                  S4
-``clk`` register leaves at SS after the clock tree        mean 324.6 ps, 256.9 to   S4
-                                                          353.4 ps
+``clk`` mean register arrival at SS, sign-off            313.5 ps                  S7
+``aclk`` mean register arrival at SS, sign-off           303.7 ps                  S7
+``clk`` mean register arrival at FF, sign-off            180.9 ps                  S7
+``clk`` register leaves at SS after the clock tree        mean 311.8 ps, 241.7 to   S7
+                                                          352.8 ps
 ``aclk`` register leaves at SS, before the root delay     mean 87.6 ps              S3
 ========================================================  ========================  ===
 
 The macros take their clock about 30 ps ahead of the register leaves at FF
-(21.9 to 39.5 ps in S4, each macro clock pin with a buffer of its own), which
-the block absorbs. With the ``aclk`` root delay both clocks reach their
-registers within 5 ps of each other at SS (S4).
+(20.1 to 41.9 ps after the clock tree in S7, each macro clock pin with a
+buffer of its own), which the block absorbs. With the ``aclk`` root delay the
+mean register arrivals of the two clocks lie 9.8 ps apart at SS at sign-off
+(S7; 5 ps in S4).
 
 Both resets are active low and must arrive already synchronized to their
 clocks by the core's reset controller. The block captures each in one register
@@ -146,8 +148,10 @@ derived in the Rename unit specification, section Port budgets.
 
 Because the budgets count from the mean arrival, a port register clocked later
 than the mean loses the difference from its inside time. Sign-off allows port
-registers within 62.5 ps (5% of the period) of the mean. S4 met this on all
-1,591 port registers (41.0 ps at SS at most); S3 had missed it on 2. In P16 the gated leaves of the
+registers within 62.5 ps (5% of the period) of the mean. S7 met this on all
+1,592 ``clk`` port registers (37.3 ps at SS at most, on
+``gen_alloc[0].u_bank_allocator.wb_grant``) and on the 64 ``aclk`` port
+registers (0.9 ps); S3 had missed it on 2. In P16 the gated leaves of the
 allocators' port registers arrived up to 22 ps after the mean at FF. The clock
 tree stage repairs hold 10 ps beyond zero, since flat timing of the block inside
 a larger design reads hold a few picoseconds worse than the block alone.
@@ -177,18 +181,19 @@ Spacing is that between the VDD and the VSS strap of a pair. The static IR drop
 limit of the specification is 3% on each rail (21 mV at TT). The block's figures
 below are measured from ideal supplies at its M9 pins, so the drop of your grid
 down to those pins adds to them. No split of the limit between the levels is
-fixed yet. If 3% is to cover both levels, your grid has 0.68% of VDD (4.8 mV)
-left against the pre-route figure, or 1.51% against the sign-off figure.
+fixed yet. If 3% is to cover both levels, your grid has 0.83% of VDD (5.8 mV)
+left against the pre-route figure, or 1.49% against the sign-off figure.
 
 ==============================  ================================================  ===
 Figure                          Value                                             Run
 ==============================  ================================================  ===
-Static drop, sign-off ``ir``    VDD 1.57%, VSS 1.35%, on the routed block at the  S4
-                                power of the ``workload`` testbench run
-Static drop before routing      VDD 2.22% (15.56 mV), VSS 2.06% (14.45 mV), on    S4
+Static drop, sign-off ``ir``    VDD 1.51% (10.6 mV), VSS 1.34% (9.4 mV), on the   S7
+                                routed block at the power of the ``workload``
+                                testbench run
+Static drop before routing      VDD 2.17% (15.16 mV), VSS 2.04% (14.27 mV), on    S7
                                 the clock tree database at a 20% toggle rate and
                                 3 mW a macro above its Liberty power
-Power at TT (estimate)          77.1 mW on the ``workload`` run                   S4
+Power at TT (estimate)          78.1 mW on the ``workload`` run                   S7
 ==============================  ================================================  ===
 
 Scan
@@ -202,22 +207,22 @@ leaf net, keeping its flops and ends, so that fewer hops cross clock leaves (in
 P16, 2,368 such hops fell to 697). Restitching changes the order inside a
 chain, not its length.
 
-In S4 the 4,837 flops formed clk chains of 681 or 682 flops and an aclk chain
-of 66.
+In S7 the 4,837 flops formed clk chains of 681 flops (chains 0, 2 and 4) or
+682 flops (chains 1, 3, 5 and 6) and an aclk chain of 66.
 
 The kit's scan flop (SDFH) has only an inverted output, and each hop of a
 chain inverts. The scan outputs are driven through buffers. A chain of n flops returns its
-input after n shift cycles, inverted when n is odd. Chain 7, at 66 flops in S4,
+input after n shift cycles, inverted when n is odd. Chain 7, at 66 flops in S7,
 returns true data, and a clk chain of 681 flops returns inverted data. The scan
 shift simulation (``make scan-shift``) traces each chain on the final netlist
 and prints its length and polarity, and you should take both from its report
-on the netlist that you receive. S4 passed it with all eight chains.
+on the netlist that you receive. S7 passed it with all eight chains.
 
 To shift, you hold ``scan_en`` at 1 and clock ``clk`` and ``aclk`` together at
 up to 100 MHz, with a 10 ns period and rising edges together, as
 ``constraints/rename_unit_shift.sdc`` assumes. Every clock gate is open while
 ``scan_en`` is high. Present ``scan_in`` and sample ``scan_out`` within the
-5 ns shift budget. S4's longest chain of 682 flops loads in 6.8 µs. Capture
+5 ns shift budget. S7's longest chain of 682 flops loads in 6.8 µs. Capture
 with ``scan_en`` at 0 is the functional mode. The reset capture registers are
 on the chains, so after a shift you must apply both resets before functional
 use.
@@ -272,42 +277,49 @@ netlist with its SPEF and cannot be applied to the abstract. Set ``::clock_tree_
 to 1 before you read them, so that the clocks are propagated, or the budgets
 count from the ideal clock edge.
 
-S4 wrote every view from its final database and read each back
-(``make views-check``). Its route is clean, but S4 had no repair on extracted
-wires, so its models carry its setup and slew misses (see Known
-misses).
+S7 wrote every view from its final database and read each back
+(``make views-check``): the abstract and the three timing models by OpenROAD,
+each with its 1,442 signal pins compared with the netlist's, a parent that
+holds the block linked and timed with the SS model, the GDS by KLayout
+(161 cells on 43 layers, top cell ``rename_unit`` spanning the die), and the
+netlist, linked to the SS cells, with the SPEF (55,647 nets, every driven
+net with a load annotated) and the ``func`` and ``shift`` SDCs by the timer.
+The ``flow`` SDC is written but not timed back. The models carry S7's
+signed-off timing.
 
 Known misses
 ------------
 
-The block is not signed off. The sign-off command on S4 passes routing, DRC,
-LVS, clocks, static drop, power, gate-level simulation, equivalence and the
-RTL comparison, and fails slack and electrical, which ``signoff/pending``
-lists with the project's own misses (``SIGNOFF OPEN``).
+The sign-off command passes the block on S7 (``SIGNOFF PASS``: setup
++19.7 ps at SS, hold +0.4 ps at FF, slew and capacitance within the Liberty
+limits, routing, DRC, LVS, clocks, static drop, power, gate-level simulation,
+equivalence and the RTL comparison), and so do the release bars. One of the project's own checks misses its target, and
+``signoff/pending`` lists it:
 
 =====================  ====================================================================  =======
 Item                   Figure                                                                Run
 =====================  ====================================================================  =======
-Setup                  -84.1 ps at SS on 458 of 10,327 endpoints (14.7 ns in all), from the  S4
-                       flush fan-out into the map's valid bits; output setup -31.9 ps on
-                       ``ren_seq`` (40 of 781). Hold passes at +5.3 ps
-Slew                   Over 320 ps on 1,361 pins at SS and 30 at TT, worst 532 ps on one     S4
-                       rename stage net that ``repair_design`` never repairs
-Stage margins          73 of the 15,393 endpoints that met their placement and clock tree    S4
-                       margins miss at sign-off, by up to 21.8 ps
-Parasitic correlation  Layer classes within 6.0%, but 69.8% of the nets over 20 µm within    S4
-                       15% against 90%
+Parasitic correlation  Layer classes within 4.9%, but 66.2% of the nets over 20 µm within    S7
+                       15% against 90%. Three fits missed it, since the global route's
+                       lengths and the capacitance per µm of long nets each spread by
+                       about 15% (Rename unit specification, section Parasitic
+                       correlation)
 =====================  ====================================================================  =======
 
-The ECO stage, which would repair setup and slew on the extracted wires, runs
-no round: on S4 its reroute stalled at 3,995 violations. The figures above
-are therefore those of the routed database as it leaves detailed routing.
+Weaknesses that pass but that you should know of:
 
-Since S4 the flow repairs to margins before routing, and the ECO stage swaps
-cells on failing setup paths to a faster Vt, which changes no wire. On S4's
-routed database the swap alone took setup at SS to +1.2 ps in a test session
-(441 cells, hold unchanged). Run S5, the first pass with both and the release
-run, passes setup (+19.7 ps at SS) and hold (+0.4 ps at FF) at sign-off after
-15 swaps, and the stage margin check; 12 pins at SS remain over the slew
-limit, by up to 10.4 ps. The table above gives S4's figures; the README's
-table of targets gives S5's, which supersede them.
+- Hold at FF passes with +0.4 ps (S7), inside the 4 to 6 ps by which flat
+  timing in a larger design has read hold worse than the block alone. Time
+  hold at FF on the block's netlist and SPEF inside your own timing.
+- The worst slew, 309.3 ps at SS against 320 ps, lies on
+  ``gen_alloc[2].u_bank_allocator._2020_/C``, whose driver the ECO stage
+  moved to a faster Vt (S7).
+- The worst setup paths at SS (+19.7 ps) rest on the typical-only macro
+  model where they pass through a macro, and are estimates there.
+
+Until S4 the ECO stage ran no repair on extracted wires (on S4 its reroute
+stalled at 3,995 violations), and S4 ended at -84.1 ps of setup and 1,361
+slew pins. Since S5 the flow repairs to margins before routing, and the ECO
+stage swaps cells on failing setup paths and the drivers of nets over the
+slew limit to a faster Vt, which changes no wire. On S7 it swapped 15 cells
+for setup (-10.2 ps to +19.7 ps) and one driver for slew (12 pins to none).

@@ -936,25 +936,34 @@ margin script compares the endpoints that met these margins after placement
 and after CTS with the sign-off timing of the final run.
 
 The margin check (``make check-margins``) reads each stage's endpoint slacks.
-On the final database of run S4, which had no repair on extracted wires:
+On the final database of run S7, the signed-off run, with the ECO stage's Vt
+swaps on the extracted wires:
 
 =========================================  ==========  ==========  ==========
 Figure                                     Placement   CTS         Sign-off
 =========================================  ==========  ==========  ==========
 Margin                                     90 ps       60 ps       0 ps
-Worst slack                                -17.7 ps    -2.2 ps     -84.1 ps
-Endpoints that meet the margin             15,393      15,535      15,490
-Worst change to sign-off                   -493.9 ps   -322.9 ps
-1st percentile of the change               -389.8 ps   -301.3 ps
-Median change                              -59.1 ps    -20.9 ps
+Worst slack                                -22.5 ps    +20.0 ps    +19.7 ps
+Endpoints that meet the margin             15,582      15,811      15,990
+Worst change to sign-off                   -252.0 ps   -138.8 ps
+1st percentile of the change               -159.3 ps   -51.5 ps
+Median change                              -27.4 ps    -6.3 ps
 =========================================  ==========  ==========  ==========
 
-Of the 15,393 endpoints that met both margins (of 15,990), 73 miss at
-sign-off, the worst by 21.8 ps at ``u_rename_stage.spec_map[10]``: 46 map
-entries and 27 registers of the rename stage's speculative map. The rule is
-therefore not met on S4. The worst changes belong to clock gate enables with
-over 2 ns of slack (the scan enable's multicycle paths in the flow's
-constraints), and say nothing of the margins.
+All 15,522 endpoints that met both margins (of 15,990) meet at sign-off, so
+the rule holds on S7, and no endpoint breaks it. The worst change from the
+clock tree to sign-off (-138.8 ps) lies beyond the 60 ps margin, but the
+check shows that every endpoint that met both margins still meets; which
+endpoint had that change is not part of this table. The 1st percentile of
+that change (-51.5 ps) lies inside the margin. Run S5, whose stages up to the
+ECO stage are those of S7, also passed with all 15,522.
+
+On run S4, which had no repair on extracted wires and no repair to margins
+before routing, 73 of the 15,393 endpoints that met both margins missed at
+sign-off, the worst by 21.8 ps at ``u_rename_stage.spec_map[10]`` (46 map
+entries and 27 registers of the rename stage's speculative map), with a worst
+change of -493.9 ps from placement and -322.9 ps from the clock tree. The
+repair margins above come from that run.
 
 Parasitic correlation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -972,8 +981,9 @@ their extracted capacitance, so an unweighted fit left M2-M3 at +9.8%.
 Resistance is fitted to the routed lengths and via counts.
 
 The values in the technology set-up were fitted on trial P17's clean route
-(24,382 nets of at least 2 µm) and checked on run S4, which the fit did not
-use.
+(24,382 nets of at least 2 µm) and checked on runs S4 and S7, which the fit
+did not use. S7 is the signed-off run; S5 has the same routed database and
+gave the same figures.
 
 =====  ==================  ================  =============
 Layer  R (kΩ/µm)           C (fF/µm), P17    C before (S3)
@@ -989,16 +999,17 @@ M7     0.01250             0.1786            0.1924
 M1 carries no estimated wire, and M8 and M9 carry only supplies. They keep
 the platform's values and those of its extraction rules.
 
-=================================  ===============  ==============  =========
-Figure                             P17, S3's fit    P17, new fit    S4
-=================================  ===============  ==============  =========
-M2-M3 wire capacitance             +21.7%           +5.8%           +6.0%
-M4-M5                              +6.9%            -2.1%           -2.1%
-M6-M7                              +7.3%            +0.1%           +0.3%
-Nets over 20 µm within 15%         74.4%            69.2%           69.8%
-=================================  ===============  ==============  =========
+=================================  ===============  ==============  =========  =========
+Figure                             P17, S3's fit    P17, new fit    S4         S7
+=================================  ===============  ==============  =========  =========
+M2-M3 wire capacitance             +21.7%           +5.8%           +6.0%      +4.6%
+M4-M5                              +6.9%            -2.1%           -2.1%      -4.9%
+M6-M7                              +7.3%            +0.1%           +0.3%      -1.2%
+Nets over 20 µm within 15%         74.4%            69.2%           69.8%      66.2%
+=================================  ===============  ==============  =========  =========
 
-The classes meet their 10% limit on S4. The long nets do not reach 90%, and
+On S7, 5,603 of the 8,464 nets over 20 µm lie within 15%. The classes meet
+their 10% limit on S4 and S7. The long nets do not reach 90%, and
 no choice of unit values can bring them there. On P17 the global route's
 length lies within 15% of the routed length for 92.3% of the long nets, and
 their extracted capacitance per µm spreads from 0.174 to 0.227 fF/µm (10th to

@@ -12,7 +12,7 @@ rename_unit,excepted_endpoints,0
 rename_unit,exceptions,2
 rename_unit,hold_slack_ns,0.000392
 rename_unit,period_ns,1.25
-rename_unit,power_mw,78.1135
+rename_unit,power_mw,78.1136
 rename_unit,setup_slack_ns,0.019683
 rename_unit,synth_cells,45964
 rename_unit,timed_endpoints,22216

@@ -8,26 +8,31 @@ registers of four retiring micro-ops. It is built on ASAP7 at 800 MHz as a 4:1
 strip with eight fakeregfile_64x64 macros, two for each of the four register
 banks, and the map in flops.
 
-![Cells by unit on the final database, run S5](runs/s5-final.png)
+![Cells by unit on the final database, run S7](runs/s7-final.png)
 
-The block is **not signed off**: the sign-off command's verdict is
-`SIGNOFF OPEN`, with one item open, 12 pins up to 330.4 ps against the
-320 ps slew limit at SS, listed in `signoff/pending`. Release 1.0 is commit
-1a0a4bd (tag `v1.0`), and its figures come from run S5 (record
-`runs/s5-full-pass.rst`): `make signoff THREADS=8 ROUTE_THREADS=14` in a
+The block is **signed off**: on run S7 the sign-off command gives
+`SIGNOFF PASS` (28 checks pass, six not applicable), and the release bars
+(`signoff run --release`) give `SIGNOFF PASS` as well (29 checks pass, five not applicable). Release 1.1 is commit
+6d152f7 (tag `v1.1`), and its figures come from run S7 (record
+`runs/s7-full-pass.rst`): `make signoff THREADS=8 ROUTE_THREADS=14` in a
 fresh clone with the locked limits beside it, then `signoff run
-signoff/rename_unit.toml --release` on the same build. S5 passes setup
-(+19.7 ps at SS) and hold (+0.4 ps at FF), routing, DRC, LVS, clocks, the
-grid and IR drop, power, gate-level simulation, equivalence, the RTL
-comparison and the stage margin check. Beside the slew miss, the parasitic
-correlation of long nets misses its target (66.2% within 15%, against 90%).
+signoff/rename_unit.toml --release` on the same build. One of the project's
+own checks misses its target and stands in `signoff/pending`: the parasitic
+correlation of long nets (66.2% within 15%, against 90%).
 
-Two changes since S4 made the difference (commits 49cdf8c and bbe3516). The
-repair before routing works to margins: nets are split at 32 loads, slew and
-capacitance are repaired 20% inside their limits, and setup 20 ps beyond
+Release 1.0 (commit 1a0a4bd, tag `v1.0`, run S5) went out `SIGNOFF OPEN`,
+with 12 pins up to 10.4 ps over the 320 ps slew limit at SS. S7 repeats S5's
+stages to the last digit up to the ECO stage, which now also swaps the
+driver of each net over the slew limit to a faster Vt (commits 44cdd73 and
+f8189fb): one swap took the 12 pins under the limit (worst 309.3 ps).
+
+Two changes before S5 made the timing close (commits 49cdf8c and bbe3516).
+The repair before routing works to margins: nets are split at 32 loads, slew
+and capacitance are repaired 20% inside their limits, and setup 20 ps beyond
 zero after the clock tree and 25 ps at global route. The ECO stage swaps
 cells on the paths that still fail setup to a faster Vt, which changes no
-wire: on S5 it swapped 15 cells and took setup from -10.2 ps to +19.7 ps.
+wire: on S7, as on S5, it swapped 15 cells and took setup from -10.2 ps to
++19.7 ps.
 
 ## RTL freeze
 
@@ -76,45 +81,45 @@ the die area to it.
 
 ## Targets against results
 
-Figures come from run S5, of commit bbe3516, whose stages ran in one fresh
-clone with 8 threads (14 for detailed routing); the sign-off command then ran
-on it at commit 1a0a4bd, which changes only the pending list (records in
-`runs/`). `.ci/run` (`make ci`) passed on a clean checkout of commit
-44cdd73 with an empty `HOME`; the one later code change touches only the
-ECO stage, which CI does not run. There is
-one level, so the sign-off command's flat timing is the sign-off timing. The
-macro has a typical-only Liberty view, so every timing figure that includes
-a macro path is an estimate.
+Figures come from run S7, whose stages ran at commit f8189fb in one fresh
+clone with 8 threads (14 for detailed routing); the sign-off command and the
+release bars then ran on it at commit 6d152f7, which changes only the pending
+list (record `runs/s7-full-pass.rst`). `.ci/run` (`make ci`) passed on a
+clean checkout of commit f8189fb with an empty `HOME`. There is one level, so
+the sign-off command's flat timing is the sign-off timing. The macro has a
+typical-only Liberty view, so every timing figure that includes a macro path
+is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | +19.7 ps (estimate); -10.2 ps extracted before the ECO's 15 Vt swaps, +25.2 ps at global route | S5 |
-| Hold at SS and FF | met | +0.4 ps at FF, +13.7 ps at SS (estimate) | S5 |
-| Sustained rename rate | 3.2 G renames/s | 3.2 | S5 (sign-off `bench`, `+test=workload`) |
-| Operand reads per cycle | 8 | 8.0 | S5 |
-| Allocations per cycle | 4 | 4.0 | S5 |
-| Placed cells | about 50,000 | 51,490 after placement, 54,242 after the clock tree, 54,679 at global route (without taps and fill); 45,964 synthesized | S5 |
-| Outline | 4:1 at 52% starting utilization, die at most 15,441 um2 | core 242.838 x 60.750 um, die 15,440 um2; 63.5% at the end | S5 (`check-outline`, goal `die_area_um2`) |
-| Port register skew | at most 62.5 ps | 37.3 ps | S5 |
-| Clock slew at TT | at most 60 ps | 48.6 ps | S5 |
-| Slew, capacitance | Liberty limits | slew over 320 ps on 12 pins at SS, worst 330.4 ps; capacitance met | S5 |
-| Vt mix | SLVT at most 32% of cells | 0.6% | S5 (`check-vt`) |
-| Static IR drop | within 3% per rail | sign-off 1.51% | S5 |
-| Power at TT | reported | 78.1 mW on the workload (estimate: typical-only macro view) | S5 |
-| Routing | signals on M1 to M7, clean | no overflow; no router violation after 28 rounds (10,630 s at 14 threads); sign-off routing passes | S5 |
-| DRC and LVS | no class beyond a stock block's | pass, no violation outside the stock classes; LVS no short and no open | S5 |
-| Scan | eight chains shift intact | pass on the final netlist | S5 (`scan-shift`) |
-| Parasitic correlation | per layer class within 10%, 90% of nets over 20 um within 15% | classes +4.6%, -4.9%, -1.2% (fitted on P17); long nets 66.2%, fails | S5 (`check-parasitics`) |
-| Stage margins | endpoints that met 90 ps at placement and 60 ps after the tree meet at sign-off | all 15,522 meet | S5 (`check-margins`) |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95.0% (19 of 20) | S5 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | S5 |
-| Whole sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, electrical is open and listed in `signoff/pending`, six are not applicable (`record` among them, since the run wrote `runs/signoff.csv`) | S5 |
-| Release bars | `signoff run --release` | `SIGNOFF FAIL`: 28 checks pass, electrical fails (the release bars take no pending row), five not applicable | S5 |
+| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | +19.7 ps (estimate); -10.2 ps extracted before the ECO's 15 Vt swaps, +25.2 ps at global route | S7 |
+| Hold at SS and FF | met | +0.4 ps at FF, +13.7 ps at SS (estimate) | S7 |
+| Sustained rename rate | 3.2 G renames/s | 3.2 | S7 (sign-off `bench`, `+test=workload`) |
+| Operand reads per cycle | 8 | 8.0 | S7 |
+| Allocations per cycle | 4 | 4.0 | S7 |
+| Placed cells | about 50,000 | 51,490 after placement, 54,242 after the clock tree, 54,679 at global route (without taps and fill); 45,964 synthesized | S7 |
+| Outline | 4:1 at 52% starting utilization, die at most 15,441 um2 | core 242.838 x 60.750 um, die 15,440 um2; 63.5% at the end | S7 (`check-outline`, goal `die_area_um2`) |
+| Port register skew | at most 62.5 ps | 37.3 ps (0 of 1,592 port registers over) | S7 |
+| Clock slew at TT | at most 60 ps | 48.6 ps | S7 |
+| Slew, capacitance | Liberty limits | met; worst slew 309.3 ps at SS (limit 320), worst capacitance 16.3 fF (limit 23.0) | S7 |
+| Vt mix | SLVT at most 32% of cells | 0.6% | S7 (`check-vt`) |
+| Static IR drop | within 3% per rail | sign-off 1.51%; 2.17% before routing | S7 |
+| Power at TT | reported | 78.1 mW on the workload (estimate: typical-only macro view) | S7 |
+| Routing | signals on M1 to M7, clean | no overflow; no router violation after 28 rounds (10,946 s at 14 threads); sign-off routing passes | S7 |
+| DRC and LVS | no class beyond a stock block's | pass, no violation outside the stock classes; LVS no short and no open | S7 |
+| Scan | eight chains shift intact | pass on the final netlist | S7 (`scan-shift`) |
+| Parasitic correlation | per layer class within 10%, 90% of nets over 20 um within 15% | classes +4.6%, -4.9%, -1.2% (fitted on P17); long nets 66.2%, fails | S7 (`check-parasitics`) |
+| Stage margins | endpoints that met 90 ps at placement and 60 ps after the tree meet at sign-off | all 15,522 meet | S7 (`check-margins`) |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95.0% (19 of 20) | S7 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | S7 |
+| Whole sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`: 28 checks pass, six are not applicable (`record` among them, since the run wrote `runs/signoff.csv`) | S7 |
+| Release bars | `signoff run --release` | `SIGNOFF PASS`: 29 checks pass (`record` among them, against the figures that the sign-off wrote), five not applicable | S7 |
 
-Stage times of S5 in seconds: floorplan 99, global placement 453, repair
-146, detailed placement 165, clock tree 680, global route 458, detailed
-route 10,630, ECO 288, final 216. Detailed routing took 2.3 times S4's
-4,613 s (see Open).
+Stage times of S7 in seconds: floorplan 78, global placement 329, repair
+137, detailed placement 145, clock tree 531, global route 386, detailed
+route 10,946, ECO 308, final 365 (synthesis is not timed by the flow). The whole pass, with the views, the
+sign-off command and the own checks, took about 4 h 20 min, inside the five
+hours that the plan allows.
 
 ## Status
 
@@ -132,41 +137,37 @@ Closed:
 - The project's own Tcl flow from synthesis to GDS and the hand-off views,
   with a database saved after each stage. Synthesis sorts the design, so that
   one commit gives one netlist (commit 505df6b, after S4; S4's synthesis predates it).
-- Timing: setup and hold pass at sign-off on S5, and every endpoint that
+- Sign-off: `SIGNOFF PASS` on S7 (make signoff at commit 6d152f7).
+- Timing: setup and hold pass at sign-off on S7, and every endpoint that
   met its placement and clock tree margins meets at sign-off.
-- A clean route: in S5 the global route has no overflow and the detailed
-  router ends with no violation after 28 rounds.
+- Slew and capacitance: the ECO stage's slew Vt swap took S5's 12 pins over
+  the slew limit to none on S7 with one swap (worst 309.3 ps against 320 ps).
+- A clean route: in S7, as in S5, the global route has no overflow and the
+  detailed router ends with no violation after 28 rounds.
 - The unit RC fit on the global route's own lengths (fitted on P17, checked
-  on S4 and S5): every layer class lies within 10% of OpenRCX on S5.
+  on S4, S5 and S7): every layer class lies within 10% of OpenRCX on S7.
 - The project's own checks. Each rejected its bad input when it was written,
   and `make checks-fail-all` repeats that.
 - The causes of S3's congestion, found and removed in trials P14 to P17
   (`runs/p16-global-route.rst`).
 
 Open:
-- The block is not signed off: 12 pins at SS lie up to 10.4 ps over the
-  320 ps slew limit on S5 (`signoff/pending`). The ECO stage now also swaps
-  the driver of each net over the slew limit to a faster Vt, which needs no
-  reroute; it has been tried only on a global route database under a trial
-  limit of 150 ps (19,296 pins to 3,732), not yet on an extracted route.
-  Run S6, which repeats S5's stages with this ECO stage, gave S5's figures to
-  the last digit up to its ninth detailed routing round, and had not ended
-  when this state was written (`runs/s6-repeat.rst`). The ECO stage repairs setup by
-  Vt swaps alone, which need no reroute, and runs no round of repair with
-  new cells: on S4 the reroute of one round's 393 changed nets stalled at
-  3,995 violations in the rename and retire fences
-  (`runs/s4-full-pass.rst`), and the cause is not found.
-- S5's detailed route took 28 rounds and 10,630 s, against S4's 22 and
+- The ECO stage repairs by Vt swaps alone, which need no reroute, and runs
+  no round of repair with new cells: on S4 the reroute of one round's 393
+  changed nets stalled at 3,995 violations in the rename and retire fences
+  (`runs/s4-full-pass.rst`), and the cause is not found. A later change that
+  needs new cells after routing has no working stage for them.
+- S7's detailed route took 28 rounds and 10,946 s (S5: 10,630 s), against S4's 22 and
   4,613 s. With the repair margins the fences hold 1 to 3 points more of all
   cells, and from the eleventh round on each round took 7 to 23 minutes on
   one hot spot of commit map nets at x = 40 to 45 um, y = 20 to 25 um, where
   61 of the 163 cells are repair buffers at 84% local cell area
   (`runs/s5-full-pass.rst`).
-- Long nets miss the correlation target (66.2% within 15% on S5, against
+- Long nets miss the correlation target (66.2% within 15% on S7, against
   90%). No set of unit values can reach it, since the global route's lengths
   and the extracted capacitance per um each spread by about 15%
   (`runs/p17-eco.rst`).
-- Hold at FF passes with only +0.4 ps on S5, inside the 4 to 6 ps by which
+- Hold at FF passes with only +0.4 ps on S7, inside the 4 to 6 ps by which
   flat timing in a larger design has read hold worse than the block alone;
   the flow repairs hold 10 ps beyond zero before routing, and routing took
   the rest.
@@ -176,7 +177,7 @@ Open:
   count from.
 - `repair_design` passes over one rename stage net with an input tied low
   through a constant port, at every stage. The global route stage now
-  buffers such nets (S5 buffered one).
+  buffers such nets (S7 buffered one, as S5).
 - Mutant 23 of the sliced map shows only when two ports write one tag in a
   cycle, which the interface forbids, so no legal test reaches it.
 - A flush presented in the last recovery cycle holds `dec_ready` low one
