@@ -293,8 +293,8 @@ Known misses
 The sign-off command passes the block on S7 (``SIGNOFF PASS``: setup
 +19.7 ps at SS, hold +0.4 ps at FF, slew and capacitance within the Liberty
 limits, routing, DRC, LVS, clocks, static drop, power, gate-level simulation,
-equivalence and the RTL comparison), and so do the release bars. One of the project's own checks misses its target, and
-``signoff/pending`` lists it:
+equivalence and the RTL comparison), and so do the release bars. One of the
+project's own checks misses its target, and ``signoff/pending`` lists it:
 
 =====================  ====================================================================  =======
 Item                   Figure                                                                Run
@@ -312,8 +312,8 @@ Weaknesses that pass but that you should know of:
   timing in a larger design has read hold worse than the block alone. Time
   hold at FF on the block's netlist and SPEF inside your own timing.
 - The worst slew, 309.3 ps at SS against 320 ps, lies on
-  ``gen_alloc[2].u_bank_allocator._2020_/C``, whose driver the ECO stage
-  moved to a faster Vt (S7).
+  ``gen_alloc[2].u_bank_allocator._2020_/C``, whose driver, the repair
+  buffer ``fanout12872``, the ECO stage moved from LVT to SLVT (S7).
 - The worst setup paths at SS (+19.7 ps) rest on the typical-only macro
   model where they pass through a macro, and are estimates there.
 

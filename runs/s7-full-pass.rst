@@ -70,8 +70,10 @@ The ECO stage's report (``build/flow/reports/eco_rounds.rpt``):
    slew vt swap round 2: 0 cells swapped, 0 undone for hold
    slew Vt swap: setup WNS 19.7 ps, TNS SS 0.0 ps, hold WNS 2.4 ps, TNS FF 0.0 ps, 0 slew and 0 capacitance violations
 
-The setup swaps are those of S5. The 12 slew pins of S5 are the loads of one
-net, and one swap of its driver to a faster Vt took all 12 under the limit.
+The setup swaps are those of S5. The 12 slew pins of S5 are loads of one
+net, ``net12871`` (16 loads), and one swap of its driver ``fanout12872``
+from BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL took all 12 under the limit
+(driver read from ``routed.odb`` and ``final.odb`` in a test session).
 At sign-off the worst slew is 309.3 ps at SS on
 ``gen_alloc[2].u_bank_allocator._2020_/C`` (S5: 330.4 ps on the same pin,
 limit 320 ps). The worst setup and hold slacks did not move. This is the first run of the slew swap
