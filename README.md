@@ -85,7 +85,8 @@ Figures come from run S7, whose stages ran at commit f8189fb in one fresh
 clone with 8 threads (14 for detailed routing); the sign-off command and the
 release bars then ran on it at commit 6d152f7, which changes only the pending
 list (record `runs/s7-full-pass.rst`). `.ci/run` (`make ci`) passed on a
-clean checkout of commit f8189fb with an empty `HOME`. There is one level, so
+clean checkout of commit 8464b24 with an empty `HOME` (`ci: 6 passed, 0
+failed`); later commits change only the documents. There is one level, so
 the sign-off command's flat timing is the sign-off timing. The macro has a
 typical-only Liberty view, so every timing figure that includes a macro path
 is an estimate.
