@@ -37,7 +37,7 @@ DETAIL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/detail_place.tcl $(LIB)/repair_net
 CTS_INPUTS := $(LIB)/flow.tcl $(LIB)/cts.tcl $(LIB)/repair_nets.tcl $(LIB)/clock.tcl $(LIB)/scan_leaves.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(BLOCK)/clock.tcl $(SDC)
 GLOBAL_ROUTE_INPUTS := $(LIB)/flow.tcl $(LIB)/global_route.tcl $(LIB)/repair_nets.tcl $(LIB)/report.tcl $(SDC)
 DETAIL_ROUTE_INPUTS := $(LIB)/flow.tcl $(LIB)/detail_route.tcl
-ECO_INPUTS := $(LIB)/flow.tcl $(LIB)/eco.tcl $(LIB)/repair_nets.tcl $(LIB)/extract.tcl $(LIB)/report.tcl $(BLOCK)/eco.tcl $(SDC)
+ECO_INPUTS := $(LIB)/flow.tcl $(LIB)/eco.tcl $(LIB)/eco_edit.tcl $(LIB)/repair_nets.tcl $(LIB)/extract.tcl $(LIB)/report.tcl $(BLOCK)/eco.tcl $(SDC)
 FINAL_INPUTS := $(LIB)/flow.tcl $(LIB)/final.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(LIB)/stream.py $(SDC)
 
 # A stage that fails leaves no database behind

@@ -44,3 +44,19 @@ reason = "responses are OKAY or SLVERR only, and port p grants only in bank p, s
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "registers are 32-bit words with address bits 1:0 ignored, protection is ignored, and only RESERVE reads a strobe, bit 0"
+
+# The ECO stage may change only what an ECO may
+# The final database is compared with the routed database that the ECO stage
+# starts from: the stage adds hold buffers and swaps cells to another Vt, and
+# it moves no cell that routing placed, changes no pin and no clock tree cell.
+[frozen]
+start = "build/flow/routed.odb"
+keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the ECO stage after detailed routing repairs by buffers and Vt swaps only"
+
+# Hold margin at FF for the block alone
+# Flat timing of a block inside a larger design has read hold 4 to 6 ps worse
+# than the block alone, so the block keeps 6 ps at FF in both modes.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006

@@ -4,6 +4,7 @@ set lib_dir [file dirname [info script]]
 source $lib_dir/flow.tcl
 source $lib_dir/report.tcl
 source $lib_dir/repair_nets.tcl
+source $lib_dir/eco_edit.tcl
 
 # Run one step and report its time
 proc eco_step {label body} {
@@ -34,6 +35,38 @@ proc extract_routed {} {
     est::set_parasitics_src placement
 }
 
+# Annotate every corner again from the last extraction
+# A Vt swap leaves the wires as they are, but the timer drops the extracted
+# model of each net on a swapped cell's pins: after 46 slower swaps on S7's
+# worst hold paths, without this, hold at FF read -9.0 ps against +2.4 ps
+# before, on paths that the swaps had made slower.
+proc reannotate {} {
+    global design
+    foreach corner $design(corners) {
+        read_spef -corner $corner -reduce $::env(EXTRACT_SPEF)
+    }
+}
+
+# Worst hold slack at FF of the paths from the input ports, and of every
+# other path, with their start and end points
+# Each search frees the paths of the one before, so every path is read out
+# before the next search.
+proc worst_hold_from {from} {
+    set paths [find_timing_paths -scenes ff -path_delay min -from $from -sort_by_slack -group_path_count 1]
+    if {![llength $paths]} {
+        return "none"
+    }
+    set path [lindex $paths 0]
+    return [format "%.1f ps (%s to %s)" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+proc hold_apart {} {
+    set port [worst_hold_from [all_inputs]]
+    set internal [worst_hold_from [all_registers -clock_pins]]
+    return "hold at FF from ports $port, inside the block $internal"
+}
+
 # Measure slack and electrical violations, and log them
 # A corner without a timed path counts as met.
 proc eco_figures {label} {
@@ -53,17 +86,22 @@ proc eco_figures {label} {
         capacitance [sta::max_capacitance_violation_count]]
     set line [format "%s: setup WNS %.1f ps, TNS SS %.1f ps, hold WNS %.1f ps, TNS FF %.1f ps, %d slew and %d capacitance violations" \
         $label {*}[dict values $figures]]
-    puts "eco: $line"
+    set apart "$label: [hold_apart]"
     set channel [open $flow(reports)/eco_rounds.rpt a]
-    puts $channel $line
+    foreach text [list $line $apart] {
+        puts "eco: $text"
+        puts $channel $text
+    }
     close $channel
     return $figures
 }
 
 # Tell whether any figure fails
+# Hold fails below the ECO's hold margin, not below zero.
 proc eco_failing {figures} {
+    global design
     dict with figures {
-        return [expr {$setup_wns < 0 || $hold_wns < 0 || $slew > 0 || $capacitance > 0}]
+        return [expr {$setup_wns < 0 || $hold_wns < $design(eco_hold_margin) || $slew > 0 || $capacitance > 0}]
     }
 }
 
@@ -82,59 +120,16 @@ proc eco_better {before after} {
     return 0
 }
 
-# Record the master and location of a cell
-proc cell_state {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-# Record the net and outline of every signal pin
-proc pin_states {} {
-    set states [dict create]
-    foreach inst [[block] getInsts] {
-        set name [$inst getName]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} {
-                continue
-            }
-            set box [$iterm getBBox]
-            dict set states $name/[[$iterm getMTerm] getName] \
-                [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    return $states
-}
-
-# Find the nets that gained, lost, moved or reshaped a pin
-proc changed_nets {before after} {
-    set nets [dict create]
-    foreach {first second} [list $before $after $after $before] {
-        dict for {pin state} $first {
-            if {![dict exists $second $pin] || [dict get $second $pin] ne $state} {
-                dict set nets [lindex $state 0] 1
-            }
-        }
-    }
-    return [dict keys $nets]
-}
-
-# Take the wire off a net
-proc destroy_wire {net} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-
-# Swap cells on failing setup paths to a faster Vt
+# Swap cells one Vt step faster or slower
 # The library's three Vt flavours of each cell share one outline and one set of
 # pin and blockage shapes, apart from the implant layers, so a swap on the
 # routed database changes no wire and needs no legalization or routing.
-# Each round takes every cell on the worst path to each failing setup endpoint
-# at SS one step faster (RVT to LVT, LVT to SLVT). A swap that takes a hold
-# path below the floor at either corner is undone and not tried again.
-proc vt_faster {master} {
-    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+proc vt_step {master direction} {
+    set order {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
+    if {$direction eq "slower"} {
+        set order [lreverse $order]
+    }
+    foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
         if {[string match *$from $master]} {
             return [string range $master 0 end-[string length $from]]$to
         }
@@ -143,12 +138,19 @@ proc vt_faster {master} {
 }
 
 # Instances along the worst paths below a slack, at one corner and kind
-proc path_instances {scene kind slack_max} {
+# The cell of the endpoint is left out when asked, since a slower capture
+# flop changes its own hold requirement as well as the path.
+proc path_instances {scene kind slack_max {skip_endpoint 0}} {
     set names [dict create]
     foreach end [find_timing_paths -scenes $scene -path_delay $kind -group_path_count 100000 \
             -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $slack_max] {
+        set endpoint [get_full_name [get_property $end endpoint]]
         foreach point [get_property $end points] {
-            if {[regexp {^(.*)/[^/]+$} [get_full_name [get_property $point pin]] -> name]} {
+            set pin [get_full_name [get_property $point pin]]
+            if {$skip_endpoint && $pin eq $endpoint} {
+                continue
+            }
+            if {[regexp {^(.*)/[^/]+$} $pin -> name]} {
                 dict set names $name 1
             }
         }
@@ -204,6 +206,24 @@ proc pin_net {pin} {
     error "eco: pin $pin of the slew report is not in the database"
 }
 
+# The timer's cells of database instance names
+# The database escapes brackets within an instance name and the timer does
+# not, so both spellings are tried; a name found by neither stops the stage.
+proc timer_cells {names} {
+    set cells {}
+    foreach name $names {
+        set cell [get_cells -quiet $name]
+        if {$cell eq ""} {
+            set cell [get_cells -quiet [string map {\\ {}} $name]]
+        }
+        if {$cell eq ""} {
+            error "eco: instance $name is not in the timer's netlist"
+        }
+        lappend cells $cell
+    }
+    return $cells
+}
+
 # Drivers of the nets of the pins over the slew limit
 # A violation on an output pin names its own cell. A net driven only by an
 # input port has no driver to swap.
@@ -228,10 +248,33 @@ proc setup_instances {} {
     return [path_instances ss max 0]
 }
 
-# Swap the cells that a finder names one Vt step faster, in rounds
+# Hold: the cells on the worst path to each endpoint at FF below the margin,
+# the capture flop apart
+proc hold_instances {} {
+    global design
+    return [path_instances ff min $design(eco_hold_margin) 1]
+}
+
+# Cells that a swap has taken below a guard: hold under the hold floor at
+# either corner after a faster swap, setup under the setup floor at either
+# corner after a slower one
+proc guard_instances {direction} {
+    global design
+    set names {}
+    foreach scene {ff ss} {
+        if {$direction eq "faster"} {
+            lappend names {*}[path_instances $scene min $design(eco_hold_floor)]
+        } else {
+            lappend names {*}[path_instances $scene max $design(eco_setup_floor)]
+        }
+    }
+    return $names
+}
+
+# Swap the cells that a finder names one Vt step, in rounds
 # The finder is a command that returns instance names. A swap that takes a
-# hold path below the floor at either corner is undone and not tried again.
-proc vt_swap {label finder rounds hold_floor} {
+# path of the other kind below its guard is undone and not tried again.
+proc vt_swap {label finder rounds direction} {
     global flow
     set db [ord::get_db]
     set original [dict create]
@@ -244,11 +287,11 @@ proc vt_swap {label finder rounds hold_floor} {
                 continue
             }
             set master [[$inst getMaster] getName]
-            set faster [vt_faster $master]
-            if {$faster eq ""} {
+            set next [vt_step $master $direction]
+            if {$next eq ""} {
                 continue
             }
-            set target [$db findMaster $faster]
+            set target [$db findMaster $next]
             if {$target eq "NULL"} {
                 continue
             }
@@ -257,22 +300,31 @@ proc vt_swap {label finder rounds hold_floor} {
             }
             $inst swapMaster $target
             lappend swapped $name $master
+            set channel [open $flow(reports)/eco_swaps.rpt a]
+            puts $channel "$label round $round: $name $master to $next"
+            close $channel
         }
-        # Undo the swaps on hold paths below the floor
+        reannotate
+        # Undo the swaps on paths below the guard
         set undone 0
-        foreach scene {ff ss} {
-            foreach name [path_instances $scene min $hold_floor] {
-                if {![dict exists $original $name]} {
-                    continue
-                }
-                set inst [[block] findInst $name]
-                $inst swapMaster [$db findMaster [dict get $original $name]]
-                dict unset original $name
-                dict set frozen $name 1
-                incr undone
+        foreach name [guard_instances $direction] {
+            if {![dict exists $original $name]} {
+                continue
             }
+            set inst [[block] findInst $name]
+            set channel [open $flow(reports)/eco_swaps.rpt a]
+            puts $channel "$label round $round: $name back to [dict get $original $name]"
+            close $channel
+            $inst swapMaster [$db findMaster [dict get $original $name]]
+            dict unset original $name
+            dict set frozen $name 1
+            incr undone
         }
-        set line [format "%s vt swap round %d: %d cells swapped, %d undone for hold" $label $round [expr {[llength $swapped] / 2}] $undone]
+        if {$undone} {
+            reannotate
+        }
+        set line [format "%s vt swap round %d: %d cells swapped %s, %d undone" $label $round \
+            [expr {[llength $swapped] / 2}] $direction $undone]
         puts "eco: $line"
         set channel [open $flow(reports)/eco_rounds.rpt a]
         puts $channel $line
@@ -284,9 +336,20 @@ proc vt_swap {label finder rounds hold_floor} {
     return [dict size $original]
 }
 
+# Run the Vt swaps of one kind when their figure fails, and log the figures
+# after them
+proc swap_stage {label finder direction} {
+    global design
+    eco_step "$label Vt swap" {
+        set count [vt_swap [lindex $label end] $finder $design(eco_vt_rounds) $direction]
+    }
+    puts "eco: $count cells run at a $direction Vt after the $label swaps"
+    return [eco_figures "$label Vt swap"]
+}
+
 stage_begin eco
 load_stage routed
-file delete $flow(reports)/eco_rounds.rpt
+file delete $flow(reports)/eco_rounds.rpt $flow(reports)/eco_swaps.rpt
 
 # Time the routed database
 # The constraints follow the parasitics, since their port budgets take the
@@ -301,6 +364,23 @@ read_sdc $design(sdc)
 set_propagated_clock [all_clocks]
 report_stage eco_start extracted
 set figures [eco_figures start]
+
+# Swap Vt on the paths that fail setup, on the drivers of the nets over the
+# slew limit and on the paths under the hold margin, ahead of any new cell
+# A faster swap that takes hold under its floor is undone, and so is a slower
+# swap that takes setup under its floor. Swaps change no wire, and they leave
+# the rounds only what they cannot mend: in trials E3 and E5 the round met S7's 12
+# slew pins with repair_design, whose 20% slew margin added 113 buffers, where
+# S7's ECO had met them with one faster driver.
+if {$design(eco_vt_rounds) > 0 && [dict get $figures setup_wns] < 0} {
+    set figures [swap_stage setup setup_instances faster]
+}
+if {$design(eco_vt_rounds) > 0 && [dict get $figures slew] > 0} {
+    set figures [swap_stage slew slew_drivers faster]
+}
+if {$design(eco_vt_rounds) > 0 && [dict get $figures hold_wns] < $design(eco_hold_margin)} {
+    set figures [swap_stage hold hold_instances slower]
+}
 
 # Read the block's own edits
 # Each entry of eco_edits is one command. The entries run once, in the first
@@ -326,25 +406,31 @@ for {set round 1} {$round <= $design(eco_rounds)} {incr round} {
     # gives those nets new guides at the end of the round.
     global_route -start_incremental -congestion_iterations 10 -allow_congestion
 
-    # Repair slew and capacitance
-    eco_step "round $round repair_design" {
-        repair_nets
-        buffer_slow_nets $design(slow_net_buffer) eco_slow_net
+    # Repair only what fails
+    # Each repair runs only when its figure fails, so that a hold round adds
+    # hold buffers and resizes no cell on the setup side.
+    if {[dict get $figures slew] > 0 || [dict get $figures capacitance] > 0} {
+        eco_step "round $round repair_design" {
+            repair_nets
+            buffer_slow_nets $design(slow_net_buffer) eco_slow_net
+        }
     }
-
     # Repair setup and keep the buffers that it would remove
     # Removing a buffer merges two nets, and the global router stops with
     # GRT-0703 when it merges routes that it has not made in this session.
     # RSZ-0075 is silenced, since it repeats for the same few drivers in every
     # pass (about 400 lines in a round).
-    suppress_message RSZ 75
-    eco_step "round $round setup repair" {
-        repair_timing -setup -setup_margin $design(eco_setup_margin) -repair_tns 100 -skip_buffer_removal
+    if {[dict get $figures setup_wns] < 0} {
+        suppress_message RSZ 75
+        eco_step "round $round setup repair" {
+            repair_timing -setup -setup_margin $design(eco_setup_margin) -repair_tns 100 -skip_buffer_removal
+        }
     }
-
-    # Repair hold at both corners
-    eco_step "round $round hold repair" {
-        repair_timing -hold -hold_margin $design(hold_margin) -max_buffer_percent 20
+    # Repair hold at both corners with new buffers
+    if {[dict get $figures hold_wns] < $design(eco_hold_margin)} {
+        eco_step "round $round hold repair" {
+            repair_timing -hold -hold_margin $design(eco_hold_margin) -max_buffer_percent 20
+        }
     }
 
     # Apply the block's edits
@@ -357,33 +443,73 @@ for {set round 1} {$round <= $design(eco_rounds)} {incr round} {
 
     # Legalize only the new and resized cells
     # Every other cell is locked, so that legalization moves nothing that is
-    # already routed.
+    # already routed. The new cells get free sites on both sides: in
+    # the round without them (trial E3), its 171 new buffers (113 from
+    # repair_design, 58 for hold) were legalized into the gaps of the commit
+    # map at x = 40 to 45 um, y = 20 to 25 um (84% cell area) among others,
+    # and the reroute still left 73 violations after
+    # eight router rounds, 49 of them in that window and most on the new
+    # buffers' nets, at up to 10 minutes a round.
     set locked {}
+    set moving {}
     foreach inst [[block] getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
                 && [dict get $cells_before $name] eq [cell_state $inst]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $cells_before $name]} {
+            lappend moving $name
         }
+    }
+    set moving [timer_cells $moving]
+    if {[llength $moving]} {
+        set_placement_padding -instances $moving -left $design(eco_padding) -right $design(eco_padding)
     }
     eco_step "round $round legalization" {
         detailed_placement
+    }
+    if {[llength $moving]} {
+        set_placement_padding -instances $moving -left 0 -right 0
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     global_connect
+    # List the new and changed cells, and the nets to reroute, for the record
+    set added 0
+    set changed_cells 0
+    set channel [open $flow(reports)/eco_cells_$round.rpt w]
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        lassign [$inst getLocation] x y
+        set place [format "%s %.3f %.3f" [[$inst getMaster] getName] [to_um $x] [to_um $y]]
+        if {![dict exists $cells_before $name]} {
+            incr added
+            puts $channel "$name added $place"
+        } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+            incr changed_cells
+            puts $channel "$name changed $place"
+        }
+    }
+    close $channel
 
     # Take the wires off every net whose pins changed or moved
     set nets [changed_nets $pins_before [pin_states]]
+    set channel [open $flow(reports)/eco_nets_$round.rpt w]
+    puts $channel [join $nets "\n"]
+    close $channel
     foreach name $nets {
         set net [[block] findNet $name]
         if {$net ne "NULL"} {
             destroy_wire $net
         }
     }
-    puts "eco: round $round kept [llength $locked] cells in place and reroutes [llength $nets] nets"
+    set line "round $round: $added cells added, $changed_cells resized or moved, [llength $locked] kept in place, [llength $nets] nets rerouted"
+    puts "eco: $line"
+    set channel [open $flow(reports)/eco_rounds.rpt a]
+    puts $channel $line
+    close $channel
 
     # Route the changed nets globally
     # No congestion report is asked for. The router keeps the file name only
@@ -397,9 +523,7 @@ for {set round 1} {$round <= $design(eco_rounds)} {incr round} {
     # The router counts its rounds from 0, as in the detailed route stage. It
     # can stop with DRT-1231 on a pin without an access point, also on a net
     # that no edit touched. The wires of that net are then destroyed as well,
-    # and the router runs again. Note that the router needs about 12 GB in this
-    # session at 4 threads, against 10 GB in a session of its own, since the
-    # timing data stays loaded.
+    # and the router runs again.
     if {$design(eco_route_rounds) > 0} {
         set route_log $flow(build)/logs/eco_route_$round.log
         set route_command [list detailed_route -output_drc $flow(reports)/eco_route_drc_$round.rpt \
@@ -422,6 +546,22 @@ for {set round 1} {$round <= $design(eco_rounds)} {incr round} {
                 }
             }
         }
+        # Record the router's violations by round, and stop on any left
+        set channel [open $route_log r]
+        set counts [regexp -all -inline {Number of violations = (\d+)} [read $channel]]
+        close $channel
+        set by_round {}
+        foreach {match count} $counts {
+            lappend by_round $count
+        }
+        set line "round $round router violations by round: [join $by_round {, }]"
+        puts "eco: $line"
+        set channel [open $flow(reports)/eco_rounds.rpt a]
+        puts $channel $line
+        close $channel
+        if {![llength $by_round] || [lindex $by_round end] != 0} {
+            error "eco: the reroute of round $round ended with violations: $by_round"
+        }
     } else {
         puts "eco: round $round leaves detailed routing out, since eco_route_rounds is 0"
     }
@@ -440,19 +580,11 @@ for {set round 1} {$round <= $design(eco_rounds)} {incr round} {
 
 # Swap Vt on the paths that still fail setup, then on the drivers of the
 # nets that still break the slew limit
-if {$design(eco_vt_rounds) > 0 && [eco_failing $figures]} {
-    eco_step "Vt swap" {
-        set count [vt_swap setup setup_instances $design(eco_vt_rounds) $design(eco_hold_floor)]
-    }
-    puts "eco: $count cells on setup paths run at a faster Vt"
-    set figures [eco_figures "Vt swap"]
+if {$design(eco_vt_rounds) > 0 && [dict get $figures setup_wns] < 0} {
+    set figures [swap_stage "closing setup" setup_instances faster]
 }
 if {$design(eco_vt_rounds) > 0 && [dict get $figures slew] > 0} {
-    eco_step "slew Vt swap" {
-        set count [vt_swap slew slew_drivers $design(eco_vt_rounds) $design(eco_hold_floor)]
-    }
-    puts "eco: $count drivers of nets over the slew limit run at a faster Vt"
-    set figures [eco_figures "slew Vt swap"]
+    set figures [swap_stage "closing slew" slew_drivers faster]
 }
 
 report_stage eco extracted

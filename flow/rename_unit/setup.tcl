@@ -81,25 +81,34 @@ set design(hold_margin) 10
 set design(route_rounds) 65
 
 # Eco
-# Rounds of repair on extracted parasitics after detailed routing. A round
-# that improves no figure ends the stage. No round is run: on S4 the reroute
-# of a round's 393 changed nets stalled at 3,995 violations (shorts and
-# end-of-line keep-outs in the rename and retire fences) from its fifth to
-# its twentieth router round, and P17's second round had stalled at 371 the
-# same way. The stage then only extracts the routed database and passes it on.
-set design(eco_rounds) 0
+# Rounds of repair with new cells on extracted parasitics after detailed
+# routing, each rerouting the nets that it changed. A round that improves no
+# figure ends the stage, and so does a reroute that ends with any violation.
+set design(eco_rounds) 2
+# Hold margin of the ECO in ps, at both corners. Flat timing of a block inside
+# a larger design has read hold 4 to 6 ps worse than the block alone, so the
+# sign-off configuration's goal is 6 ps at FF; the flow's extraction read S7's
+# worst hold 2.0 ps better than sign-off did (+2.4 against +0.4 ps, an input
+# port path), so the ECO repairs to 10 ps.
+set design(eco_hold_margin) 10
 # Setup margin of the ECO's repair in ps. Repair times the nets that it changes
 # from placement, which reads them faster than extraction does. On P17 its
 # rounds ended at +0.1 and +0.0 ps and extraction then read -29.6 and -21.9 ps.
 set design(eco_setup_margin) 25
-# Rounds of Vt swaps on the paths that still fail setup after the ECO rounds,
-# and then on the drivers of the nets that still break the slew limit at SS
-# (S5: 12 pins up to 10.4 ps over the 320 ps limit on the extracted route).
-# A swap changes no wire (see flow/lib/eco.tcl), so it needs no reroute.
+# Rounds of Vt swaps: faster on the paths that fail setup and on the drivers
+# of the nets that break the slew limit (S5: 12 pins up to 10.4 ps over the
+# 320 ps limit on the extracted route), ahead of the rounds and after them,
+# and slower on the paths under the hold margin, ahead of the rounds. A swap
+# changes no wire (see flow/lib/eco.tcl), so it needs no reroute.
 set design(eco_vt_rounds) 4
-# Hold slack in ps below which a swap is undone, at either corner. S4's
-# routed database read +5.7 ps at FF in the flow and +5.3 ps at sign-off.
-set design(eco_hold_floor) 3
+# Free sites on each side of every cell that an ECO round adds,
+# while it is legalized among the locked cells (see flow/lib/eco.tcl)
+set design(eco_padding) 2
+# Hold slack in ps below which a faster swap is undone, at either corner: the
+# sign-off target of 6 ps and the 2 ps by which the flow read S7 better
+set design(eco_hold_floor) 8
+# Setup slack in ps below which a slower swap is undone, at either corner
+set design(eco_setup_floor) 5
 # Detailed routing rounds within each ECO round, which stop early once a round
 # leaves no violation. On P17's clean route the 232 nets of the first round
 # left 1,777, 256 and 177 violations after three rounds, at 5 minutes a round
