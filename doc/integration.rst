@@ -10,10 +10,12 @@ strip). Eight fakeregfile_64x64 macros, two copies of each of the four register
 banks, form one row across the middle of the strip, and the map is built in
 flops above them. The block runs on ``clk`` at 800 MHz and on ``aclk`` at
 400 MHz, which is ``clk`` divided by two and synchronous with it. Signals use M1
-to M7, and M8 and M9 carry power only. The block is signed off on run S7
-(``SIGNOFF PASS``), and every figure below names the run that made it. S7 is
-the last full pass to GDS and sign-off; S4 and S3 are earlier passes, and P13
-and P16 are trials.
+to M7, and M8 and M9 carry power only. The block is signed off on run S8
+(``SIGNOFF PASS``, release 1.2), and every figure below names the run that
+made it. S8 keeps S7's stages up to detailed routing and reruns the ECO
+stage, which gives the block its hold margin, and everything after it; S7 is
+the last full pass from synthesis, S4 and S3 are earlier passes, and P13 and
+P16 are trials.
 
 Pins
 ----
@@ -71,9 +73,9 @@ than your own registers, so that the block's registers and yours see one edge.
 ========================================================  ========================  ===
 Figure                                                    Value                     Run
 ========================================================  ========================  ===
-``clk`` mean register arrival at SS, sign-off            313.5 ps                  S7
-``aclk`` mean register arrival at SS, sign-off           303.7 ps                  S7
-``clk`` mean register arrival at FF, sign-off            180.9 ps                  S7
+``clk`` mean register arrival at SS, sign-off            313.1 ps                  S8
+``aclk`` mean register arrival at SS, sign-off           303.7 ps                  S8
+``clk`` mean register arrival at FF, sign-off            180.7 ps                  S8
 ``clk`` register leaves at SS after the clock tree        mean 311.8 ps, 241.7 to   S7
                                                           352.8 ps
 ``aclk`` register leaves at SS, before the root delay     mean 87.6 ps              S3
@@ -82,8 +84,8 @@ Figure                                                    Value                 
 The macros take their clock about 30 ps ahead of the register leaves at FF
 (20.1 to 41.9 ps after the clock tree in S7, each macro clock pin with a
 buffer of its own), which the block absorbs. With the ``aclk`` root delay the
-mean register arrivals of the two clocks lie 9.8 ps apart at SS at sign-off
-(S7; 5 ps in S4).
+mean register arrivals of the two clocks lie 9.4 ps apart at SS at sign-off
+(S8; 9.8 ps in S7, 5 ps in S4).
 
 Both resets are active low and must arrive already synchronized to their
 clocks by the core's reset controller. The block captures each in one register
@@ -148,13 +150,37 @@ derived in the Rename unit specification, section Port budgets.
 
 Because the budgets count from the mean arrival, a port register clocked later
 than the mean loses the difference from its inside time. Sign-off allows port
-registers within 62.5 ps (5% of the period) of the mean. S7 met this on all
-1,592 ``clk`` port registers (37.3 ps at SS at most, on
+registers within 62.5 ps (5% of the period) of the mean. S8 met this on all
+1,592 ``clk`` port registers (37.7 ps at SS at most, on
 ``gen_alloc[0].u_bank_allocator.wb_grant``) and on the 64 ``aclk`` port
-registers (0.9 ps); S3 had missed it on 2. In P16 the gated leaves of the
-allocators' port registers arrived up to 22 ps after the mean at FF. The clock
-tree stage repairs hold 10 ps beyond zero, since flat timing of the block inside
-a larger design reads hold a few picoseconds worse than the block alone.
+registers (0.9 ps); S7 had 37.3 ps, and S3 had missed it on 2. In P16 the gated leaves of the
+allocators' port registers arrived up to 22 ps after the mean at FF.
+
+Hold margin
+-----------
+
+The block keeps its own hold margin at FF, so that you need not time hold
+inside it. Flat timing of a block inside a larger design has read hold 4 to
+6 ps worse than the block alone, and the block's sign-off configuration
+holds it to at least 6 ps at FF in both modes, as a goal on the hold figure.
+On run S8 the sign-off command reads +7.9 ps at FF in both modes (worst on
+the input port path ``wb_tag[3]`` to
+``gen_alloc[0].u_bank_allocator.alloc_tag[3]``) and +19.7 ps at SS.
+
+The margin comes from the ECO stage on the extracted route. The clock tree
+and global route stages repair hold 10 ps beyond zero on estimated wires,
+and routing took most of that: S7's extracted route read +2.4 ps at FF in
+the flow (+0.4 ps at sign-off). On the same route S8's ECO stage swapped 44
+cells on the worst hold paths one Vt step slower, added 59 hold buffers
+(BUFx2, RVT) in two rounds and rerouted the 118 nets that they changed,
+which took the flow's hold at FF to +10.1 ps, both on the input port paths
+(worst ``wb_tag[3]`` to ``gen_alloc[0].u_bank_allocator.alloc_tag[3]``)
+and inside the block (worst ``u_tag_free_list.committed_vector[12]`` to
+``free_vector[12]``). Setup at SS gave 2.0 ps for it (+19.7 to +17.7 ps in
+the flow; +17.7 ps at sign-off). The flow's timer read the worst hold
+2.2 ps better than the sign-off command, as it read S7 2.0 ps better, which
+is why the ECO stage works to 10 ps. The ECO rounds and their figures are in
+the record of run S8.
 
 Power
 -----
@@ -187,13 +213,13 @@ left against the pre-route figure, or 1.49% against the sign-off figure.
 ==============================  ================================================  ===
 Figure                          Value                                             Run
 ==============================  ================================================  ===
-Static drop, sign-off ``ir``    VDD 1.51% (10.6 mV), VSS 1.34% (9.4 mV), on the   S7
+Static drop, sign-off ``ir``    VDD 1.51% (10.6 mV), VSS 1.34% (9.4 mV), on the   S8
                                 routed block at the power of the ``workload``
                                 testbench run
 Static drop before routing      VDD 2.17% (15.16 mV), VSS 2.04% (14.27 mV), on    S7
                                 the clock tree database at a 20% toggle rate and
                                 3 mW a macro above its Liberty power
-Power at TT (estimate)          78.1 mW on the ``workload`` run                   S7
+Power at TT (estimate)          78.1 mW on the ``workload`` run                   S8
 ==============================  ================================================  ===
 
 Scan
@@ -216,7 +242,7 @@ input after n shift cycles, inverted when n is odd. Chain 7, at 66 flops in S7,
 returns true data, and a clk chain of 681 flops returns inverted data. The scan
 shift simulation (``make scan-shift``) traces each chain on the final netlist
 and prints its length and polarity, and you should take both from its report
-on the netlist that you receive. S7 passed it with all eight chains.
+on the netlist that you receive. S7 and S8 passed it with all eight chains.
 
 To shift, you hold ``scan_en`` at 1 and clock ``clk`` and ``aclk`` together at
 up to 100 MHz, with a 10 ns period and rising edges together, as
@@ -277,29 +303,31 @@ netlist with its SPEF and cannot be applied to the abstract. Set ``::clock_tree_
 to 1 before you read them, so that the clocks are propagated, or the budgets
 count from the ideal clock edge.
 
-S7 wrote every view from its final database and read each back
+S8 wrote every view from its final database and read each back
 (``make views-check``): the abstract and the three timing models by OpenROAD,
 each with its 1,442 signal pins compared with the netlist's, a parent that
 holds the block linked and timed with the SS model, the GDS by KLayout
 (161 cells on 43 layers, top cell ``rename_unit`` spanning the die), and the
 netlist, linked to the SS cells, with the SPEF (55,647 nets, every driven
 net with a load annotated) and the ``func`` and ``shift`` SDCs by the timer.
-The ``flow`` SDC is written but not timed back. The models carry S7's
-signed-off timing.
+The ``flow`` SDC is written but not timed back. The models carry S8's
+signed-off timing, its hold margin included.
 
 Known misses
 ------------
 
-The sign-off command passes the block on S7 (``SIGNOFF PASS``: setup
-+19.7 ps at SS, hold +0.4 ps at FF, slew and capacitance within the Liberty
-limits, routing, DRC, LVS, clocks, static drop, power, gate-level simulation,
-equivalence and the RTL comparison), and so do the release bars. One of the
-project's own checks misses its target, and ``signoff/pending`` lists it:
+The sign-off command passes the block on S8 (``SIGNOFF PASS``: setup
++17.7 ps at SS, hold +7.9 ps at FF against the configuration's goal of 6 ps,
+slew and capacitance within the Liberty limits, routing, DRC, LVS, clocks,
+static drop, power, gate-level simulation, equivalence, the RTL comparison
+and the ECO's ``frozen`` comparison with the routed database), and so do the
+release bars. One of the project's own checks misses its target, and
+``signoff/pending`` lists it:
 
 =====================  ====================================================================  =======
 Item                   Figure                                                                Run
 =====================  ====================================================================  =======
-Parasitic correlation  Layer classes within 4.9%, but 66.2% of the nets over 20 µm within    S7
+Parasitic correlation  Layer classes within 4.9%, but 66.2% of the nets over 20 µm within    S8
                        15% against 90%. Three fits missed it, since the global route's
                        lengths and the capacitance per µm of long nets each spread by
                        about 15% (Rename unit specification, section Parasitic
@@ -308,18 +336,21 @@ Parasitic correlation  Layer classes within 4.9%, but 66.2% of the nets over 20 
 
 Weaknesses that pass but that you should know of:
 
-- Hold at FF passes with +0.4 ps (S7), inside the 4 to 6 ps by which flat
-  timing in a larger design has read hold worse than the block alone. Time
-  hold at FF on the block's netlist and SPEF inside your own timing.
-- The worst slew, 309.3 ps at SS against 320 ps, lies on
+- The worst slew, 309.2 ps at SS against 320 ps, lies on
   ``gen_alloc[2].u_bank_allocator._2020_/C``, whose driver, the repair
-  buffer ``fanout12872``, the ECO stage moved from LVT to SLVT (S7).
-- The worst setup paths at SS (+19.7 ps) rest on the typical-only macro
+  buffer ``fanout12872``, the ECO stage moved from LVT to SLVT (S7, S8).
+- The worst setup paths at SS (+17.7 ps) rest on the typical-only macro
   model where they pass through a macro, and are estimates there.
+- The hold margin is the block's own, at FF with the block's budgets and
+  drivers. A parent that drives an input with less delay than the budget's
+  minimum of 0, or whose clock reaches the block's registers more than the
+  block's 37.7 ps port skew apart, eats into it.
 
 Until S4 the ECO stage ran no repair on extracted wires (on S4 its reroute
 stalled at 3,995 violations), and S4 ended at -84.1 ps of setup and 1,361
 slew pins. Since S5 the flow repairs to margins before routing, and the ECO
 stage swaps cells on failing setup paths and the drivers of nets over the
-slew limit to a faster Vt, which changes no wire. On S7 it swapped 15 cells
+slew limit to a faster Vt, which changes no wire; on S7 it swapped 15 cells
 for setup (-10.2 ps to +19.7 ps) and one driver for slew (12 pins to none).
+Since S8 it also repairs hold with slower Vt swaps and new buffers, rerouted
+to no router violation, which gave the block its hold margin.

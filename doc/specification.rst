@@ -36,6 +36,11 @@ Targets
        synchronous with the memory controller. Setup at SS (0.63 V, 100 °C)
        with 5% OCV, hold at SS and FF
      - Sign-off ``slack`` and ``corners``
+   * - Hold margin
+     - At least 6 ps at FF in both modes for the block alone, since flat
+       timing of a block inside a larger design has read hold 4 to 6 ps worse
+       than the block alone. The project's own target, from release 1.2 on
+     - Sign-off ``goals`` (``hold_slack_ns``)
    * - AXI4-Lite clock ``aclk``
      - 400 MHz, ``clk`` divided by two outside the block, synchronous
      - Sign-off ``sdc`` and ``slack``
@@ -936,27 +941,29 @@ margin script compares the endpoints that met these margins after placement
 and after CTS with the sign-off timing of the final run.
 
 The margin check (``make check-margins``) reads each stage's endpoint slacks.
-On the final database of run S7, the signed-off run, with the ECO stage's Vt
-swaps on the extracted wires:
+On the final database of run S8, the signed-off run of release 1.2, with the
+ECO stage's Vt swaps and hold buffers on the extracted wires (its placement
+and clock tree stages are S7's):
 
 =========================================  ==========  ==========  ==========
 Figure                                     Placement   CTS         Sign-off
 =========================================  ==========  ==========  ==========
 Margin                                     90 ps       60 ps       0 ps
-Worst slack                                -22.5 ps    +20.0 ps    +19.7 ps
+Worst slack                                -22.5 ps    +20.0 ps    +17.7 ps
 Endpoints that meet the margin             15,582      15,811      15,990
-Worst change to sign-off                   -252.0 ps   -138.8 ps
-1st percentile of the change               -159.3 ps   -51.5 ps
-Median change                              -27.4 ps    -6.3 ps
+Worst change to sign-off                   -252.4 ps   -138.8 ps
+1st percentile of the change               -159.4 ps   -52.0 ps
+Median change                              -27.4 ps    -6.7 ps
 =========================================  ==========  ==========  ==========
 
 All 15,522 endpoints that met both margins (of 15,990) meet at sign-off, so
-the rule holds on S7, and no endpoint breaks it. The worst change from the
+the rule holds on S8, and no endpoint breaks it. The worst change from the
 clock tree to sign-off (-138.8 ps) lies beyond the 60 ps margin, but the
 check shows that every endpoint that met both margins still meets; which
 endpoint had that change is not part of this table. The 1st percentile of
-that change (-51.5 ps) lies inside the margin. Run S5, whose stages up to the
-ECO stage are those of S7, also passed with all 15,522.
+that change (-52.0 ps) lies inside the margin. Runs S5 and S7, whose stages
+up to the ECO stage are those of S8, also passed with all 15,522 (S7:
++19.7 ps at sign-off, before the hold repair took 2.0 ps of it).
 
 On run S4, which had no repair on extracted wires and no repair to margins
 before routing, 73 of the 15,393 endpoints that met both margins missed at
@@ -982,8 +989,8 @@ Resistance is fitted to the routed lengths and via counts.
 
 The values in the technology set-up were fitted on trial P17's clean route
 (24,382 nets of at least 2 µm) and checked on runs S4 and S7, which the fit
-did not use. S7 is the signed-off run; S5 has the same routed database and
-gave the same figures.
+did not use. S5, S7 and S8 have the same routed database and give the same
+figures; S8 is the signed-off run of release 1.2.
 
 =====  ==================  ================  =============
 Layer  R (kΩ/µm)           C (fF/µm), P17    C before (S3)
@@ -1042,7 +1049,9 @@ Detailed placement   Legalization and repair at SS and FF to the placement
 Clock tree           ``clk`` and ``aclk`` trees with the macro advance, repair
                      to the CTS margin
 Routing              Global and detailed routing on M1 to M7, repair
-ECO                  OpenRCX extraction, Vt swaps on paths that fail setup
+ECO                  OpenRCX extraction; Vt swaps for setup, slew and hold;
+                     hold buffers legalized among locked cells and rerouted
+                     to no router violation, to a 10 ps hold margin
 Extraction           OpenRCX, then timing at every corner
 GDS                  Streamed with KLayout
 ===================  ========================================================

@@ -7,7 +7,8 @@
 # changed, the new cells and the router's markers by round.
 #
 # Environment: FLOW_BUILD, THREADS, TECH_SETUP, DESIGN_CONFIG as for the flow;
-# TRIAL_OUT (folder of the trial), TRIAL_ENDPOINTS (count of endpoints),
+# TRIAL_OUT (folder of the trial), TRIAL_ENDPOINTS (endpoints of each path
+# group),
 # TRIAL_ROUNDS (edits, each routed in this session after the one before),
 # TRIAL_ROUTE_ROUNDS (rounds of the detailed router), TRIAL_GUIDE_RULE
 # (keep: leave the wires of nets whose guides changed; destroy: take them off

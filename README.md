@@ -8,31 +8,46 @@ registers of four retiring micro-ops. It is built on ASAP7 at 800 MHz as a 4:1
 strip with eight fakeregfile_64x64 macros, two for each of the four register
 banks, and the map in flops.
 
-![Cells by unit on the final database, run S7](runs/s7-final.png)
+![Cells by unit on the final database, run S8](runs/s8-final.png)
 
-The block is **signed off**: on run S7 the sign-off command gives
-`SIGNOFF PASS` (28 checks pass, six not applicable), and the release bars
-(`signoff run --release`) give `SIGNOFF PASS` as well (29 checks pass, five not applicable). Release 1.1 is commit
-6d152f7 (tag `v1.1`), and its figures come from run S7 (record
-`runs/s7-full-pass.rst`): `make signoff THREADS=8 ROUTE_THREADS=14` in a
-fresh clone with the locked limits beside it, then `signoff run
-signoff/rename_unit.toml --release` on the same build. One of the project's
-own checks misses its target and stands in `signoff/pending`: the parasitic
-correlation of long nets (66.2% within 15%, against 90%).
+Colours: register map blue, rename stage and tag free list green, retire
+stage (commit map) purple, the four bank allocators orange, operand read
+cyan, AXI4-Lite registers, event counters and reset control yellow, the
+register file macros red, and every other cell grey (port, repair and hold
+buffers, the clock tree, taps and fill). S8's 59 hold buffers took the
+place of fill and do not show at this scale, so S7's picture is the same.
 
-Release 1.0 (commit 1a0a4bd, tag `v1.0`, run S5) went out `SIGNOFF OPEN`,
-with 12 pins up to 10.4 ps over the 320 ps slew limit at SS. S7 repeats S5's
-stages to the last digit up to the ECO stage, which now also swaps the
-driver of each net over the slew limit to a faster Vt (commits 44cdd73 and
-f8189fb): one swap took the 12 pins under the limit (worst 309.3 ps).
+The block is **signed off** with its own hold margin: on run S8 the sign-off
+command gives `SIGNOFF PASS` (29 checks pass, five not applicable), with
+hold at FF of +7.9 ps judged against the configuration's goal of at least 6 ps,
+and the release bars (`signoff run --release`) give `SIGNOFF PASS` as well
+(30 checks pass, `record` among them, and four not applicable). Release 1.2 is commit 1742439 (tag `v1.2`), and its
+figures come from run S8 (record `runs/s8-release.rst`): `make signoff
+THREADS=8 ROUTE_THREADS=14 RECORD=1` in a fresh clone with the locked limits
+beside it, then `signoff run signoff/rename_unit.toml --release` on the same
+build. One of the project's own checks misses its target and stands in
+`signoff/pending`: the parasitic correlation of long nets (66.2% within 15%,
+against 90%).
+
+The ECO stage now adds cells after routing and reroutes them to no router
+violation (commit 1742439). On S7's routed database, which S8 shares, it
+swaps Vt for setup (15 cells), slew (1) and hold (44 cells slower), then adds
+59 hold buffers in two rounds, each rerouted clean in four router rounds;
+the flow's hold at FF goes from +2.4 to +10.1 ps and setup at SS from -10.2
+to +17.7 ps. Trials E1 to E6 (`runs/e1-eco-trials.rst`) show where the
+reroute's time goes and why the stage is built this way.
+
+Release 1.1 (commit 6d152f7, tag `v1.1`, run S7) signed off with hold at FF
+of +0.4 ps. Release 1.0 (commit 1a0a4bd, tag `v1.0`, run S5) went out
+`SIGNOFF OPEN`, with 12 pins up to 10.4 ps over the 320 ps slew limit at SS.
 
 Two changes before S5 made the timing close (commits 49cdf8c and bbe3516).
 The repair before routing works to margins: nets are split at 32 loads, slew
 and capacitance are repaired 20% inside their limits, and setup 20 ps beyond
 zero after the clock tree and 25 ps at global route. The ECO stage swaps
 cells on the paths that still fail setup to a faster Vt, which changes no
-wire: on S7, as on S5, it swapped 15 cells and took setup from -10.2 ps to
-+19.7 ps.
+wire: on S7, as on S5 and S8, it swapped 15 cells and took setup from
+-10.2 ps to +19.7 ps.
 
 ## RTL freeze
 
@@ -81,46 +96,53 @@ the die area to it.
 
 ## Targets against results
 
-Figures come from run S7, whose stages ran at commit f8189fb in one fresh
-clone with 8 threads (14 for detailed routing); the sign-off command and the
-release bars then ran on it at commit 6d152f7, which changes only the pending
-list (record `runs/s7-full-pass.rst`). `.ci/run` (`make ci`) passed on a
-clean checkout of commit 8464b24 with an empty `HOME` (`ci: 6 passed, 0
-failed`); later commits change only the documents. There is one level, so
-the sign-off command's flat timing is the sign-off timing. The macro has a
-typical-only Liberty view, so every timing figure that includes a macro path
-is an estimate.
+Figures come from run S8 (record `runs/s8-release.rst`): `make signoff
+THREADS=8 ROUTE_THREADS=14 RECORD=1` at commit 1742439 in a fresh clone with
+the locked limits beside it, whose `build/` copy of S7's stages let make
+keep every stage up to detailed routing (their input stamps equal S7's) and
+run the ECO stage, the final stage, the views, the sign-off command and the
+own checks anew; the release bars then ran on the same build. Figures of the
+stages up to global routing are therefore S7's, which repeat S5's to the
+last digit at these thread counts (S6 repeated them to global routing). `.ci/run` (`make ci`)
+passed on a clean checkout of commit 1742439 with an empty `HOME` (`ci: 6
+passed, 0 failed`, 26 min);
+later commits change only documents, records and the trial scripts'
+headers. There is one level, so the sign-off command's flat timing is the
+sign-off timing. The macro has a typical-only Liberty view, so every timing
+figure that includes a macro path is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | +19.7 ps (estimate); -10.2 ps extracted before the ECO's 15 Vt swaps, +25.2 ps at global route | S7 |
-| Hold at SS and FF | met | +0.4 ps at FF, +13.7 ps at SS (estimate) | S7 |
-| Sustained rename rate | 3.2 G renames/s | 3.2 | S7 (sign-off `bench`, `+test=workload`) |
-| Operand reads per cycle | 8 | 8.0 | S7 |
-| Allocations per cycle | 4 | 4.0 | S7 |
-| Placed cells | about 50,000 | 51,490 after placement, 54,242 after the clock tree, 54,679 at global route (without taps and fill); 45,964 synthesized | S7 |
-| Outline | 4:1 at 52% starting utilization, die at most 15,441 um2 | core 242.838 x 60.750 um, die 15,440 um2; 63.5% at the end | S7 (`check-outline`, goal `die_area_um2`) |
-| Port register skew | at most 62.5 ps | 37.3 ps (0 of 1,592 port registers over) | S7 |
-| Clock slew at TT | at most 60 ps | 48.6 ps | S7 |
-| Slew, capacitance | Liberty limits | met; worst slew 309.3 ps at SS (limit 320), worst capacitance 16.3 fF (limit 23.0) | S7 |
-| Vt mix | SLVT at most 32% of cells | 0.6% | S7 (`check-vt`) |
-| Static IR drop | within 3% per rail | sign-off 1.51%; 2.17% before routing | S7 |
-| Power at TT | reported | 78.1 mW on the workload (estimate: typical-only macro view) | S7 |
-| Routing | signals on M1 to M7, clean | no overflow; no router violation after 28 rounds (10,946 s at 14 threads); sign-off routing passes | S7 |
-| DRC and LVS | no class beyond a stock block's | pass, no violation outside the stock classes; LVS no short and no open | S7 |
-| Scan | eight chains shift intact | pass on the final netlist | S7 (`scan-shift`) |
-| Parasitic correlation | per layer class within 10%, 90% of nets over 20 um within 15% | classes +4.6%, -4.9%, -1.2% (fitted on P17); long nets 66.2%, fails | S7 (`check-parasitics`) |
-| Stage margins | endpoints that met 90 ps at placement and 60 ps after the tree meet at sign-off | all 15,522 meet | S7 (`check-margins`) |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95.0% (19 of 20) | S7 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | S7 |
-| Whole sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`: 28 checks pass, six are not applicable (`record` among them, since the run wrote `runs/signoff.csv`) | S7 |
-| Release bars | `signoff run --release` | `SIGNOFF PASS`: 29 checks pass (`record` among them, against the figures that the sign-off wrote), five not applicable | S7 |
+| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | +17.7 ps (estimate); -10.2 ps extracted before the ECO's 15 setup Vt swaps, +25.2 ps at global route | S8 |
+| Hold at SS and FF | met | +7.9 ps at FF in both modes (input port `wb_tag[3]`), +19.7 ps at SS; the goal of at least 6 ps at FF passes | S8 |
+| Sustained rename rate | 3.2 G renames/s | 3.2 | S8 (sign-off `bench`, `+test=workload`) |
+| Operand reads per cycle | 8 | 8.0 | S8 |
+| Allocations per cycle | 4 | 4.0 | S8 |
+| Placed cells | about 50,000 | 51,490 after placement, 54,242 after the clock tree, 54,679 at global route, 54,738 after the ECO (without taps and fill); 45,964 synthesized | S7's stages, S8 |
+| Outline | 4:1 at 52% starting utilization, die at most 15,441 um2 | core 242.838 x 60.750 um, die 15,440 um2; 63.5% at the end | S8 (`check-outline`, goal `die_area_um2`) |
+| Port register skew | at most 62.5 ps | 37.7 ps (0 of 1,592 port registers over) | S8 |
+| Clock slew at TT | at most 60 ps | 48.6 ps | S8 |
+| Slew, capacitance | Liberty limits | met; worst slew 309.2 ps at SS (limit 320), worst capacitance 16.3 fF (limit 23.0) | S8 |
+| Vt mix | SLVT at most 32% of cells | 0.6% | S8 (`check-vt`) |
+| Static IR drop | within 3% per rail | sign-off 1.51% (VSS 1.34%); 2.17% before routing | S8 |
+| Power at TT | reported | 78.1 mW on the workload (estimate: typical-only macro view) | S8 |
+| Routing | signals on M1 to M7, clean | no overflow; no router violation after 28 rounds (10,946 s at 14 threads, S7) and after each ECO reroute (four router rounds each); sign-off routing passes | S7, S8 |
+| ECO | changes only what an ECO may | `frozen` passes against the routed database: 59 cells added, 60 resized (Vt), none moved or removed, 134 nets rerouted | S8 |
+| DRC and LVS | no class beyond a stock block's | pass, no violation outside the stock classes; LVS no short and no open | S8 |
+| Scan | eight chains shift intact | pass on the final netlist | S8 (`scan-shift`) |
+| Parasitic correlation | per layer class within 10%, 90% of nets over 20 um within 15% | classes +4.6%, -4.9%, -1.2% (fitted on P17); long nets 66.2%, fails | S8 on S7's route (`check-parasitics`) |
+| Stage margins | endpoints that met 90 ps at placement and 60 ps after the tree meet at sign-off | all 15,522 meet | S8 (`check-margins`) |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95.0% (19 of 20) | S8 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | S8 |
+| Whole sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`: 29 checks pass, five are not applicable (`record` among them, since the run wrote `runs/signoff.csv`) | S8 |
+| Release bars | `signoff run --release` | `SIGNOFF PASS`: 30 checks pass (`record` among them, against the figures that the sign-off wrote), four not applicable | S8 |
 
-Stage times of S7 in seconds: floorplan 78, global placement 329, repair
-137, detailed placement 145, clock tree 531, global route 386, detailed
-route 10,946, ECO 308, final 365 (synthesis is not timed by the flow). The whole pass, with the views, the
-sign-off command and the own checks, took about 4 h 20 min, inside the five
-hours that the plan allows.
+Stage times in seconds: floorplan 78, global placement 329, repair 137,
+detailed placement 145, clock tree 531, global route 386 and detailed route
+10,946 (S7's, kept in S8); ECO 3,275 and final 298 (S8); synthesis is not
+timed by the flow. In S8 the ECO, final, views, sign-off command and own
+checks took from 04:37 to 06:06 UTC, and the release bars from 06:06 to
+06:26 UTC.
 
 ## Status
 
@@ -138,11 +160,18 @@ Closed:
 - The project's own Tcl flow from synthesis to GDS and the hand-off views,
   with a database saved after each stage. Synthesis sorts the design, so that
   one commit gives one netlist (commit 505df6b, after S4; S4's synthesis predates it).
-- Sign-off: `SIGNOFF PASS` on S7 (make signoff at commit 6d152f7).
-- Timing: setup and hold pass at sign-off on S7, and every endpoint that
+- Sign-off: `SIGNOFF PASS` on S8 (make signoff at commit 1742439), with
+  the hold goal of 6 ps at FF judged by the sign-off command.
+- Timing: setup and hold pass at sign-off on S8, and every endpoint that
   met its placement and clock tree margins meets at sign-off.
+- The ECO stage adds cells after routing: Vt swaps for setup, slew and hold
+  ahead of the rounds, hold buffers with two free sites each, and a reroute
+  of the changed nets that must end with no router violation (S8: 59
+  buffers, 118 nets, four router rounds in each of two rounds). The
+  sign-off command's `frozen` check compares the final database with the
+  routed one, so that the stage is seen to change only what an ECO may.
 - Slew and capacitance: the ECO stage's slew Vt swap took S5's 12 pins over
-  the slew limit to none on S7 with one swap (worst 309.3 ps against 320 ps).
+  the slew limit to none with one swap (S7 and S8).
 - A clean route: in S7, as in S5, the global route has no overflow and the
   detailed router ends with no violation after 28 rounds.
 - The unit RC fit on the global route's own lengths (fitted on P17, checked
@@ -153,25 +182,27 @@ Closed:
   (`runs/p16-global-route.rst`).
 
 Open:
-- The ECO stage repairs by Vt swaps alone, which need no reroute, and runs
-  no round of repair with new cells: on S4 the reroute of one round's 393
-  changed nets stalled at 3,995 violations in the rename and retire fences
-  (`runs/s4-full-pass.rst`), and the cause is not found. A later change that
-  needs new cells after routing has no working stage for them.
-- S7's detailed route took 28 rounds and 10,946 s (S5: 10,630 s), against S4's 22 and
-  4,613 s. With the repair margins the fences hold 1 to 3 points more of all
-  cells, and from the eleventh round on each round took 7 to 23 minutes on
-  one hot spot of commit map nets at x = 40 to 45 um, y = 20 to 25 um, where
-  61 of the 163 cells are repair buffers at 84% local cell area
-  (`runs/s5-full-pass.rst`).
+- S7's detailed route, which S8 keeps, took 28 rounds and 10,946 s at 14
+  threads (S5: 10,630 s), against S4's 22 and 4,613 s, and the ECO's
+  reroutes slow down in the same windows. From the eleventh round on each
+  round took 7 to 23 minutes on one hot spot of commit map nets at x = 40 to
+  45 um, y = 20 to 25 um, where 61 of the 163 cells are repair buffers at
+  84% local cell area (`runs/s5-full-pass.rst`). The hot spot is made in the
+  repair stage: the window holds 97 cells at 52% of its area after global
+  placement and 152 at 79% after repair, which adds 55 buffers there without
+  spreading the cells around them (`runs/s8-release.rst`). Trial H1, which places repair's
+  buffers again by an incremental global placement, is recorded there; it
+  was not taken through detailed routing, and the aim of detailed routing
+  under an hour is not met.
+- S4's ECO stall (3,995 violations from the fifth router round on) did not
+  repeat on S7's route with the same kind of round (trial E4: no violation
+  after 12 router rounds), so its cause stays unproved; a second router call
+  in one session and guides renewed under old wires were ruled out as
+  causes here (`runs/e1-eco-trials.rst`).
 - Long nets miss the correlation target (66.2% within 15% on S7, against
   90%). No set of unit values can reach it, since the global route's lengths
   and the extracted capacitance per um each spread by about 15%
   (`runs/p17-eco.rst`).
-- Hold at FF passes with only +0.4 ps on S7, inside the 4 to 6 ps by which
-  flat timing in a larger design has read hold worse than the block alone;
-  the flow repairs hold 10 ps beyond zero before routing, and routing took
-  the rest.
 - Hold repair still makes more than half of the added cells. The largest
   share sits on the 81 port registers of each allocator, whose gated leaves
   arrive up to 22 ps after the mean clock arrival that the input budgets
@@ -184,7 +215,10 @@ Open:
 - A flush presented in the last recovery cycle holds `dec_ready` low one
   more cycle. The interface description lets `dec_ready` rise from cycle 5
   of a recovery without requiring it, and no target counts it.
-Every miss stands in `signoff/pending` with its figure.
+
+Every miss of a sign-off or own check stands in `signoff/pending` with its
+figure. Detailed routing under an hour is an aim of the flow, not a check,
+and one trial (H1) is all that has been tried against it.
 
 ## Tools
 
@@ -202,7 +236,7 @@ The project needs these tools, as installed on the machine:
 | `make ci` | the test command: bench, mutants and coverage through `signoff`, the four-state run and its failing copies, the flow through global placement with its checks, `signoff --early`, and the floorplan check |
 | `make signoff` | every stage to GDS, the sign-off command on the final database and GDS, and the project's own checks beside it (`RECORD=1` renews `runs/signoff.csv`) |
 | `make final` | synthesis, floorplan, placement, clock tree, routing, the ECO stage, fill, extraction and GDS |
-| `make eco` | extraction of the routed database, for each round that `setup.tcl` sets (none at present) repair on it with the block's own edits and a reroute of what changed, then Vt swaps on the paths that still fail setup and on the drivers of nets over the slew limit |
+| `make eco` | extraction of the routed database; Vt swaps on the paths that fail setup, on the drivers of nets over the slew limit and, slower, on the paths under the hold margin; then up to two rounds of repair with new cells (hold buffers, and only where a figure fails, slew and setup repair) with the block's own edits, each legalized among locked cells and rerouted to no violation; Vt swaps again on what still fails |
 | `make check-parasitics`, `make fit-rc` | the correlation check on the routed database, and the unit RC fit from its net table (`FIT_RUN` names the run in the generated file) |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode) in `build/flow/views/`, each read back by its consumer |
 | `make cut-crossings`, `make cell-growth` | nets across cuts of the global route by layer and bus, and cells added by stage, type and unit |
@@ -211,6 +245,11 @@ The project needs these tools, as installed on the machine:
 | `make bench`, `make mutants`, `make coverage` | one sign-off group at a time |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make picture` | a picture of a stage's database (`PICTURE_CONGESTION` for the congestion map) |
+
+`scripts/eco_trial.tcl` (a reroute trial on a routed database),
+`scripts/route_markers.py` (a summary of the router's markers) and
+`scripts/eco_window.tcl` (a picture of one window with its markers) made the
+records of the ECO trials; each says in its header how it is run.
 
 `build/` holds every result. Make it a link to a folder under `/var/cache`
 on a working machine. Every stage reruns when the content of its inputs
