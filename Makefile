@@ -31,7 +31,7 @@ TECH_INPUTS := flow/tech/asap7.tcl $(wildcard flow/tech/asap7_rc_fit.tcl)
 # holds, so that a change of the bench settings does not rebuild the layout.
 SYNTH_INPUTS := $(LIB)/synth.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS := $(LIB)/flow.tcl $(LIB)/floorplan.tcl $(LIB)/power_grid.tcl $(LIB)/scan.tcl $(BLOCK)/floorplan.tcl
-GLOBAL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/global_place.tcl $(LIB)/scan.tcl $(SDC)
+GLOBAL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/global_place.tcl $(LIB)/scan.tcl $(LIB)/spares.tcl $(SDC)
 REPAIR_INPUTS := $(LIB)/flow.tcl $(LIB)/repair.tcl $(LIB)/repair_nets.tcl $(LIB)/report.tcl $(SDC)
 DETAIL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/detail_place.tcl $(LIB)/repair_nets.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(SDC)
 CTS_INPUTS := $(LIB)/flow.tcl $(LIB)/cts.tcl $(LIB)/repair_nets.tcl $(LIB)/clock.tcl $(LIB)/scan_leaves.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(BLOCK)/clock.tcl $(SDC)
@@ -43,7 +43,7 @@ FINAL_INPUTS := $(LIB)/flow.tcl $(LIB)/final.tcl $(LIB)/report.tcl $(LIB)/endpoi
 # A stage that fails leaves no database behind
 .DELETE_ON_ERROR:
 
-.PHONY: all tech synth floorplan global_place repair place cts global_route route eco final ci-flow check-floorplan check-floorplan-fails ir picture cut-crossings cell-growth clean-flow FORCE
+.PHONY: all tech synth floorplan global_place repair place cts global_route route eco final ci-flow check-floorplan check-floorplan-fails ir picture cut-crossings cell-growth cell-density cell-density-fails clean-flow FORCE
 all: views
 
 # Content stamps
@@ -65,7 +65,7 @@ $(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/synth.hash FORCE
 	$(call stamp,$(FLOW_BUILD)/synth.hash $(FLOORPLAN_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Floorplan Power grid Scan)))
 
 $(FLOW_BUILD)/global_place.hash: $(FLOW_BUILD)/floorplan.hash FORCE
-	$(call stamp,$(FLOW_BUILD)/floorplan.hash $(GLOBAL_PLACE_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Scan Placement)))
+	$(call stamp,$(FLOW_BUILD)/floorplan.hash $(GLOBAL_PLACE_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Scan Placement Spares)))
 
 $(FLOW_BUILD)/repair.hash: $(FLOW_BUILD)/global_place.hash FORCE
 	$(call stamp,$(FLOW_BUILD)/global_place.hash $(REPAIR_INPUTS),THREADS=$(THREADS) $$($(call settings,Design Placement Repair Reports)))
@@ -221,6 +221,19 @@ cut-crossings: $(FLOW_BUILD)/global_route.odb
 cell-growth: $(FLOW_BUILD)/global_route.odb
 	GROWTH_STAGES="placed=$(FLOW_BUILD)/placed.odb cts=$(FLOW_BUILD)/cts.odb global_route=$(FLOW_BUILD)/global_route.odb" \
 	    $(OPENROAD) -log $(FLOW_BUILD)/reports/cell_growth.rpt scripts/cell_growth.tcl
+
+# Local cell area in 5 um windows by stage, with the retire stage's old hot spot
+DENSITY_BOXES ?= {40 20 45 25}
+cell-density: $(FLOW_BUILD)/global_route.odb
+	DENSITY_STAGES="global_place=$(FLOW_BUILD)/global_place.odb repair=$(FLOW_BUILD)/repair.odb placed=$(FLOW_BUILD)/placed.odb cts=$(FLOW_BUILD)/cts.odb global_route=$(FLOW_BUILD)/global_route.odb" \
+	    DENSITY_BOXES="$(DENSITY_BOXES)" $(OPENROAD) -log $(FLOW_BUILD)/reports/cell_density.rpt scripts/cell_density.tcl
+
+# The density map must stop on a stage without a database
+cell-density-fails:
+	@mkdir -p $(FLOW_BUILD)/tests
+	! DENSITY_STAGES="missing=$(FLOW_BUILD)/tests/no_such.odb" $(OPENROAD) -log $(FLOW_BUILD)/tests/cell_density.log scripts/cell_density.tcl
+	grep -q "cell density: FAIL no database" $(FLOW_BUILD)/tests/cell_density.log
+	@echo "cell-density-fails: the map rejected a missing database"
 
 # Picture of a stage (STAGE=placed by default)
 STAGE ?= placed

@@ -817,6 +817,87 @@ with 3 mW added to each macro's Liberty power, and sign-off checks it at the
 power of the ``workload`` run. In S3 the flow read 16.22 mV (2.32%) on VDD and
 15.22 mV (2.17%) on VSS, and sign-off read 1.49%.
 
+Spare cells
+-----------
+
+Clusters of spare cells stand on a grid over the core, so that a later
+functional change can be made in the metal layers alone. Each cluster holds
+these LVT cells:
+
+=====  =======  =====  =====================================================
+Kind   Cell     Count  Use
+=====  =======  =====  =====================================================
+inv    INVx2    3      Inverter pair on a net, select inverter of a mux
+buf    BUFx2    1      Buffer on a net
+nand2  NAND2x1  2      Enable or gating term, carry of a counter
+nor2   NOR2x1   2      Enable or gating term, carry of a counter
+aoi21  AOI21x1  1      AND-OR term
+aoi22  AOI22x1  2      2:1 mux with an inverter, one for each spare flop
+oai21  OAI21x1  1      OR-AND term
+xor2   XOR2x1   1      Toggle of a counter bit, change of polarity
+sdfh   SDFHx1   2      Register bit, its QN fed back through an AOI22
+tie    TIELOx1  1      Low level for every spare input of the cluster
+=====  =======  =====  =====================================================
+
+The mix follows the changes that the block's logic is likely to need. A
+change to ``dec_ready`` at the end of a flush recovery takes a NAND2, NOR2 or
+AOI21 term. A counter's enable takes a NAND2 or NOR2, and a counter bit an
+XOR2. A register field takes the flops, and since the library has no mux cell
+and SDFHx1 has only a QN output, each bit with a write enable is an AOI22 fed
+back from QN with a select inverter.
+
+The 242.838 by 60.750 µm core holds 8 by 3 grid points at a pitch of 30 by
+20 µm, so the flow makes 24 clusters of 16 cells, 384 cells in all. A grid
+point under a macro, its 1 µm halo or a further 2 µm moves to the nearest free
+point of its grid cell, and none lies within the retire stage's window of
+S7's detailed routing hot spot (x = 35 to 50 µm, y = 15 to 30 µm). Every
+unit's region holds at least one cluster. The spares take 49.7 µm², 0.34% of
+the core.
+
+A spare joins a net by a wire from the driver to the cluster and one back to
+the load, so at a Manhattan distance d it adds about 2d of wire and its own
+delay. The table gives that delay at SS with 5% OCV against a direct 5 µm
+wire, timed in OpenSTA with the mean fitted R and C of M3 and M4 and a NAND2x1
+input as the load. The last column is the share of run S8's 15,990 setup
+endpoints whose slack covers the pair after a NAND2x1. Since an endpoint's
+slack is that of its worst path, the share is a lower bound for any one net.
+
+========  ==============  ================  ===============  =========
+d (µm)    Pair after      Pair after        NAND2x1 after    Endpoints
+          BUFx2 (ps)      NAND2x1 (ps)      NAND2x1 (ps)     covered
+========  ==============  ================  ===============  =========
+5         20.8            23.3              25.1             99.9%
+10        29.0            35.0              39.6             99.8%
+15        36.7            46.1              53.9             99.3%
+20        44.5            57.3              68.2             98.8%
+25        52.4            68.5              82.6             98.0%
+30        60.4            79.2              96.8             97.2%
+40        76.1            101.0             125.4            95.3%
+========  ==============  ================  ===============  =========
+
+No grid point is more than 15 + 10 = 25 µm from a cluster, but the core is
+2.8 µm wider than eight pitches and the clusters in the macro row move, so on
+S8's placement the farthest logic cell lies 27.3 µm from one. There the pair
+adds 56 to 73 ps, which at least 97.6% of the endpoints can take (median
+slack 1,051 ps, 10th percentile 167 ps). A 20 by 10 µm pitch would need 69
+clusters and would cover only 98.8%, since the endpoints that it leaves out,
+mostly map entries, have under 60 ps. On such a path a spare needs a Vt swap
+beside it.
+
+Spare gates, the tie cells and the tie nets are dont_touch, so repair leaves
+them alone. Gate inputs are tied low through the cluster's TIELO and gate
+outputs are open. A change that uses a spare must clear the dont_touch of
+the tie net before it takes a pin off it. The flip-flops are not dont_touch,
+since the clock tree builder stops at a dont_touch register. They are clocked
+by ``clk``, their scan enable is that of the other flops, and they are
+stitched on chains 0 to 6 with the other ``clk`` flops. A spare flop that a
+change uses therefore stays testable, and the chains need no restitching.
+
+A spare is named ``spare_cNN_KIND_N``, with NN counted from 00 row by row
+from the south-west and N from 0 (``spare_c03_nand2_1``). The tie cell and
+its net are ``spare_cNN_tie``. The integration guide lists the clusters and
+their places.
+
 Timing
 ------
 
@@ -1042,6 +1123,7 @@ Synthesis            Yosys with ``read_slang``, mapped to the kit's cells
 Floorplan            Outline, macro row, pins, power grid
 Scan insertion       Flops swapped for scan flops
 Global placement     Placement by region
+Spare cells          Spare clusters placed on a grid
 Scan stitching       Chains ordered by location, and again by clock leaf
                      after the clock tree
 Detailed placement   Legalization and repair at SS and FF to the placement

@@ -3,6 +3,7 @@
 set lib_dir [file dirname [info script]]
 source $lib_dir/flow.tcl
 source $lib_dir/scan.tcl
+source $lib_dir/spares.tcl
 stage_begin global_place
 load_stage floorplan
 
@@ -65,6 +66,11 @@ foreach group [[block] getGroups] {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
 }
+
+# Place the spare cells
+# Ahead of stitching, so that the spare flip-flops join the scan chains (see
+# the specification's spare cell section).
+place_spares
 
 # Stitch the scan chains by location
 scan_stitch $design(scan_chains)

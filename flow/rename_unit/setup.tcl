@@ -48,6 +48,30 @@ set design(place_density) 0.62
 set design(setup_margin) 0
 set design(corners) {ss ff}
 
+# Spares
+# Clusters of spare cells for metal-only changes (see flow/lib/spares.tcl and
+# the specification's spare cell section): one cluster a grid point, 30 um by
+# 20 um apart, so that a cell lies at most about 27 um (Manhattan) from a
+# cluster. A point under a macro, its halo and the clearance moves to the
+# nearest free point of its grid cell, and the hot spot of S7's detailed
+# routing in the retire stage is kept clear. Two AOI22 make a register bit
+# with a write enable for each spare flop, whose only output is QN.
+set design(spare_pitch) {30 20}
+set design(spare_macro_clearance) 2.0
+set design(spare_keep_out) {{35 15 50 30}}
+set design(spare_clock) clk
+set design(spare_cells) {
+    INVx2_ASAP7_75t_L 3
+    BUFx2_ASAP7_75t_L 1
+    NAND2x1_ASAP7_75t_L 2
+    NOR2x1_ASAP7_75t_L 2
+    AOI21x1_ASAP7_75t_L 1
+    AOI22x1_ASAP7_75t_L 2
+    OAI21x1_ASAP7_75t_L 1
+    XOR2x1_ASAP7_75t_L 1
+    SDFHx1_ASAP7_75t_L 2
+}
+
 # Repair
 # Margins of the repair before routing, which the estimate needs since the
 # unit RC fit matches the extracted wire on average, not net by net. S4 read
