@@ -30,8 +30,8 @@ TECH_INPUTS := flow/tech/asap7.tcl $(wildcard flow/tech/asap7_rc_fit.tcl)
 # Synthesis takes from design.json only its list of RTL files, which the stamp
 # holds, so that a change of the bench settings does not rebuild the layout.
 SYNTH_INPUTS := $(LIB)/synth.tcl $(RTL_FILES)
-FLOORPLAN_INPUTS := $(LIB)/flow.tcl $(LIB)/floorplan.tcl $(LIB)/power_grid.tcl $(LIB)/scan.tcl $(BLOCK)/floorplan.tcl
-GLOBAL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/global_place.tcl $(LIB)/scan.tcl $(LIB)/spares.tcl $(SDC)
+FLOORPLAN_INPUTS := $(LIB)/flow.tcl $(LIB)/floorplan.tcl $(LIB)/sites.tcl $(LIB)/power_grid.tcl $(LIB)/scan.tcl $(BLOCK)/floorplan.tcl
+GLOBAL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/global_place.tcl $(LIB)/scan.tcl $(LIB)/sites.tcl $(LIB)/spares.tcl $(SDC)
 REPAIR_INPUTS := $(LIB)/flow.tcl $(LIB)/repair.tcl $(LIB)/repair_nets.tcl $(LIB)/report.tcl $(SDC)
 DETAIL_PLACE_INPUTS := $(LIB)/flow.tcl $(LIB)/detail_place.tcl $(LIB)/repair_nets.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(SDC)
 CTS_INPUTS := $(LIB)/flow.tcl $(LIB)/cts.tcl $(LIB)/repair_nets.tcl $(LIB)/clock.tcl $(LIB)/scan_leaves.tcl $(LIB)/report.tcl $(LIB)/endpoints.tcl $(BLOCK)/clock.tcl $(SDC)
@@ -43,7 +43,7 @@ FINAL_INPUTS := $(LIB)/flow.tcl $(LIB)/final.tcl $(LIB)/report.tcl $(LIB)/endpoi
 # A stage that fails leaves no database behind
 .DELETE_ON_ERROR:
 
-.PHONY: all tech synth floorplan global_place repair place cts global_route route eco final ci-flow check-floorplan check-floorplan-fails ir picture cut-crossings cell-growth cell-density cell-density-fails clean-flow FORCE
+.PHONY: all tech synth floorplan global_place repair place cts global_route route eco final ci-flow check-floorplan check-floorplan-fails ir picture cut-crossings cell-growth cell-density cell-density-fails spare-report spare-report-fails clean-flow FORCE
 all: views
 
 # Content stamps
@@ -234,6 +234,19 @@ cell-density-fails:
 	! DENSITY_STAGES="missing=$(FLOW_BUILD)/tests/no_such.odb" $(OPENROAD) -log $(FLOW_BUILD)/tests/cell_density.log scripts/cell_density.tcl
 	grep -q "cell density: FAIL no database" $(FLOW_BUILD)/tests/cell_density.log
 	@echo "cell-density-fails: the map rejected a missing database"
+
+# Spare cells of the final database, by cluster
+spare-report: $(FLOW_BUILD)/final.odb
+	SPARE_ODB=$(FLOW_BUILD)/final.odb $(OPENROAD) -log $(FLOW_BUILD)/reports/spare_report.rpt scripts/spare_report.tcl
+
+# The spare report must reject a spare gate taken off its tie net
+spare-report-fails: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_BUILD)/tests
+	CHECK_GOOD_ODB=$(FLOW_BUILD)/final.odb CHECK_BAD_ODB=$(FLOW_BUILD)/tests/spare_untied.odb \
+	    $(OPENROAD) tests/cases/spare_untied.tcl
+	! SPARE_ODB=$(FLOW_BUILD)/tests/spare_untied.odb $(OPENROAD) -log $(FLOW_BUILD)/tests/spare_report.log scripts/spare_report.tcl
+	grep -q "FAIL spare_c00_nand2_0/A is not on its tie net" $(FLOW_BUILD)/tests/spare_report.log
+	@echo "spare-report-fails: the report rejected the untied spare"
 
 # Picture of a stage (STAGE=placed by default)
 STAGE ?= placed

@@ -847,12 +847,15 @@ and SDFHx1 has only a QN output, each bit with a write enable is an AOI22 fed
 back from QN with a select inverter.
 
 The 242.838 by 60.750 µm core holds 8 by 3 grid points at a pitch of 30 by
-20 µm, so the flow makes 24 clusters of 16 cells, 384 cells in all. A grid
-point under a macro, its 1 µm halo or a further 2 µm moves to the nearest free
-point of its grid cell, and none lies within the retire stage's window of
-S7's detailed routing hot spot (x = 35 to 50 µm, y = 15 to 30 µm). Every
-unit's region holds at least one cluster. The spares take 49.7 µm², 0.34% of
-the core.
+20 µm. A point under a macro, a macro channel, their 1 µm halo or a further
+2 µm clearance moves to the nearest free point of its grid cell, and a grid
+cell with no free point gets no cluster. None lies within the retire stage's
+window of S7's detailed routing hot spot (x = 35 to 50 µm, y = 15 to 30 µm).
+The flow thus makes 22 clusters of 16 cells, 352 cells of 45.5 µm² in all
+(0.31% of the core), and every unit's region holds at least one. A cluster's
+cells are placed on the free sites nearest its centre and fixed there, so
+that neither the incremental placement after repair nor legalization moves
+them.
 
 A spare joins a net by a wire from the driver to the cluster and one back to
 the load, so at a Manhattan distance d it adds about 2d of wire and its own
@@ -876,18 +879,20 @@ d (µm)    Pair after      Pair after        NAND2x1 after    Endpoints
 ========  ==============  ================  ===============  =========
 
 No grid point is more than 15 + 10 = 25 µm from a cluster, but the core is
-2.8 µm wider than eight pitches and the clusters in the macro row move, so on
-S8's placement the farthest logic cell lies 27.3 µm from one. There the pair
-adds 56 to 73 ps, which at least 97.6% of the endpoints can take (median
-slack 1,051 ps, 10th percentile 167 ps). A 20 by 10 µm pitch would need 69
-clusters and would cover only 98.8%, since the endpoints that it leaves out,
-mostly map entries, have under 60 ps. On such a path a spare needs a Vt swap
-beside it.
+2.8 µm wider than eight pitches and the points in the macro row move or drop
+out, so a logic cell can lie farther from its nearest cluster. The farthest
+cell of the release's placement lies <figure> from one, where the pair adds
+<figure>. At the 10th percentile of S8's setup slack (167 ps, median
+1,051 ps) every distance in the table is covered. A 20 by 10 µm pitch would
+need about three times the clusters and would still leave out the endpoints
+under 60 ps, mostly map entries. On such a path a spare needs a Vt swap
+beside it, which changes the base layers, so a metal-only change cannot take
+them.
 
 Spare gates, the tie cells and the tie nets are dont_touch, so repair leaves
 them alone. Gate inputs are tied low through the cluster's TIELO and gate
 outputs are open. A change that uses a spare must clear the dont_touch of
-the tie net before it takes a pin off it. The flip-flops are not dont_touch,
+the spare and of its tie net before it takes a pin off that net. The flip-flops are not dont_touch,
 since the clock tree builder stops at a dont_touch register. They are clocked
 by ``clk``, their scan enable is that of the other flops, and they are
 stitched on chains 0 to 6 with the other ``clk`` flops. A spare flop that a

@@ -3,6 +3,7 @@
 set lib_dir [file dirname [info script]]
 source $lib_dir/flow.tcl
 source $lib_dir/scan.tcl
+source $lib_dir/sites.tcl
 source $lib_dir/spares.tcl
 stage_begin global_place
 load_stage floorplan

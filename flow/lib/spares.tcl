@@ -1,7 +1,7 @@
 # Spare cells
 
 # Centre of each cluster on the grid, leaving out points under a macro or its
-# halo, and points within the keep-out boxes of the settings
+# halo, the macro channels and the keep-out boxes of the settings
 proc spare_sites {} {
     global design
     set core [[block] getCoreArea]
@@ -18,6 +18,12 @@ proc spare_sites {} {
             lappend blocked [list [expr {[to_um [$box xMin]] - $halo}] [expr {[to_um [$box yMin]] - $halo}] \
                 [expr {[to_um [$box xMax]] + $halo}] [expr {[to_um [$box yMax]] + $halo}]]
         }
+    }
+    foreach blockage [[block] getBlockages] {
+        set box [$blockage getBBox]
+        set clearance $design(spare_macro_clearance)
+        lappend blocked [list [expr {[to_um [$box xMin]] - $clearance}] [expr {[to_um [$box yMin]] - $clearance}] \
+            [expr {[to_um [$box xMax]] + $clearance}] [expr {[to_um [$box yMax]] + $clearance}]]
     }
     foreach box $design(spare_keep_out) {
         lappend blocked $box
@@ -100,8 +106,7 @@ proc place_spares {} {
         error "spares: no scan enable net on the scan flops"
     }
     lassign $tech(tie_low) tie_master tie_pin
-    set row_height [to_dbu $tech(row_height)]
-    set site_width [to_dbu $tech(site_width)]
+    sites_init 1
     set created {}
     set report [open $flow(reports)/spares.rpt w]
     puts $report "# Spare cells: cluster, unit, centre x y (um), instances"
@@ -140,26 +145,25 @@ proc place_spares {} {
                 lappend cells $inst
             }
         }
-        # A compact block of two rows around the centre; detailed placement
-        # puts each cell on a legal site.
-        set width 0
+        # Place the cluster on free sites in two rows about its centre
+        # The cells are held in place, so that neither the incremental placement
+        # after repair nor legalization moves them off their grid point.
+        set width 0.0
         foreach inst $cells {
-            incr width [[$inst getMaster] getWidth]
+            set width [expr {$width + [to_um [[$inst getMaster] getWidth]]}]
         }
-        set half [expr {$width / 2}]
-        set cx [to_dbu $x]
-        set cy [expr {[to_dbu $y] / $row_height * $row_height}]
-        set px [expr {$cx - $half / 2}]
-        set py $cy
+        set left [expr {$x - $width / 4.0}]
+        set offset 0.0
+        set row 0
         foreach inst $cells {
-            if {$px > $cx + $half / 2} {
-                set px [expr {$cx - $half / 2}]
-                set py [expr {$py + $row_height}]
+            if {$row == 0 && $offset > $width / 2.0} {
+                set offset 0.0
+                set row 1
             }
-            $inst setLocation [expr {$px / $site_width * $site_width}] $py
-            $inst setPlacementStatus PLACED
-            incr px [[$inst getMaster] getWidth]
+            place_free $inst [expr {$left + $offset}] [expr {$y + $row * $tech(row_height)}] $design(spare_reach)
+            set offset [expr {$offset + [to_um [[$inst getMaster] getWidth]]}]
         }
+
         # The supply pins are joined first, since global_connect passes over a
         # dont_touch cell.
         global_connect

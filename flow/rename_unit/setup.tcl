@@ -51,13 +51,17 @@ set design(corners) {ss ff}
 # Spares
 # Clusters of spare cells for metal-only changes (see flow/lib/spares.tcl and
 # the specification's spare cell section): one cluster a grid point, 30 um by
-# 20 um apart, so that a cell lies at most about 27 um (Manhattan) from a
-# cluster. A point under a macro, its halo and the clearance moves to the
-# nearest free point of its grid cell, and the hot spot of S7's detailed
+# 20 um apart, so that a cell lies about 25 um (Manhattan) or less from a
+# cluster. A point under a macro or a macro channel, their halo and the
+# clearance moves to the nearest free point of its grid cell, a grid cell
+# with no free point gets no cluster, and the hot spot of S7's detailed
 # routing in the retire stage is kept clear. Two AOI22 make a register bit
 # with a write enable for each spare flop, whose only output is QN.
 set design(spare_pitch) {30 20}
 set design(spare_macro_clearance) 2.0
+# A cluster's cells take the free sites nearest its centre, up to 3 um above
+# or below it, since the map band's registers are placed in the floorplan.
+set design(spare_reach) 3.0
 set design(spare_keep_out) {{35 15 50 30}}
 set design(spare_clock) clk
 set design(spare_cells) {
