@@ -456,3 +456,38 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-fails
 	@echo "ci: 6 passed, 0 failed"
+
+# Spare-cell ECO
+# A metal-only change on a final database with spare cells: a spare inverter
+# pair goes between the driver of one net and one of its loads, and only the
+# changed nets are rerouted (scripts/spare_eco.tcl). The targets read the
+# final database as it stands and never make it, since the flow's stamps would
+# otherwise rebuild every stage behind it. SPARE_ECO_ODB names another base
+# (its SPEF lies beside it), SPARE_ECO_BUILD the folder of the result.
+SPARE_ECO_ODB ?= $(FLOW_BUILD)/final.odb
+SPARE_ECO_BUILD ?= $(BUILD)/spare_eco
+SPARE_DEV_BUILD ?= $(BUILD)/spare_eco_dev
+SPARE_ECO_SIGNOFF := signoff run signoff/$(DESIGN)_spare_eco.toml -j $(THREADS)
+.PHONY: spare-eco spare-eco-signoff spare-eco-base spare-eco-dev
+
+spare-eco:
+	@mkdir -p $(SPARE_ECO_BUILD)
+	SPARE_ECO_ODB=$(SPARE_ECO_ODB) SPARE_ECO_OUT=$(SPARE_ECO_BUILD) \
+	    $(OPENROAD) -log $(SPARE_ECO_BUILD)/spare_eco.log scripts/spare_eco.tcl
+
+# The trial sign-off of the change (frozen against build/flow/final.odb)
+spare-eco-signoff:
+	$(SPARE_ECO_SIGNOFF) --out $(BUILD)/signoff/$(DESIGN)_spare_eco
+
+# Development base: one cluster of spares put into the final database
+# (tests/cases/spare_eco_base.tcl), then the ECO and the frozen, timing and
+# layout groups of its sign-off on that base
+spare-eco-base: $(SPARE_DEV_BUILD)/base/final.odb
+$(SPARE_DEV_BUILD)/base/final.odb: tests/cases/spare_eco_base.tcl
+	@mkdir -p $(@D)
+	SPARE_BASE_OUT=$(@D) $(OPENROAD) -log $(@D)/spare_eco_base.log tests/cases/spare_eco_base.tcl
+
+spare-eco-dev: $(SPARE_DEV_BUILD)/base/final.odb
+	$(MAKE) --no-print-directory spare-eco SPARE_ECO_ODB=$< SPARE_ECO_BUILD=$(SPARE_DEV_BUILD)/eco
+	$(SPARE_ECO_SIGNOFF) -D base=$(SPARE_DEV_BUILD)/base -D eco=$(SPARE_DEV_BUILD)/eco \
+	    --only frozen,timing,layout --out $(BUILD)/signoff/spare_eco_dev

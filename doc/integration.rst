@@ -258,6 +258,77 @@ are timed only in the flow's constraints (``constraints/rename_unit_flow.sdc``),
 over one 10 ns shift period from a 5 ns budget. Change ``scan_en`` only between
 shift and capture, and time it in your design as a signal of the shift period.
 
+Spare cells
+-----------
+
+The block carries 22 clusters of spare cells for metal-only changes, 352
+cells of 45.5 µm² in all, placed after global placement and fixed on their
+sites (the specification's spare cell section gives the mix and the spacing).
+Every name starts with ``spare_``, then the cluster and the kind, and the
+same names stand in the netlist, the DEF, the GDS and the views. Each cluster
+``cNN`` holds these cells:
+
+==========================  ==========  ==============================================
+Instances                   Cell        Connections
+==========================  ==========  ==============================================
+``spare_cNN_tie``           TIELOx1     Drives net ``spare_cNN_lo``
+``spare_cNN_inv_0`` to 2    INVx2       Input on ``spare_cNN_lo``, output open
+``spare_cNN_buf_0``         BUFx2       Input on ``spare_cNN_lo``, output open
+``spare_cNN_nand2_0``, 1    NAND2x1     Inputs on ``spare_cNN_lo``, output open
+``spare_cNN_nor2_0``, 1     NOR2x1      Inputs on ``spare_cNN_lo``, output open
+``spare_cNN_aoi21_0``       AOI21x1     Inputs on ``spare_cNN_lo``, output open
+``spare_cNN_aoi22_0``, 1    AOI22x1     Inputs on ``spare_cNN_lo``, output open
+``spare_cNN_oai21_0``       OAI21x1     Inputs on ``spare_cNN_lo``, output open
+``spare_cNN_xor2_0``        XOR2x1      Inputs on ``spare_cNN_lo``, output open
+``spare_cNN_sdfh_0``, 1     SDFHx1      D on ``spare_cNN_lo``, CLK on ``clk``, SE on
+                                        the scan enable, SI and QN on a scan chain
+==========================  ==========  ==============================================
+
+All cells are LVT (``_ASAP7_75t_L``). The gates, the tie cells and the tie
+nets are dont_touch, and so must stay in your flow. The spare flops sit on
+scan chains 0 to 6 among the other ``clk`` flops, so they shift with them
+and count in the chain lengths below. An unused spare flop captures 0.
+
+These are the clusters of S9, each two rows of 0.27 µm:
+
+=======  =======================  ==========  ==========  ==============
+Cluster  Region                   x (µm)      y (µm)      Cells
+=======  =======================  ==========  ==========  ==============
+c00      retire stage             14.4–18.3   11.1–11.6   16
+c01      retire stage             44.3–48.2   11.1–11.6   16
+c02      retire stage             74.4–78.3   10.5–11.6   16
+c03      retire stage             104.3–108.2 10.0–10.5   16
+c04      operand read             134.4–138.2 8.9–9.5     16
+c05      operand read             164.4–168.3 8.9–9.5     16
+c06      operand read             194.4–198.2 8.9–9.5     16
+c07      east allocators          224.4–228.3 11.1–11.9   16
+c08      rename stage             14.4–18.3   31.1–31.6   16
+c09      rename stage             44.3–48.2   31.1–31.6   16
+c10      rename stage             74.4–78.3   31.1–31.9   16
+c11      west end of macro row    89.4–93.3   31.1–31.6   16
+c12      operand read             156.3–160.2 31.1–31.6   16
+c13      east allocators          224.4–228.3 31.1–31.6   16
+c14      rename stage             14.4–18.3   51.0–51.6   16
+c15      rename stage             44.3–48.2   51.0–51.6   16
+c16      rename stage             74.4–78.3   51.0–51.8   16
+c17      register map             104.3–108.2 51.0–51.8   16
+c18      register map             134.4–138.2 51.0–51.8   16
+c19      register map             164.4–168.3 51.0–51.8   16
+c20      register map             194.4–198.2 51.0–51.8   16
+c21      register map             224.4–228.3 51.0–51.8   16
+=======  =======================  ==========  ==========  ==============
+
+A change that uses a spare clears the dont_touch of the spare and of its tie
+net, takes the spare's inputs off the tie net, and connects the spare. A
+spare flop has no reset and no clock gate of its own. A register bit with a
+write enable takes the flop, one AOI22 and one inverter (select on one side,
+QN fed back on the other, the AOI22 output on D, and QN then carries the
+bit), and a synchronous reset takes one more gate term ahead of D. The cluster has no tie-high cell, so an input that must sit
+at 1 takes an inverter on the tie net.
+``make spare-report`` lists the clusters of the final database and fails if
+an unused spare has left its tie net, has lost its dont_touch or drives a
+net. Pass the spares that a change has used in ``SPARE_USED``.
+
 Views
 -----
 

@@ -880,9 +880,12 @@ d (µm)    Pair after      Pair after        NAND2x1 after    Endpoints
 
 No grid point is more than 15 + 10 = 25 µm from a cluster, but the core is
 2.8 µm wider than eight pitches and the points in the macro row move or drop
-out, so a logic cell can lie farther from its nearest cluster. The farthest
-cell of the release's placement lies <figure> from one, where the pair adds
-<figure>. At the 10th percentile of S8's setup slack (167 ps, median
+out, so a logic cell can lie farther from its nearest cluster. On S9's
+global route (``make spare-report``) the median cell lies 12.3 µm from its
+nearest cluster, the 99th percentile 24.4 µm, and 395 of 54,455 logic cells
+(0.7%) lie beyond 25 µm. The farthest, a repair buffer in the 5.9 µm gap
+between the macros of banks 0 and 1, lies 33.5 µm from one, where the pair
+adds about 66 to 87 ps by the table. At the 10th percentile of S8's setup slack (167 ps, median
 1,051 ps) every distance in the table is covered. A 20 by 10 µm pitch would
 need about three times the clusters and would still leave out the endpoints
 under 60 ps, mostly map entries. On such a path a spare needs a Vt swap
@@ -899,8 +902,8 @@ stitched on chains 0 to 6 with the other ``clk`` flops. A spare flop that a
 change uses therefore stays testable, and the chains need no restitching.
 
 A spare is named ``spare_cNN_KIND_N``, with NN counted from 00 row by row
-from the south-west and N from 0 (``spare_c03_nand2_1``). The tie cell and
-its net are ``spare_cNN_tie``. The integration guide lists the clusters and
+from the south-west and N from 0 (``spare_c03_nand2_1``). The tie cell is
+``spare_cNN_tie`` and its net ``spare_cNN_lo``. The integration guide lists the clusters and
 their places.
 
 Timing

@@ -35,9 +35,17 @@ set total 0
 set area 0.0
 puts [format "%-7s %5s %18s %18s %8s" cluster cells "x (um)" "y (um)" untied]
 foreach cluster [lsort [dict keys $clusters]] {
-    set tie_net [$block findNet spare_${cluster}_tie]
+    set tie [$block findInst spare_${cluster}_tie]
+    set tie_net NULL
+    if {$tie ne "NULL"} {
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tie_net [$iterm getNet]
+            }
+        }
+    }
     if {$tie_net eq "NULL"} {
-        puts "spare report: FAIL $cluster has no tie net"
+        puts "spare report: FAIL $cluster has no tie cell or tie net"
         incr failures
         continue
     }
@@ -87,6 +95,56 @@ foreach cluster [lsort [dict keys $clusters]] {
     puts [format "%-7s %5d %8.2f to %6.2f %8.2f to %6.2f %8d" $cluster [llength [dict get $clusters $cluster]] $x0 $x1 $y0 $y1 $untied]
 }
 puts [format "spare report: %d clusters of %d cells, %.1f um2" [dict size $clusters] $total $area]
+
+# Measure the distance from each logic cell to the nearest cluster
+set centres {}
+foreach cluster [dict keys $clusters] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst [dict get $clusters $cluster] {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    }
+    set count [llength [dict get $clusters $cluster]]
+    lappend centres [list $cluster [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set distances {}
+set farthest {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]] || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set best 1e9
+    foreach centre $centres {
+        lassign $centre cluster cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $cluster
+        }
+    }
+    lappend distances $best
+    if {$farthest eq "" || $best > [lindex $farthest 0]} {
+        set farthest [list $best [$inst getName] $x $y $nearest]
+    }
+}
+set distances [lsort -real $distances]
+set cells [llength $distances]
+set beyond 0
+foreach distance $distances {
+    if {$distance > 25.0} {
+        incr beyond
+    }
+}
+puts [format "spare report: %d logic cells, distance to the nearest cluster median %.1f um, 99th percentile %.1f um, %d beyond 25 um" \
+    $cells [lindex $distances [expr {$cells / 2}]] [lindex $distances [expr {int($cells * 0.99)}]] $beyond]
+lassign $farthest distance name x y nearest
+puts [format "spare report: farthest %s at %.1f, %.1f um, %.1f um from %s" $name $x $y $distance $nearest]
 if {$failures} {
     puts "spare report: $failures failures"
     exit 1

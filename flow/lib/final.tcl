@@ -7,6 +7,16 @@ source $lib_dir/endpoints.tcl
 stage_begin final
 load_stage eco
 
+# Rename the spare tie nets
+# A net named as its tie cell (spare_cNN_tie) stops Yosys reading the netlist
+# and makes OpenSTA take the net's SPEF nodes for the cell's pins, so each one
+# leaves the final database as spare_cNN_lo.
+foreach net [[block] getNets] {
+    if {[regexp {^spare_(c[0-9]+)_tie$} [$net getName] -> cluster]} {
+        $net rename spare_${cluster}_lo
+    }
+}
+
 # Fill the rows
 # The placer fills a gap only with fillers of the Vt of the cells beside it,
 # so the fillers of the set-up are taken in every Vt of the library.

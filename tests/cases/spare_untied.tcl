@@ -9,7 +9,7 @@ if {$inst eq "NULL"} {
     puts "spare_untied: no spare_c00_nand2_0"
     exit 1
 }
-set net [$block findNet spare_c00_tie]
+set net [[[$block findInst spare_c00_tie] findITerm L] getNet]
 $net setDoNotTouch 0
 $inst setDoNotTouch 0
 foreach iterm [$inst getITerms] {

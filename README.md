@@ -245,6 +245,7 @@ The project needs these tools, as installed on the machine:
 | `make bench`, `make mutants`, `make coverage` | one sign-off group at a time |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make picture` | a picture of a stage's database (`PICTURE_CONGESTION` for the congestion map) |
+| `make spare-eco`, `make spare-eco-signoff` | the metal-only spare-cell ECO on the final database (`scripts/spare_eco.tcl`: a spare inverter pair put between a net's driver and one load, only the changed nets rerouted, results in `build/spare_eco/`), and its trial sign-off (`signoff/rename_unit_spare_eco.toml`); `make spare-eco-dev` runs both on a development base with one cluster of spares (`tests/cases/spare_eco_base.tcl`) |
 
 `scripts/eco_trial.tcl` (a reroute trial on a routed database),
 `scripts/route_markers.py` (a summary of the router's markers) and
