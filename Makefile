@@ -431,7 +431,12 @@ checks-fail: $(FLOW_BUILD)/routed.odb
 # when another fails, and a failure counts only where signoff/pending lists it
 # under the check's name.
 OWN_CHECKS := ir scan-shift xcheck check-vt check-outline check-margins check-parasitics
-signoff: final views
+# Start of the ECO stage's frozen comparison, with the spare tie nets named as
+# in the final database
+$(FLOW_BUILD)/routed_named.odb: $(FLOW_BUILD)/routed.odb scripts/rename_spare_nets.tcl
+	RENAME_IN=$< RENAME_OUT=$@ $(OPENROAD) -log $(FLOW_BUILD)/logs/rename_spare_nets.log scripts/rename_spare_nets.tcl
+
+signoff: final views $(FLOW_BUILD)/routed_named.odb
 	@mkdir -p $(BUILD)/signoff
 	@$(SIGNOFF) $(if $(RECORD),--record) --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & run=$$!; \
 	failed=""; for check in $(OWN_CHECKS); do \

@@ -13,7 +13,10 @@ gds = "build/flow/final.gds"
 # The final database is compared with the routed database that the ECO stage
 # starts from: the stage adds hold buffers and swaps cells to another Vt, and
 # it moves no cell that routing placed, changes no pin and no clock tree cell.
+# The start is the routed database with its spare tie nets renamed as the
+# final stage renames them (scripts/rename_spare_nets.tcl), since a tie net
+# named as its tie cell cannot be read as a netlist.
 [frozen]
-start = "build/flow/routed.odb"
+start = "build/flow/routed_named.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the ECO stage after detailed routing repairs by buffers and Vt swaps only"
