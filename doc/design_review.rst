@@ -263,3 +263,143 @@ concrete cases through it.
      - Equal at every tag count; bench, mutants and coverage as before.
        P16: no global route overflow, allocation -4.0 ps and map read
        +449.8 ps at SS after repair (P15: 9 overflows, -6.0 and +461.3 ps)
+
+Spare cells and the spread repair
+---------------------------------
+
+The spare cell plan and the repair stage's incremental placement of its new
+cells (release 1.3) were reviewed by one reviewer who read only the
+requirements, the specification and the plan of the change, and worked
+cases at the limits of the timing, area, scan, clock tree and power grid
+budgets. Cases L13 and L14 found no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - L1
+     - The incremental placement after repair moves every cell that is not
+       fixed, the spares too, so the grid, the keep-out and the spacing are
+       lost.
+     - Serious
+     - Spare cells are placed on legal sites near their grid points and
+       fixed before repair.
+     - ``make spare-report`` on S9's final database; trial H2 without the fix
+     - H2 moved a cluster 15 µm and spread one over 30 µm. S9: every cluster
+       within 3.9 by 0.8 µm of its grid point
+   * - L2
+     - The fences are released before repair, so the re-spread runs without
+       regions and units or the floorplan's held cells (macro tie cells,
+       reset capture and port registers) can drift.
+     - Serious
+     - The held cells are fixed by the floorplan, so the pass leaves them.
+       Unit drift is judged by timing.
+     - S9 timing at each stage and at sign-off
+     - Setup passes (+3.9 ps at sign-off). Unit boxes were not measured,
+       and S9's clock slew miss comes from flops that drifted into a gap
+       between macros
+   * - L3
+     - The fix is shown only at placement, and the one-hour routing target
+       untested.
+     - Serious
+     - Take the change through detailed routing in the release run.
+     - S9 detailed routing
+     - 22 rounds, 4,612 s at 14 threads (S7: 28 rounds, 10,946 s); no
+       window holds the tail. The hour is missed
+   * - L4
+     - After the re-spread only setup is repaired, so slew and capacitance
+       are unchecked until the tree.
+     - Minor
+     - None needed: detailed placement repairs slew, capacitance and fanout
+       after legalization, as before.
+     - Sign-off ``electrical`` on S9
+     - Passes
+   * - L5
+     - A spare on a path with under about 60 ps of slack needs a Vt swap,
+       which changes the implant layers, so that change cannot be
+       metal-only.
+     - Serious
+     - The specification states the limit. SLVT spares were not added.
+     - Specification, spare cell section
+     - Open: no spare serves such a path in metal alone
+   * - L6
+     - Grid points fall into the macro channels, which carry about 210
+       signals and the macro clock buffers.
+     - Minor
+     - Macro channels count as blocked, with the halo and a 2 µm clearance.
+     - ``make spare-report``
+     - S9: no cluster in a channel, 22 clusters
+   * - L7
+     - A cluster adds about 8 points of local cell area, and the keep-out
+       follows only the old hot spot.
+     - Minor
+     - Measure the windows around the clusters.
+     - ``make cell-density`` with the cluster boxes, S9 global route
+     - 47.7% to 78.0%, against the block's worst 97.9%
+   * - L8
+     - CI stops at global placement and never checks the spares or their
+       chains.
+     - Minor
+     - The spares are made in the global placement stage, so CI's floorplan
+       check traces their chains. The spare report needs the final database
+       and runs outside CI.
+     - ``make ci`` (floorplan check: every scan flop on a chain)
+     - The floorplan check passes on H2's placement
+   * - L9
+     - Scan: the spare flops lengthen chains 0 to 6, and each hop inverts.
+     - None
+     - The shift simulation takes length and polarity from the netlist.
+     - ``make scan-shift`` on S9
+     - Passes: chains of 687 and 688 flops on ``clk``, 66 on ``aclk``
+   * - L10
+     - A used spare flop has no reset and no clock gate, and the cluster has
+       no tie-high.
+     - Minor
+     - The integration guide gives the recipe for a bit with an enable, a
+       reset and an input at 1.
+     - Integration guide, spare cells
+     - Written; not simulated on a change
+   * - L11
+     - The 44 spare registers are not in the RTL, and an equivalence check
+       may report them unmatched. Their faults cannot be tested.
+     - Minor
+     - None needed if sign-off accepts them.
+     - Sign-off ``equiv`` and ``rtl`` on S9
+     - Both pass. The spares' untestable faults are not counted
+   * - L12
+     - The spare flops are not dont_touch, so repair or the ECO stage can
+       resize them or swap their Vt. Each tie cell drives 30 pins.
+     - Minor
+     - None: the flops are fixed, and a Vt swap keeps them usable.
+     - ``make spare-report``; sign-off ``electrical``
+     - Report and check pass on S9
+   * - L13
+     - Clock tree: 44 more sinks on ``clk``, no lone leaf, port skew
+       unchanged.
+     - None
+     -
+     - Sign-off ``clocks`` on S9
+     - Fails on another cause: one leaf stretched across bank 1 by the
+       spread repair (10 pins at 133.5 ps at TT). Port skew 57.3 ps passes
+   * - L14
+     - Power grid and leakage: the spares sit on the rows' rails and add
+       well under 1% of the drop.
+     - None
+     -
+     - Sign-off ``ir`` on S9
+     - Passes: 1.54% and 1.34%
+   * - L15
+     - The metal-only change may reroute on M1 or move neighbours' wires,
+       and it is not said what ``base_layers`` keeps.
+     - Minor
+     - A trial change on the release's final database, judged with
+       ``base_layers`` and ``logic`` frozen.
+     - ``make spare-eco`` and the trial sign-off on S9 (trial M1)
+     - Four nets rerouted, no cell changed; ``frozen`` with ``base_layers``
+       passes. DRC and LVS of the change not run

@@ -94,6 +94,17 @@ S8    whole sign-off, PASS        signoff   +17.7       n/a        +19.7 / +7.9 
 H1    repair spread (trial)       placed    -22.8       -34.6      -9.3 / -9.1                  n/a       n/a      7,060
 H1    clock tree                  cts       +15.8       0.0        +18.4 / +10.0                n/a       n/a      7,362
 H1    global route, repaired      grt       +25.2       0.0        +18.6 / +6.0                 0         n/a      7,475
+H3    padding in dense windows    placed    -26.8       -123.4     -8.6 / -8.9                  n/a       n/a      7,103
+H2    spares, repair spread       placed    -7.6        -72.9      -8.4 / -8.9                  n/a       n/a      7,113
+H2    clock tree                  cts       +21.9       0.0        +20.0 / +9.8                 n/a       n/a      7,408
+H2    global route, repaired      grt       +24.3       0.0        +22.9 / +8.6                 0         n/a      7,501
+S9    release 1.3 candidate       placed    -31.7       -229.6     -8.8 / -9.0                  n/a       n/a      7,110
+S9    clock tree                  cts       +16.7       0.0        +18.0 / +9.9                 n/a       n/a      7,414
+S9    global route, repaired      grt       +24.7       0.0        +23.5 / +8.7                 0         n/a      7,499
+S9    detailed route, 22 rounds   drt       n/a         n/a        n/a                          n/a       0        7,499
+S9    ECO, 323 hold buffers       eco       +3.9        0.0        +22.1 / +10.0                n/a       0        7,522
+S9    whole sign-off, FAIL        signoff   +3.9        n/a        +22.1 / +10.0                n/a       0        7,522
+M1    spare inverter pair (trial) eco       +3.9        n/a        n/a / +10.0                  n/a       0        7,522
 ====  ==========================  ========  ==========  =========  ===========================  ========  =======  ==========
 
 Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,
@@ -105,7 +116,8 @@ Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,
 ``p16-global-route.rst`` (P14 to P17), ``p17-eco.rst``,
 ``s4-full-pass.rst``, ``s5-full-pass.rst`` (also the Vt swap test on S4)
 ``s6-repeat.rst`` (also the slew Vt swap test), ``s7-full-pass.rst``,
-``e1-eco-trials.rst`` (E1 to E6) and ``s8-release.rst`` (also H1). E3 and E5
+``e1-eco-trials.rst`` (E1 to E6), ``s8-release.rst`` (also H1),
+``h2-hot-spot.rst`` (H2 and H3), ``s9-release.rst`` and ``m1-spare-eco.rst``. E3 and E5
 were stopped with violations left (their DRC column); E1 to E4 ran on S7's
 routed database without the stage's Vt swaps, so their setup is that of S7
 before them. ``signoff.csv`` holds the figures that the sign-off command

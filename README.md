@@ -8,46 +8,37 @@ registers of four retiring micro-ops. It is built on ASAP7 at 800 MHz as a 4:1
 strip with eight fakeregfile_64x64 macros, two for each of the four register
 banks, and the map in flops.
 
-![Cells by unit on the final database, run S8](runs/s8-final.png)
+![Cells by unit on the final database, run S9](runs/s9-final.png)
 
 Colours: register map blue, rename stage and tag free list green, retire
 stage (commit map) purple, the four bank allocators orange, operand read
 cyan, AXI4-Lite registers, event counters and reset control yellow, the
 register file macros red, and every other cell grey (port, repair and hold
-buffers, the clock tree, taps and fill). S8's 59 hold buffers took the
-place of fill and do not show at this scale, so S7's picture is the same.
+buffers, the clock tree, the 22 spare clusters, taps and fill).
 
-The block is **signed off** with its own hold margin: on run S8 the sign-off
-command gives `SIGNOFF PASS` (29 checks pass, five not applicable), with
-hold at FF of +7.9 ps judged against the configuration's goal of at least 6 ps,
-and the release bars (`signoff run --release`) give `SIGNOFF PASS` as well
-(30 checks pass, `record` among them, and four not applicable). Release 1.2 is commit 1742439 (tag `v1.2`), and its
-figures come from run S8 (record `runs/s8-release.rst`): `make signoff
-THREADS=8 ROUTE_THREADS=14 RECORD=1` in a fresh clone with the locked limits
-beside it, then `signoff run signoff/rename_unit.toml --release` on the same
-build. One of the project's own checks misses its target and stands in
-`signoff/pending`: the parasitic correlation of long nets (66.2% within 15%,
-against 90%).
+Release 1.2 (commit 1742439, tag `v1.2`, run S8, record
+`runs/s8-release.rst`) is the block's signed-off release: `SIGNOFF PASS`
+from `make signoff` and from the release bars, with hold at FF of +7.9 ps
+against the configuration's goal of 6 ps.
 
-The ECO stage now adds cells after routing and reroutes them to no router
-violation (commit 1742439). On S7's routed database, which S8 shares, it
-swaps Vt for setup (15 cells), slew (1) and hold (44 cells slower), then adds
-59 hold buffers in two rounds, each rerouted clean in four router rounds;
-the flow's hold at FF goes from +2.4 to +10.1 ps and setup at SS from -10.2
-to +17.7 ps. Trials E1 to E6 (`runs/e1-eco-trials.rst`) show where the
-reroute's time goes and why the stage is built this way.
+Release 1.3 is **not signed off**. It adds 22 clusters of spare cells for
+metal-only changes and spreads the repair stage's new cells by an
+incremental placement, which took detailed routing from 28 rounds and
+10,946 s (S7) to 22 rounds and 4,612 s at 14 threads. Its run S9 (record
+`runs/s9-release.rst`, commit 1ad67d3, every stage built from an empty
+`build/`) gives `SIGNOFF FAIL` on one check: 10 of 4,881 clock pins exceed
+the 60 ps slew limit at TT (133.5 ps at worst), on one clock leaf that the
+incremental placement stretched across bank 1's macros. It is listed in
+`signoff/pending` with its cause. Every other check passes (28 of 29 judged),
+the hold goal among them (+10.0 ps at FF). The release bars were not run,
+since they would fail on the same check, and no `v1.3` tag was made.
+Releases 1.0 (1a0a4bd, `v1.0`), 1.1 (6d152f7, `v1.1`) and 1.2 stay buildable
+from their commits.
 
-Release 1.1 (commit 6d152f7, tag `v1.1`, run S7) signed off with hold at FF
-of +0.4 ps. Release 1.0 (commit 1a0a4bd, tag `v1.0`, run S5) went out
-`SIGNOFF OPEN`, with 12 pins up to 10.4 ps over the 320 ps slew limit at SS.
-
-Two changes before S5 made the timing close (commits 49cdf8c and bbe3516).
-The repair before routing works to margins: nets are split at 32 loads, slew
-and capacitance are repaired 20% inside their limits, and setup 20 ps beyond
-zero after the clock tree and 25 ps at global route. The ECO stage swaps
-cells on the paths that still fail setup to a faster Vt, which changes no
-wire: on S7, as on S5 and S8, it swapped 15 cells and took setup from
--10.2 ps to +19.7 ps.
+The metal-only trial M1 (`runs/m1-spare-eco.rst`) put one spare inverter pair
+into a net of S9's final database and rerouted only the four changed nets,
+to no router violation; its trial sign-off keeps `base_layers` and `logic`
+frozen against the final database.
 
 ## RTL freeze
 
@@ -96,53 +87,49 @@ the die area to it.
 
 ## Targets against results
 
-Figures come from run S8 (record `runs/s8-release.rst`): `make signoff
-THREADS=8 ROUTE_THREADS=14 RECORD=1` at commit 1742439 in a fresh clone with
-the locked limits beside it, whose `build/` copy of S7's stages let make
-keep every stage up to detailed routing (their input stamps equal S7's) and
-run the ECO stage, the final stage, the views, the sign-off command and the
-own checks anew; the release bars then ran on the same build. Figures of the
-stages up to global routing are therefore S7's, which repeat S5's to the
-last digit at these thread counts (S6 repeated them to global routing). `.ci/run` (`make ci`)
-passed on a clean checkout of commit 1742439 with an empty `HOME` (`ci: 6
-passed, 0 failed`, 26 min);
-later commits change only documents, records and the trial scripts'
-headers. There is one level, so the sign-off command's flat timing is the
-sign-off timing. The macro has a typical-only Liberty view, so every timing
-figure that includes a macro path is an estimate.
+Figures come from run S9 (record `runs/s9-release.rst`): `make signoff
+THREADS=8 ROUTE_THREADS=14 RECORD=1` in a fresh clone with an empty `build/`
+and the locked limits beside it, from synthesis to the ECO stage at commit
+3790b24, then the final stage, the views, the sign-off command and the own
+checks at commit 1ad67d3 on the same build (the commits between them change
+only the final stage's net names and the frozen check's start, so make kept
+the earlier databases). S9 is not signed off. `runs/signoff.csv` still holds
+S8's figures, since S9's sign-off failed. There is one level, so the sign-off
+command's flat timing is the sign-off timing. The macro has a typical-only
+Liberty view, so every timing figure that includes a macro path is an
+estimate.
 
-| Target | Specification | Result | Run |
+| Target | Specification | S9 (release 1.3 candidate) | S8 (release 1.2) |
 |---|---|---|---|
-| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | +17.7 ps (estimate); -10.2 ps extracted before the ECO's 15 setup Vt swaps, +25.2 ps at global route | S8 |
-| Hold at SS and FF | met | +7.9 ps at FF in both modes (input port `wb_tag[3]`), +19.7 ps at SS; the goal of at least 6 ps at FF passes | S8 |
-| Sustained rename rate | 3.2 G renames/s | 3.2 | S8 (sign-off `bench`, `+test=workload`) |
-| Operand reads per cycle | 8 | 8.0 | S8 |
-| Allocations per cycle | 4 | 4.0 | S8 |
-| Placed cells | about 50,000 | 51,490 after placement, 54,242 after the clock tree, 54,679 at global route, 54,738 after the ECO (without taps and fill); 45,964 synthesized | S7's stages, S8 |
-| Outline | 4:1 at 52% starting utilization, die at most 15,441 um2 | core 242.838 x 60.750 um, die 15,440 um2; 63.5% at the end | S8 (`check-outline`, goal `die_area_um2`) |
-| Port register skew | at most 62.5 ps | 37.7 ps (0 of 1,592 port registers over) | S8 |
-| Clock slew at TT | at most 60 ps | 48.6 ps | S8 |
-| Slew, capacitance | Liberty limits | met; worst slew 309.2 ps at SS (limit 320), worst capacitance 16.3 fF (limit 23.0) | S8 |
-| Vt mix | SLVT at most 32% of cells | 0.6% | S8 (`check-vt`) |
-| Static IR drop | within 3% per rail | sign-off 1.51% (VSS 1.34%); 2.17% before routing | S8 |
-| Power at TT | reported | 78.1 mW on the workload (estimate: typical-only macro view) | S8 |
-| Routing | signals on M1 to M7, clean | no overflow; no router violation after 28 rounds (10,946 s at 14 threads, S7) and after each ECO reroute (four router rounds each); sign-off routing passes | S7, S8 |
-| ECO | changes only what an ECO may | `frozen` passes against the routed database: 59 cells added, 60 resized (Vt), none moved or removed, 134 nets rerouted | S8 |
-| DRC and LVS | no class beyond a stock block's | pass, no violation outside the stock classes; LVS no short and no open | S8 |
-| Scan | eight chains shift intact | pass on the final netlist | S8 (`scan-shift`) |
-| Parasitic correlation | per layer class within 10%, 90% of nets over 20 um within 15% | classes +4.6%, -4.9%, -1.2% (fitted on P17); long nets 66.2%, fails | S8 on S7's route (`check-parasitics`) |
-| Stage margins | endpoints that met 90 ps at placement and 60 ps after the tree meet at sign-off | all 15,522 meet | S8 (`check-margins`) |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95.0% (19 of 20) | S8 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | S8 |
-| Whole sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`: 29 checks pass, five are not applicable (`record` among them, since the run wrote `runs/signoff.csv`) | S8 |
-| Release bars | `signoff run --release` | `SIGNOFF PASS`: 30 checks pass (`record` among them, against the figures that the sign-off wrote), four not applicable | S8 |
+| Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | +3.9 ps (estimate) | +17.7 ps |
+| Hold at SS and FF | met, goal at least 6 ps at FF | +10.0 ps at FF, +22.1 ps at SS; goal passes | +7.9 ps at FF |
+| Sustained rename rate | 3.2 G renames/s | 3.2 | 3.2 |
+| Operand reads, allocations per cycle | 8 and 4 | 8.0 and 4.0 | 8.0 and 4.0 |
+| Placed cells | about 50,000 | 51,927 after placement, 54,567 after the clock tree, 55,388 at global route, 55,711 after the ECO (352 spares among them) | 51,490, 54,242, 54,679, 54,738 |
+| Outline | die at most 15,441 um2 | 15,440 um2; 64.3% at the end | 15,440 um2; 63.5% |
+| Port register skew | at most 62.5 ps | 57.3 ps | 37.7 ps |
+| Clock slew at TT | at most 60 ps | **133.5 ps, fails** (10 pins of one leaf) | 48.6 ps |
+| Slew, capacitance | Liberty limits | met; 299.2 ps (limit 320), 19.0 fF (limit 23.0) | met |
+| Vt mix | SLVT at most 32% | 1.2% | 0.6% |
+| Static IR drop | within 3% per rail | 1.54% (VSS 1.34%) | 1.51% |
+| Power at TT | reported | 78.6 mW on the workload (estimate) | 78.1 mW |
+| Detailed routing | clean, under an hour at 14 threads | clean after 22 rounds, 4,612 s (1 h 17 min): the hour is missed | 28 rounds, 10,946 s (S7) |
+| ECO | changes only what an ECO may | `frozen` passes: 323 cells added, 175 Vt swaps, none moved, 795 nets rerouted | passes |
+| Spare cells | clusters in every unit's region | 22 clusters of 16 cells, 352 cells, 45.5 um2; median cell 12.3 um from a cluster, farthest 33.5 um | none |
+| Metal-only change | base layers unchanged | trial M1: no cell changed, 4 nets rerouted, router 5, 0 | not run |
+| DRC and LVS | no class beyond a stock block's | pass | pass |
+| Scan | eight chains shift intact | pass, chains of 687 and 688 flops and 66 | pass |
+| Parasitic correlation | 90% of nets over 20 um within 15% | 66.3%, fails (in `signoff/pending`) | 66.2% |
+| Stage margins | endpoints that met the margins meet at sign-off | all 15,458 meet | all 15,522 |
+| Mutants, coverage | 85% and 70%; 90% | 96.7%, 95.0%; 99.7% lines, 98.5% branches | same |
+| Whole sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 28 pass, `clocks` fails, five not applicable | `SIGNOFF PASS` |
 
-Stage times in seconds: floorplan 78, global placement 329, repair 137,
-detailed placement 145, clock tree 531, global route 386 and detailed route
-10,946 (S7's, kept in S8); ECO 3,275 and final 298 (S8); synthesis is not
-timed by the flow. In S8 the ECO, final, views, sign-off command and own
-checks took from 04:37 to 06:06 UTC, and the release bars from 06:06 to
-06:26 UTC.
+Stage times of S9 in seconds: synthesis 147 (file times), floorplan 84,
+global placement 352, repair 196, detailed placement 122, clock tree 518,
+global route 508, detailed route 4,835, ECO 3,050 and final 239. The make
+run took from 13:31 to 16:25 UTC to the end of the first final stage; the
+sign-off command and own checks of the second pass took from 16:49 to
+17:15 UTC.
 
 ## Status
 
@@ -160,8 +147,8 @@ Closed:
 - The project's own Tcl flow from synthesis to GDS and the hand-off views,
   with a database saved after each stage. Synthesis sorts the design, so that
   one commit gives one netlist (commit 505df6b, after S4; S4's synthesis predates it).
-- Sign-off: `SIGNOFF PASS` on S8 (make signoff at commit 1742439), with
-  the hold goal of 6 ps at FF judged by the sign-off command.
+- Sign-off of release 1.2: `SIGNOFF PASS` on S8 (make signoff at commit
+  1742439), with the hold goal of 6 ps at FF judged by the sign-off command.
 - Timing: setup and hold pass at sign-off on S8, and every endpoint that
   met its placement and clock tree margins meets at sign-off.
 - The ECO stage adds cells after routing: Vt swaps for setup, slew and hold
@@ -180,27 +167,49 @@ Closed:
   and `make checks-fail-all` repeats that.
 - The causes of S3's congestion, found and removed in trials P14 to P17
   (`runs/p16-global-route.rst`).
+- The detailed routing hot spot of the retire stage, found at its cause and
+  removed (`runs/h2-hot-spot.rst`): 48 committed map select gates, each of
+  14 to 17 loads, sat side by side, and repair packed 55 buffers beside them.
+  The repair stage now places its new cells again by an incremental
+  placement. In S9 the old window held 62.6% of its area at global route
+  (S7: 84.2%), and rounds 10 to 21 took 11 minutes (S7's rounds 10 to 27,
+  2 hours).
+- Spare cells: 22 clusters of 16 cells on a 30 by 20 um grid, fixed on their
+  sites, with their spacing derived in the specification and their list in
+  the integration guide (`make spare-report`). A metal-only change that uses
+  two of them reroutes to no violation with the base layers unchanged
+  (trial M1).
 
 Open:
-- S7's detailed route, which S8 keeps, took 28 rounds and 10,946 s at 14
-  threads (S5: 10,630 s), against S4's 22 and 4,613 s, and the ECO's
-  reroutes slow down in the same windows. From the eleventh round on each
-  round took 7 to 23 minutes on one hot spot of commit map nets at x = 40 to
-  45 um, y = 20 to 25 um, where 61 of the 163 cells are repair buffers at
-  84% local cell area (`runs/s5-full-pass.rst`). The hot spot is made in the
-  repair stage: the window holds 97 cells at 52% of its area after global
-  placement and 152 at 79% after repair, which adds 55 buffers there without
-  spreading the cells around them (`runs/s8-release.rst`). Trial H1, which places repair's
-  buffers again by an incremental global placement, is recorded there; it
-  was not taken through detailed routing, and the aim of detailed routing
-  under an hour is not met.
+- Release 1.3 is not signed off. S9 fails the clock slew limit at TT on one
+  leaf (10 pins, 133.5 ps against 60 ps): the incremental placement after
+  repair runs with the fences released and moved four operand read flops and
+  one retire flop into the 5.9 um gap between the macros of banks 0 and 1,
+  and the tree hung them on a leaf whose buffer stands 30 um east across
+  bank 1. Port register skew also rose to 57.3 ps (limit 62.5). The fix, not
+  yet made, is to keep the gaps between macros closed during that placement
+  (blockages, or the fences restored for it), and to rebuild.
+- Detailed routing under an hour at 14 threads is missed: S9 took 4,612 s.
+  Its first four rounds alone take 42.5 minutes (S7: 41.5), since the first
+  route leaves about 50,000 markers over the whole block, mostly end-of-line
+  rules on M2 to M4. One change (H2) was taken through detailed routing;
+  lowering the first route's markers was not tried.
+- S9's setup margin is +3.9 ps (S8: +17.7 ps). Extraction read hold on the
+  input port paths 32 ps below the global route's estimate, and the ECO's 321
+  hold buffers took the margin.
+- A spare cannot serve a path with under about 60 ps of slack in metal
+  alone, since it would need a Vt swap beside it (review case L5).
+- The spare tie nets are created under their tie cells' names and renamed in
+  the final stage, and the frozen check starts from a renamed copy of the
+  routed database. The name should be given at creation, which needs a
+  rebuild from global placement.
 - S4's ECO stall (3,995 violations from the fifth router round on) did not
   repeat on S7's route with the same kind of round (trial E4: no violation
   after 12 router rounds), so its cause stays unproved; a second router call
   in one session and guides renewed under old wires were ruled out as
   causes here (`runs/e1-eco-trials.rst`).
-- Long nets miss the correlation target (66.2% within 15% on S7, against
-  90%). No set of unit values can reach it, since the global route's lengths
+- Long nets miss the correlation target (66.2% within 15% on S7 and 66.3%
+  on S9, against 90%). No set of unit values can reach it, since the global route's lengths
   and the extracted capacitance per um each spread by about 15%
   (`runs/p17-eco.rst`).
 - Hold repair still makes more than half of the added cells. The largest
@@ -217,8 +226,7 @@ Open:
   of a recovery without requiring it, and no target counts it.
 
 Every miss of a sign-off or own check stands in `signoff/pending` with its
-figure. Detailed routing under an hour is an aim of the flow, not a check,
-and one trial (H1) is all that has been tried against it.
+figure. Detailed routing under an hour is an aim of the flow, not a check.
 
 ## Tools
 
@@ -239,7 +247,8 @@ The project needs these tools, as installed on the machine:
 | `make eco` | extraction of the routed database; Vt swaps on the paths that fail setup, on the drivers of nets over the slew limit and, slower, on the paths under the hold margin; then up to two rounds of repair with new cells (hold buffers, and only where a figure fails, slew and setup repair) with the block's own edits, each legalized among locked cells and rerouted to no violation; Vt swaps again on what still fails |
 | `make check-parasitics`, `make fit-rc` | the correlation check on the routed database, and the unit RC fit from its net table (`FIT_RUN` names the run in the generated file) |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode) in `build/flow/views/`, each read back by its consumer |
-| `make cut-crossings`, `make cell-growth` | nets across cuts of the global route by layer and bus, and cells added by stage, type and unit |
+| `make cut-crossings`, `make cell-growth`, `make cell-density` | nets across cuts of the global route by layer and bus, cells added by stage, type and unit, and local cell area in 5 um windows by stage |
+| `make spare-report` | the spare clusters of the final database, checked as placed, tied and dont_touch, and the distance of each cell to its nearest cluster |
 | `make equiv-map` | proves the sliced map equal to the frozen map of commit 7443591 |
 | `make checks-fail-all` | shows that each own check rejects its bad inputs |
 | `make bench`, `make mutants`, `make coverage` | one sign-off group at a time |
