@@ -101,9 +101,26 @@ Items of note:
    ir                    VDD 1.51%, VSS 1.34% (3%)
 
 The frozen check counts 134 rerouted nets where the stage took the wires off
-118; the detailed router may move the wires of other nets as it repairs,
-which would account for the other 16. The 60 resized
-cells are the Vt swaps (15 setup, 1 slew, 44 hold).
+118. The 60 resized cells are the Vt swaps (15 setup, 1 slew, 44 hold).
+
+The other 16 nets were named afterwards by comparing each net's wires and
+vias in the DEF of ``routed.odb``, ``eco.odb`` and ``final.odb``: 134 nets
+differ between the routed and the ECO database and none between the ECO and
+the final one, so all of them changed in the ECO stage. The 118 are the 59
+new buffers' output nets and the 59 nets that the buffers split. The other
+16 keep their names and pins and differ only in wires and vias, all within
+1 µm of an ECO net's new wiring (14 within 3 µm of a new buffer), so the
+router moved them as neighbours while it cleared its violations. Twelve are
+named with an ECO net in a violation of the reroute's round reports:
+``alloc_data[64]``, ``alloc_index[4]``, ``clknet_leaf_82_clk_regs`` (a clock
+leaf of 13 flops, partly moved from M2 and M3 to M4), ``_145_`` of
+allocators 1 and 2, ``_80_`` of allocator 3, bank 0 copy 0's
+``read_data[30]``, ``net13096``, ``net16661``, operand 6's ``operand[20]``,
+``u_reset_control._13_`` and ``wb_data[57]``. Four lie beside such nets with
+no report line of their own (``net12850``, ``net12980``, ``net13998`` and
+``net14917``), since the router writes no report of a round's first pass.
+The Vt swaps changed no wire: the swapped masters' pin and blockage shapes
+are equal, and the 109 nets on those cells kept their wires.
 
 The project's own checks all passed but the correlation, which
 ``signoff/pending`` lists (5,603 of 8,464 long nets within 15%, 66.2%):
