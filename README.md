@@ -94,8 +94,10 @@ and the locked limits beside it, from synthesis to the ECO stage at commit
 checks at commit 1ad67d3 on the same build (the commits between them change
 only the final stage's net names and the frozen check's start, so make kept
 the earlier databases). S9 is not signed off. `runs/signoff.csv` still holds
-S8's figures, since S9's sign-off failed. There is one level, so the sign-off
-command's flat timing is the sign-off timing. The macro has a typical-only
+S8's figures, since S9's sign-off failed. `.ci/run` (`make ci`) passed on a clean
+checkout of commit 3ef2a3b with an empty `HOME` (`ci: 6 passed, 0 failed`,
+21 min); the later commits change only documents and records. There is one
+level, so the sign-off command's flat timing is the sign-off timing. The macro has a typical-only
 Liberty view, so every timing figure that includes a macro path is an
 estimate.
 
