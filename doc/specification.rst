@@ -732,6 +732,16 @@ slew at TT and a BUFx12f with 27 ps. A BUFx4 reaches 60 ps at about 29 fF, and
 a cluster of the full width therefore needs one of the larger buffers. Forty
 flops would take the leaf to about 58 fF and a BUFx8 past 60 ps.
 
+The tree builder's clusters can still straddle a macro. In S9 one leaf buffer
+east of bank 1 drove four flops 30 µm to the west across both of the bank's
+macros, and the routed detour took the leaf to 133 ps at TT, though the
+placement estimate saw no miss. After the tree is built, each flop farther
+than 20 µm from its leaf buffer therefore moves to the leaf of the same clock
+net whose buffer is nearest to it, where that buffer is at least 10 µm nearer
+and drives fewer than 24 sinks. On S9's placement this moved 33 flops and left
+no register flop farther than 24 µm from its leaf; the spare flops, fixed on
+their grid, stay where no nearer leaf has room.
+
 The tree runs through the units' clock gates. Gated leaves arrive later than
 the others, and those of the allocators' port registers arrive up to 22 ps
 after the mean arrival at FF (P16), from which the input budgets count. Hold

@@ -291,3 +291,85 @@ proc balance_clock {name reference cell max_buffers} {
     puts [format "clock: %s delayed by %d buffers %s, leaves at %.1f ps against %.1f ps of %s at SS" \
         $name $count $cell $mean $target $reference]
 }
+
+# Hang far flip-flops on a nearer leaf of the same tree
+# The tree builder's clusters can straddle a macro: in S9 one leaf buffer at
+# x = 151 um drove four flops 30 um west, beyond the macros of bank 1, and its
+# slew reached 133 ps at TT against the 60 ps that sign-off allows. A flop
+# farther than the reach from its leaf buffer moves to the leaf of the same
+# clock net whose buffer is nearest to it, where that buffer is nearer by at
+# least the gain and drives fewer than the most sinks. Clock gates, macro
+# clock buffers and other tree cells stay where the builder put them.
+proc rehang_far_sinks {reach_um gain_um max_sinks} {
+    set leaves {}
+    foreach net [[block] getNets] {
+        if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            error "clock: leaf [$net getName] has no driver"
+        }
+        lassign [$driver getAvgXY] ok x y
+        if {!$ok} {
+            error "clock: leaf driver of [$net getName] has no place"
+        }
+        lappend leaves [list $net $root $x $y]
+        dict set sinks [$net getName] [expr {[llength [$net getITerms]] - 1}]
+    }
+    if {![llength $leaves]} {
+        error "clock: the tree has no leaf nets"
+    }
+    set far {}
+    foreach leaf $leaves {
+        lassign $leaf net root x y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![[$iterm getInst] isCore]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match *DF* $master] || [[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok sx sy
+            set distance [to_um [expr {abs($sx - $x) + abs($sy - $y)}]]
+            if {$distance > $reach_um} {
+                lappend far [list $distance $iterm $net $root $sx $sy]
+            }
+        }
+    }
+    set moved 0
+    foreach entry [lsort -real -decreasing -index 0 $far] {
+        lassign $entry distance iterm net root sx sy
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf other other_root x y
+            if {$other_root ne $root || $other eq $net || [dict get $sinks [$other getName]] >= $max_sinks} {
+                continue
+            }
+            set d [to_um [expr {abs($sx - $x) + abs($sy - $y)}]]
+            if {$d <= $distance - $gain_um && ($best eq "" || $d < [lindex $best 1])} {
+                set best [list $other $d]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "clock: %s stays %.1f um from its leaf %s" [[$iterm getInst] getName] $distance [$net getName]]
+            continue
+        }
+        lassign $best other d
+        $iterm disconnect
+        $iterm connect $other
+        dict incr sinks [$net getName] -1
+        dict incr sinks [$other getName]
+        incr moved
+        puts [format "clock: %s moved from %s (%.1f um) to %s (%.1f um)" \
+            [[$iterm getInst] getName] [$net getName] $distance [$other getName] $d]
+    }
+    puts "clock: $moved far flip-flops hung on nearer leaves"
+    return $moved
+}

@@ -9,6 +9,12 @@ set clock(wire_layer) M5
 # Small clusters keep the leaf slew under the 60 ps that sign-off allows at TT.
 set clock(cluster_size) 20
 set clock(cluster_diameter) 25
+# Flops that end up farther than the reach from their leaf buffer, where the
+# builder's cluster straddles a macro, move to a leaf buffer nearer by the
+# gain, up to a fifth more sinks than a cluster holds.
+set clock(leaf_reach) 20
+set clock(leaf_gain) 10
+set clock(leaf_max_sinks) 24
 
 # Macro clock advance
 # The register file macros take their clock about 30 ps ahead of the register
