@@ -124,6 +124,61 @@ proc eco_better {before after} {
 # The library's three Vt flavours of each cell share one outline and one set of
 # pin and blockage shapes, apart from the implant layers, so a swap on the
 # routed database changes no wire and needs no legalization or routing.
+# Run the router on the nets without wires
+# The router can stop with DRT-1231 on a pin without an access point, also on
+# a net that no edit touched. The wires of that net are then destroyed as
+# well, and the router runs again.
+proc route_changed_nets {route_command route_log} {
+    set attempts 0
+    while {[catch {tee -file $route_log $route_command} message]} {
+        set channel [open $route_log r]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+        close $channel
+        if {![llength $pins] || [incr attempts] > 3} {
+            error $message
+        }
+        foreach {match pin} $pins {
+            set iterm [[block] findITerm $pin]
+            set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [[[block] findBTerm $pin] getNet]}]
+            puts "eco: DRT-1231 on $pin, rerouting net [$net getName]"
+            destroy_wire $net
+        }
+    }
+}
+
+# Destroy the wires of every signal net named in a router marker report
+# Supply nets keep their wires. Returns the count of nets cleared, and fails
+# on a report without markers or with a net that the block does not hold.
+proc clear_marker_nets {report} {
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    set names [dict create]
+    foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+            dict set names $name 1
+        }
+    }
+    if {![dict size $names]} {
+        error "eco: no marker nets found in $report"
+    }
+    set cleared 0
+    foreach name [dict keys $names] {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+            set net [[block] findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: marker net $name is not in the block"
+        }
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        incr cleared [destroy_wire $net]
+    }
+    return $cleared
+}
+
 proc vt_step {master direction} {
     set order {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
     if {$direction eq "slower"} {
@@ -520,45 +575,43 @@ for {set round 1} {$round <= $design(eco_rounds)} {incr round} {
     }
 
     # Route in detail
-    # The router counts its rounds from 0, as in the detailed route stage. It
-    # can stop with DRT-1231 on a pin without an access point, also on a net
-    # that no edit touched. The wires of that net are then destroyed as well,
-    # and the router runs again.
+    # The router counts its rounds from 0, as in the detailed route stage.
     if {$design(eco_route_rounds) > 0} {
         set route_log $flow(build)/logs/eco_route_$round.log
         set route_command [list detailed_route -output_drc $flow(reports)/eco_route_drc_$round.rpt \
             -drc_report_iter_step 1 -droute_end_iter [expr {$design(eco_route_rounds) - 1}] \
             -save_guide_updates -verbose 1]
-        eco_step "round $round detailed route" {
-            set attempts 0
-            while {[catch {tee -file $route_log $route_command} message]} {
-                set channel [open $route_log r]
-                set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-                close $channel
-                if {![llength $pins] || [incr attempts] > 3} {
-                    error $message
-                }
-                foreach {match pin} $pins {
-                    set iterm [[block] findITerm $pin]
-                    set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [[[block] findBTerm $pin] getNet]}]
-                    puts "eco: DRT-1231 on $pin, rerouting net [$net getName]"
-                    destroy_wire $net
-                }
-            }
-        }
-        # Record the router's violations by round, and stop on any left
-        set channel [open $route_log r]
-        set counts [regexp -all -inline {Number of violations = (\d+)} [read $channel]]
-        close $channel
+        # Markers that the router leaves: in S10's first round 139 markers on
+        # nets that no edit touched stood from the sixth router round on, and
+        # the router spent no time on them in the rounds after. The wires of
+        # every signal net in those markers are then destroyed as well, and
+        # the router runs again, at most eco_clear_passes times.
         set by_round {}
-        foreach {match count} $counts {
-            lappend by_round $count
+        for {set pass 0} {1} {incr pass} {
+            eco_step "round $round detailed route, pass $pass" {
+                route_changed_nets $route_command $route_log
+            }
+            # Record the router's violations by round
+            set channel [open $route_log r]
+            set counts [regexp -all -inline {Number of violations = (\d+)} [read $channel]]
+            close $channel
+            set pass_rounds {}
+            foreach {match count} $counts {
+                lappend pass_rounds $count
+            }
+            lappend by_round {*}$pass_rounds
+            set line "round $round pass $pass router violations by round: [join $pass_rounds {, }]"
+            puts "eco: $line"
+            set channel [open $flow(reports)/eco_rounds.rpt a]
+            puts $channel $line
+            close $channel
+            if {![llength $pass_rounds] || [lindex $pass_rounds end] == 0 || $pass >= $design(eco_clear_passes)} {
+                break
+            }
+            set cleared [clear_marker_nets $flow(reports)/eco_route_drc_$round.rpt]
+            puts "eco: round $round pass $pass left [lindex $pass_rounds end] markers; wires of $cleared signal nets in them destroyed"
         }
-        set line "round $round router violations by round: [join $by_round {, }]"
-        puts "eco: $line"
-        set channel [open $flow(reports)/eco_rounds.rpt a]
-        puts $channel $line
-        close $channel
+        # Stop on any violation left
         if {![llength $by_round] || [lindex $by_round end] != 0} {
             error "eco: the reroute of round $round ended with violations: $by_round"
         }

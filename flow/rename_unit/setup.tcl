@@ -142,6 +142,9 @@ set design(eco_setup_floor) 5
 # left 1,777, 256 and 177 violations after three rounds, at 5 minutes a round
 # on 8 threads. A count of 0 leaves the changed nets unrouted.
 set design(eco_route_rounds) 20
+# Router passes after the first, each on the changed nets and on every signal
+# net in the markers that the pass before left (see the ECO stage)
+set design(eco_clear_passes) 2
 
 # Margins
 # Setup margins of the stages in ps, from the specification's stage margins.
