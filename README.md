@@ -32,6 +32,16 @@ incremental placement stretched across bank 1's macros. It is listed in
 `signoff/pending` with its cause. Every other check passes (28 of 29 judged),
 the hold goal among them (+10.0 ps at FF). The release bars were not run,
 since they would fail on the same check, and no `v1.3` tag was made.
+
+The clock tree stage now hangs each flop that lies over 20 um from its leaf
+buffer on a nearer leaf (commit c300e78; 33 flops moved, S9's four among
+them). Run S10 (record `runs/s10-release.rst`) built every stage from an
+empty `build/` at that commit and routed clean in 14 rounds (router 4,111 s),
+but its ECO stage stopped: 139 router markers stood beside the 351 hold
+buffers that it put on input port paths, 102 of them in the south edge band
+at 94 to 98% cell area, and two more router passes over every net in them
+(commit b0762ea) left the same 139. S10 reached no sign-off, so the clock
+fix is not yet judged by it.
 Releases 1.0 (1a0a4bd, `v1.0`), 1.1 (6d152f7, `v1.1`) and 1.2 stay buildable
 from their commits.
 
@@ -94,9 +104,10 @@ and the locked limits beside it, from synthesis to the ECO stage at commit
 checks at commit 1ad67d3 on the same build (the commits between them change
 only the final stage's net names and the frozen check's start, so make kept
 the earlier databases). S9 is not signed off. `runs/signoff.csv` still holds
-S8's figures, since S9's sign-off failed. `.ci/run` (`make ci`) passed on a clean
-checkout of commit 3ef2a3b with an empty `HOME` (`ci: 6 passed, 0 failed`,
-21 min); the later commits change only documents and records. There is one
+S8's figures, since S9's sign-off failed and S10 reached none. `.ci/run`
+(`make ci`) passed on a clean checkout of commit c300e78 with an empty
+`HOME` (`ci: 6 passed, 0 failed`, 17 min); the later commits change the ECO
+stage, which CI does not run, and documents and records. There is one
 level, so the sign-off command's flat timing is the sign-off timing. The macro has a typical-only
 Liberty view, so every timing figure that includes a macro path is an
 estimate.
@@ -125,6 +136,16 @@ estimate.
 | Stage margins | endpoints that met the margins meet at sign-off | all 15,458 meet | all 15,522 |
 | Mutants, coverage | 85% and 70%; 90% | 96.7%, 95.0%; 99.7% lines, 98.5% branches | same |
 | Whole sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 28 pass, `clocks` fails, five not applicable | `SIGNOFF PASS` |
+
+S10 (commit c300e78 to detailed routing) repeats S9's databases to detailed
+placement. Its clock tree has 54,530 cells (setup +16.7 ps at SS, hold
++9.8 ps at FF), its global route 55,212 cells with no overflow (setup
++24.3 ps, hold +9.9 ps), and its detailed route ends clean after 14 rounds in
+4,111 s at 14 threads. Stage times of S10 in seconds, with CI running beside
+the first three: synthesis 164 (file times), floorplan 80, global placement
+356, repair 235, detailed placement 139, clock tree 657, global route 620,
+detailed route 4,341; the ECO stage failed after 2,792 s, and again, with the
+extra router passes, was stopped after 70 minutes.
 
 Stage times of S9 in seconds: synthesis 147 (file times), floorplan 84,
 global placement 352, repair 196, detailed placement 122, clock tree 518,
@@ -185,20 +206,32 @@ Closed:
 Open:
 - Release 1.3 is not signed off. S9 fails the clock slew limit at TT on one
   leaf (10 pins, 133.5 ps against 60 ps): the incremental placement after
-  repair runs with the fences released and moved four operand read flops and
-  one retire flop into the 5.9 um gap between the macros of banks 0 and 1,
-  and the tree hung them on a leaf whose buffer stands 30 um east across
-  bank 1. Port register skew also rose to 57.3 ps (limit 62.5). The fix, not
-  yet made, is to keep the gaps between macros closed during that placement
-  (blockages, or the fences restored for it), and to rebuild.
-- Detailed routing under an hour at 14 threads is missed: S9 took 4,612 s.
-  Its first four rounds alone take 42.5 minutes (S7: 41.5), since the first
-  route leaves about 50,000 markers over the whole block, mostly end-of-line
-  rules on M2 to M4. One change (H2) was taken through detailed routing;
-  lowering the first route's markers was not tried.
+  repair moved four operand read flops and one retire flop into the 5.9 um
+  gap between the macros of banks 0 and 1, and the tree hung them on a leaf
+  whose buffer stands 30 um east across bank 1. Port register skew also rose
+  to 57.3 ps (limit 62.5). The tree stage now moves such flops to a nearer
+  leaf (commit c300e78), but S10, the rebuild with it, stopped in the ECO
+  stage, so the sign-off has not judged the fix.
+- The ECO stage cannot route hold buffers into the south edge band. In S10
+  it put 351 hold buffers on input port paths (S9: 321), 99 of them into the
+  7 um band along the south edge, which the clock tree's own hold repair had
+  already filled to 94 to 98% of its area; 139 router markers stood there
+  and beside new buffers, and destroying the wires of every net in them
+  twice left the same 139. The cause lies before routing: the input ports'
+  hold, which extraction reads about 30 ps below the global route's
+  estimate, is repaired only after routing, in the densest band of the
+  block. Room in that band or an earlier repair with that margin is the next
+  step; neither was tried.
+- Detailed routing under an hour at 14 threads is missed: S10's router took
+  4,111 s (S9 4,612 s). Its first four rounds alone take 43.6 minutes (S9
+  42.5, S7 41.5), since the first route leaves about 50,000 markers over the
+  whole block, mostly end-of-line rules on M2 to M4. Two routed runs with
+  the hot spot fixed (S9, S10) miss it; lowering the first route's markers
+  was not tried.
 - S9's setup margin is +3.9 ps (S8: +17.7 ps). Extraction read hold on the
   input port paths 32 ps below the global route's estimate, and the ECO's 321
-  hold buffers took the margin.
+  hold buffers took the margin. S10 began its ECO at −25.2 ps of setup, +8.3 ps
+  after five Vt swaps.
 - A spare cannot serve a path with under about 60 ps of slack in metal
   alone, since it would need a Vt swap beside it (review case L5).
 - The spare tie nets are created under their tie cells' names and renamed in
