@@ -109,6 +109,7 @@ S10   clock tree, far flops moved cts       +16.7       0.0        +18.0 / +9.8 
 S10   global route, repaired      grt       +24.3       0.0        +26.1 / +9.9                 0         n/a      7,485
 S10   detailed route, 14 rounds   drt       n/a         n/a        n/a                          n/a       0        7,485
 S10   ECO, 351 hold buffers       eco       n/a         n/a        n/a                          n/a       139      n/a
+E7    ECO, band kept out (trial)  eco       n/a         n/a        n/a                          n/a       201      n/a
 ====  ==========================  ========  ==========  =========  ===========================  ========  =======  ==========
 
 Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,
@@ -121,7 +122,7 @@ Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,
 ``s4-full-pass.rst``, ``s5-full-pass.rst`` (also the Vt swap test on S4)
 ``s6-repeat.rst`` (also the slew Vt swap test), ``s7-full-pass.rst``,
 ``e1-eco-trials.rst`` (E1 to E6), ``s8-release.rst`` (also H1),
-``h2-hot-spot.rst`` (H2 and H3), ``s9-release.rst``, ``m1-spare-eco.rst`` and ``s10-release.rst``. E3, E5 and
+``h2-hot-spot.rst`` (H2 and H3), ``s9-release.rst``, ``m1-spare-eco.rst`` and ``s10-release.rst``. E3, E5, E7 and
 S10's ECO stage were stopped with violations left (their DRC column); E1 to E4 ran on S7's
 routed database without the stage's Vt swaps, so their setup is that of S7
 before them. ``signoff.csv`` holds the figures that the sign-off command

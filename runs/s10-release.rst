@@ -147,26 +147,34 @@ failed on the input port paths, which extraction reads about 30 ps below the
 global route's estimate, and the first round put 351 hold buffers
 (BUFx2 of the regular Vt) on them, S9 321.
 
-The markers are a placement fault, not a routing one. The router spends no
-time on them from its sixth round on, and destroying the wires of all 160
-signal nets in them gave the same 139 markers again (72 shorts, 34
-end-of-line keep-out, 20 metal spacing, 8 end-of-line spacing and five on
-cuts; 68 on M2 and 44 on M3). 102 of the 139 lie in the 7 µm band along the
-south edge, where 99 of the 351 new buffers went, and 93 lie within 2 µm of
-a new buffer. That band held 94% to 98% of its area in cells after the clock
-tree (worst windows at x = 83 to 93 and 226 to 242 µm, y = 1 to 6 µm, in the
-table above), since the tree's hold repair already pads the port registers'
-inputs there, and the ECO's legalization, with every other cell locked, put
-the new buffers into the last free sites beside the input pins, whose pins
-the router cannot then reach without shorts. S9 had the same band at 97.9%
-and its 321 buffers routed clean after five router rounds, so the margin
-was already thin.
+The router spends no time on these markers from its sixth round on, and
+destroying the wires of all 160 signal nets in them gave the same 139
+markers again (72 shorts, 34 end-of-line keep-out, 20 metal spacing, 8
+end-of-line spacing and five on cuts; 68 on M2 and 44 on M3). 102 of the 139
+lie in the 7 µm band along the south edge, where 99 of the 351 new buffers
+went, and 93 lie within 2 µm of a new buffer. That band held 94% to 98% of
+its area in cells after the clock tree (worst windows at x = 83 to 93 and
+226 to 242 µm, y = 1 to 6 µm, in the table above), since the tree's hold
+repair already pads the port registers' inputs there. S9 had the same band
+at 97.9%, and its 321 buffers routed clean after five router rounds.
 
-The remedies, none tried in this run, lie before routing: leave room in the
-south band (a density limit or padding at the port edge from the clock tree
-on), or repair the input ports' hold with the margin that extraction takes
-away, at the tree or at global route, where the router still has every
-track. The extra router passes that commit b0762ea added are kept, since
+Trial E7 (not a flow change; run by hand in a separate build on S10's routed
+database, at 14 threads, from 23:07 UTC) kept the new cells out of that band
+during the ECO's legalization (a placement blockage over y = 0 to 7 µm) and
+gave them 4 free sites a side instead of 2; these two edits of the ECO
+stage and its settings were made in the trial's own checkout and are not
+committed, since the trial failed. The 351 buffers then stood at
+y = 7.0 µm and above, none in the band, but the router stood at 201 markers
+from its fourth round on (1,597, 393, 251, 207, 201, ...), 31 of them still
+at x = 235 to 240 µm, y = 0 to 5 µm and 28 at x = 130 to 135 µm, y = 5 to
+10 µm, and the trial was stopped at 00:11 UTC in its tenth router round. So
+the buffers' own places are not the cause: the rerouted nets end on the
+port registers' pins inside the full band, and the router cannot reach them
+there. The remedies lie before routing: room in the south band from the
+clock tree on (a density limit or padding at the port edge), or the input
+ports' hold repaired with the margin that extraction takes away, at the tree
+or at global route, where the router still routes every net. Neither was
+tried. The extra router passes that commit b0762ea added are kept, since
 they cost nothing when the first pass ends clean.
 
 Sign-off

@@ -39,8 +39,9 @@ them). Run S10 (record `runs/s10-release.rst`) built every stage from an
 empty `build/` at that commit and routed clean in 14 rounds (router 4,111 s),
 but its ECO stage stopped: 139 router markers stood beside the 351 hold
 buffers that it put on input port paths, 102 of them in the south edge band
-at 94 to 98% cell area, and two more router passes over every net in them
-(commit b0762ea) left the same 139. S10 reached no sign-off, so the clock
+at 94 to 98% cell area, two more router passes over every net in them
+(commit b0762ea) left the same 139, and a trial that kept the buffers out of
+the band (E7) left 201. S10 reached no sign-off, so the clock
 fix is not yet judged by it.
 Releases 1.0 (1a0a4bd, `v1.0`), 1.1 (6d152f7, `v1.1`) and 1.2 stay buildable
 from their commits.
@@ -212,16 +213,18 @@ Open:
   to 57.3 ps (limit 62.5). The tree stage now moves such flops to a nearer
   leaf (commit c300e78), but S10, the rebuild with it, stopped in the ECO
   stage, so the sign-off has not judged the fix.
-- The ECO stage cannot route hold buffers into the south edge band. In S10
-  it put 351 hold buffers on input port paths (S9: 321), 99 of them into the
-  7 um band along the south edge, which the clock tree's own hold repair had
-  already filled to 94 to 98% of its area; 139 router markers stood there
-  and beside new buffers, and destroying the wires of every net in them
-  twice left the same 139. The cause lies before routing: the input ports'
-  hold, which extraction reads about 30 ps below the global route's
+- The ECO stage cannot route hold buffers on the input port paths. In S10
+  it put 351 of them on those paths (S9: 321), whose port registers sit in
+  the 7 um band along the south edge, which the clock tree's own hold repair
+  had already filled to 94 to 98% of its area; 139 router markers stood
+  there and beside new buffers, and destroying the wires of every net in
+  them twice left the same 139. Trial E7 kept the new buffers out of the
+  band and still left 201 markers, 31 of them in the band: the rerouted nets
+  cannot reach the pins there. The cause lies before routing: the input
+  ports' hold, which extraction reads about 30 ps below the global route's
   estimate, is repaired only after routing, in the densest band of the
-  block. Room in that band or an earlier repair with that margin is the next
-  step; neither was tried.
+  block. Room in that band, or an earlier repair with that margin, is the
+  next step; neither was tried.
 - Detailed routing under an hour at 14 threads is missed: S10's router took
   4,111 s (S9 4,612 s). Its first four rounds alone take 43.6 minutes (S9
   42.5, S7 41.5), since the first route leaves about 50,000 markers over the
