@@ -53,7 +53,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_nets
 repair_timing -setup -setup_margin $design(cts_setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $design(hold_margin) -max_buffer_percent 20
+repair_hold $design(hold_margin)
 detailed_placement
 check_placement -verbose
 

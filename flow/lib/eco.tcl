@@ -484,7 +484,7 @@ for {set round 1} {$round <= $design(eco_rounds)} {incr round} {
     # Repair hold at both corners with new buffers
     if {[dict get $figures hold_wns] < $design(eco_hold_margin)} {
         eco_step "round $round hold repair" {
-            repair_timing -hold -hold_margin $design(eco_hold_margin) -max_buffer_percent 20
+            repair_hold $design(eco_hold_margin)
         }
     }
 

@@ -29,7 +29,7 @@ detailed_placement
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $flow(reports)/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $design(route_setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $design(hold_margin) -max_buffer_percent 20
+repair_hold $design(hold_margin)
 global_route -start_incremental -congestion_iterations 10 -allow_congestion
 detailed_placement
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $flow(reports)/congestion_repaired.rpt

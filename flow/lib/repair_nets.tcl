@@ -9,6 +9,21 @@ proc repair_nets {} {
     repair_design -slew_margin $design(slew_margin) -cap_margin $design(cap_margin)
 }
 
+# Repair hold at both corners with the kit's hold buffers
+# The kit's dont_use pattern *xp* bars the HB delay cells, which are freed for
+# hold repair only. Each HB4xp67 gives the delay of about three BUFx2 in 1.4
+# times the area: on S10's placement the tree's hold repair took 804 cells
+# where it took 1,750 BUFx2, and the south edge band beside the writeback
+# ports, whose port registers need the most hold delay, went from 390 to 133
+# hold cells in its most crowded stretch (x = 226 to 242 um), where the ECO's
+# hold buffers could not be routed in S10.
+proc repair_hold {margin} {
+    global design
+    unset_dont_use $design(hold_cells)
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 20
+    set_dont_use $design(hold_cells)
+}
+
 # Buffer the signal nets that still break the slew limit
 # repair_design passes over some nets at every stage, among them P17's and
 # S4's u_rename_stage net driven by an AO21x1 with one input tied low through

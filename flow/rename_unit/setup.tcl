@@ -100,6 +100,8 @@ set design(slow_net_buffer) BUFx6f_ASAP7_75t_L
 # Hold is repaired 10 ps beyond zero, since flat timing of the block inside a
 # larger design has read hold 4 to 6 ps worse than the block alone.
 set design(hold_margin) 10
+# Cells that hold repair may use beyond the kit's own list (see repair_hold)
+set design(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Detailed route
 # Rounds of the detailed router, as many as OpenROAD's default. The router
