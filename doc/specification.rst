@@ -747,6 +747,17 @@ the others, and those of the allocators' port registers arrive up to 22 ps
 after the mean arrival at FF (P16), from which the input budgets count. Hold
 repair pads their inputs.
 
+Hold repair, at the tree, at global route and in the ECO stage, may use the
+kit's HB delay cells, which the flow's list of cells to avoid (pattern
+``*xp*``) bars from every other step. One HB4xp67 gives about the delay of three BUFx2 in 1.4
+times the area. The writeback ports' registers in the south edge band need
+the most hold delay: on S10's placement, the tree's hold repair put 390 BUFx2
+into the band at x = 226 to 242 µm, which held 98.3% of its area in cells in
+its worst 5 µm window, and the ECO's hold buffers could not be routed there.
+With the delay cells the same repair (a trial on S10's placement, with the
+constraints still read as in S10) takes 133 HB4xp67 there, 804 hold cells in
+the block instead of 1,750, and the worst window holds 95.3%.
+
 The macros take their clock from the tree ahead of the register leaves, about
 30 ps early at FF, so that the hold of their inputs is met by skew instead of
 by buffer chains. A macro input must hold 50 ps plus the 8 ps of hold
@@ -943,6 +954,17 @@ at the block's registers. Every input is driven by BUFx2_ASAP7_75t_R and every
 output drives 5 fF. The least external delay is 0, so hold at the port
 registers is met inside the block. The time left inside is the period less the
 budget and the setup uncertainty.
+
+The budgets count from one register, the one whose clock arrives nearest the
+mean, chosen each time the constraints are read, and sign-off chooses it on
+the extracted wires. The flow therefore reads the constraints after the tree
+only once the wires are estimated: on the placement at the clock tree stage,
+and on the global route at its stage. Up to S10 they were read at global
+route before any wire was estimated, and the register so chosen
+(``gen_alloc[3]``'s ``alloc_data[16]``) arrives 27.7 ps after the mean at FF
+on the global route's estimate, so hold on the input ports read about that
+much better there than on extracted wires (S9 and S10 lost 32 and 27 ps
+between the two), and the ECO stage repaired it with over 300 hold buffers.
 
 ===========================  =====  =======  ========  ===========
 Ports                        Clock  Input    Output    Left inside

@@ -28,7 +28,12 @@ rehang_far_sinks $clock(leaf_reach) $clock(leaf_gain) $clock(leaf_max_sinks)
 scan_restitch $design(scan_chains)
 
 # Time the tree
-# The port budgets follow the tree, so the constraints are read again now.
+# The port budgets follow the tree, so the constraints are read again now,
+# with the wires estimated: the budgets count from the register whose clock
+# arrives nearest the mean, which sign-off chooses on extracted wires, and a
+# register chosen without wires can lie far from the mean once they count
+# (see the global route stage).
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $design(sdc)
 set_propagated_clock [all_clocks]

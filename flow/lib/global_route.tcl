@@ -6,9 +6,6 @@ source $lib_dir/report.tcl
 source $lib_dir/repair_nets.tcl
 stage_begin global_route
 load_stage cts
-set ::clock_tree_built 1
-read_sdc $design(sdc)
-set_propagated_clock [all_clocks]
 
 # Route globally
 # Every call of global_route sets the rip-up rounds and the overflow rule anew,
@@ -16,6 +13,21 @@ set_propagated_clock [all_clocks]
 # first incremental route after repair ran over 15 minutes on a route with
 # 636 overflows (run P11).
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $flow(reports)/congestion.rpt -verbose
+
+# Read the constraints on the global route's parasitics
+# The port budgets count from the register whose clock arrives nearest the
+# mean, chosen when the constraints are read; sign-off chooses it on the
+# extracted wires. Read before any wire was estimated, as up to S10, they
+# counted from gen_alloc[3]'s alloc_data[16], which the global route's
+# estimate puts 27.7 ps after the mean at FF (35.5 ps at SS), so the input
+# ports' hold read about that much better here than on extracted wires,
+# where S9 and S10 found it 32 and 27 ps worse and the ECO stage added over
+# 300 hold buffers. On the same route, the register chosen on the estimate
+# lies within 0.1 ps of the mean.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $design(sdc)
+set_propagated_clock [all_clocks]
 report_stage global_route_unrepaired global_routing
 
 # Repair on global-route parasitics

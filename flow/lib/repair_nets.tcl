@@ -10,7 +10,7 @@ proc repair_nets {} {
 }
 
 # Repair hold at both corners with the kit's hold buffers
-# The kit's dont_use pattern *xp* bars the HB delay cells, which are freed for
+# The flow's dont_use pattern *xp* bars the HB delay cells, which are freed for
 # hold repair only. Each HB4xp67 gives the delay of about three BUFx2 in 1.4
 # times the area: on S10's placement the tree's hold repair took 804 cells
 # where it took 1,750 BUFx2, and the south edge band beside the writeback
