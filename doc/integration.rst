@@ -10,12 +10,11 @@ strip). Eight fakeregfile_64x64 macros, two copies of each of the four register
 banks, form one row across the middle of the strip, and the map is built in
 flops above them. The block runs on ``clk`` at 800 MHz and on ``aclk`` at
 400 MHz, which is ``clk`` divided by two and synchronous with it. Signals use M1
-to M7, and M8 and M9 carry power only. The block is signed off on run S8
-(``SIGNOFF PASS``, release 1.2), and every figure below names the run that
-made it. S8 keeps S7's stages up to detailed routing and reruns the ECO
-stage, which gives the block its hold margin, and everything after it; S7 is
-the last full pass from synthesis, S4 and S3 are earlier passes, and P13 and
-P16 are trials.
+to M7, and M8 and M9 carry power only. The block is signed off on run S11
+(``SIGNOFF PASS``, release 1.3), and every figure below names the run that
+made it. S11 rebuilt every stage from synthesis. S7, S4 and S3 are earlier
+passes from synthesis, and S8 (release 1.2) reran only the ECO stage and the
+stages after it on S7's route. P13 and P16 are trials.
 
 Pins
 ----
@@ -73,19 +72,20 @@ than your own registers, so that the block's registers and yours see one edge.
 ========================================================  ========================  ===
 Figure                                                    Value                     Run
 ========================================================  ========================  ===
-``clk`` mean register arrival at SS, sign-off            313.1 ps                  S8
-``aclk`` mean register arrival at SS, sign-off           303.7 ps                  S8
-``clk`` mean register arrival at FF, sign-off            180.7 ps                  S8
-``clk`` register leaves at SS after the clock tree        mean 311.8 ps, 241.7 to   S7
-                                                          352.8 ps
+``clk`` mean register arrival at SS, sign-off            321.1 ps                  S11
+``aclk`` mean register arrival at SS, sign-off           302.7 ps                  S11
+``clk`` mean register arrival at FF, sign-off            186.4 ps                  S11
+``clk`` register leaves at SS after the clock tree        mean 312.3 ps, 252.8 to   S11
+                                                          339.8 ps
 ``aclk`` register leaves at SS, before the root delay     mean 87.6 ps              S3
 ========================================================  ========================  ===
 
-The macros take their clock about 30 ps ahead of the register leaves at FF
-(20.1 to 41.9 ps after the clock tree in S7, each macro clock pin with a
-buffer of its own), which the block absorbs. With the ``aclk`` root delay the
-mean register arrivals of the two clocks lie 9.4 ps apart at SS at sign-off
-(S8; 9.8 ps in S7, 5 ps in S4).
+The macros take their clock ahead of the register leaves at FF, each macro
+clock pin with a buffer of its own, and the block absorbs the difference.
+After the clock tree in S11 the macro clock pins lay 17.3 to 34.1 ps ahead of
+the mean ``clk`` register arrival at FF. With the ``aclk`` root delay the
+mean register arrivals of the two clocks lie 18.3 ps apart at SS at sign-off
+(S11, with ``aclk`` the earlier), against 9.8 ps in S7 and 5 ps in S4.
 
 Both resets are active low and must arrive already synchronized to their
 clocks by the core's reset controller. The block captures each in one register
@@ -150,11 +150,11 @@ derived in the Rename unit specification, section Port budgets.
 
 Because the budgets count from the mean arrival, a port register clocked later
 than the mean loses the difference from its inside time. Sign-off allows port
-registers within 62.5 ps (5% of the period) of the mean. S8 met this on all
-1,592 ``clk`` port registers (37.7 ps at SS at most, on
-``gen_alloc[0].u_bank_allocator.wb_grant``) and on the 64 ``aclk`` port
-registers (0.9 ps); S7 had 37.3 ps, and S3 had missed it on 2. In P16 the gated leaves of the
-allocators' port registers arrived up to 22 ps after the mean at FF.
+registers within 62.5 ps (5% of the period) of the mean. S11 met this on all
+1,591 ``clk`` port registers (39.2 ps at SS at most, on
+``u_operand_read.lookup_tag[12]``) and on the 64 ``aclk`` port registers
+(0.7 ps). S7 had 37.3 ps, and S3 had missed it on 2. In P16 the gated leaves
+of the allocators' port registers arrived up to 22 ps after the mean at FF.
 
 Hold margin
 -----------
@@ -163,24 +163,29 @@ The block keeps its own hold margin at FF, so that you need not time hold
 inside it. Flat timing of a block inside a larger design has read hold 4 to
 6 ps worse than the block alone, and the block's sign-off configuration
 holds it to at least 6 ps at FF in both modes, as a goal on the hold figure.
-On run S8 the sign-off command reads +7.9 ps at FF in both modes (worst on
-the input port path ``wb_tag[3]`` to
-``gen_alloc[0].u_bank_allocator.alloc_tag[3]``) and +19.7 ps at SS.
+On run S11 the sign-off command reads +9.9 ps at FF in both modes (worst on
+the input port path ``wb_data[128]`` to
+``gen_alloc[2].u_bank_allocator.alloc_data[0]``) and +28.2 ps at SS.
 
 The margin comes from the ECO stage on the extracted route. The clock tree
-and global route stages repair hold 10 ps beyond zero on estimated wires,
-and routing took most of that: S7's extracted route read +2.4 ps at FF in
-the flow (+0.4 ps at sign-off). On the same route S8's ECO stage swapped 44
-cells on the worst hold paths one Vt step slower, added 59 hold buffers
-(BUFx2, RVT) in two rounds and rerouted the 118 nets that they changed,
-which took the flow's hold at FF to +10.1 ps, both on the input port paths
-(worst ``wb_tag[3]`` to ``gen_alloc[0].u_bank_allocator.alloc_tag[3]``)
-and inside the block (worst ``u_tag_free_list.committed_vector[12]`` to
-``free_vector[12]``). Setup at SS gave 2.0 ps for it (+19.7 to +17.7 ps in
-the flow; +17.7 ps at sign-off). The flow's timer read the worst hold
-2.2 ps better than the sign-off command, as it read S7 2.0 ps better, which
-is why the ECO stage works to 10 ps. The ECO rounds and their figures are in
-the record of run S8.
+and global route stages repair hold 10 ps beyond zero on estimated wires.
+Since release 1.3 they read the constraints only once the wires are
+estimated, so that the port budgets count from the register nearest the mean
+clock arrival on those wires. Their hold repair, like that of the ECO stage,
+may also use the kit's HB delay cells (HB4xp67). Routing took most of the
+margin. S11's global route read +9.7 ps at FF, and its extracted route read
+0.0 ps inside the block and +4.0 ps on the input port paths in the flow (S7
+read +2.4 ps in the flow and +0.4 ps at sign-off). On that route S11's ECO
+stage swapped 15 cells on the worst hold paths one Vt step slower, added 27
+hold cells (HB4xp67, RVT) in one round and rerouted the 54 nets that they
+changed. This took the flow's hold at FF to +10.3 ps on the input port paths
+(worst ``wb_data[128]`` to ``gen_alloc[2].u_bank_allocator.alloc_data[0]``)
+and +10.0 ps inside the block (worst ``u_operand_read.opr_data[498]`` to
+``opr_data[300]``). Setup at SS gave 1.3 ps for it (+1.7 to +0.4 ps in the
+flow, and +0.4 ps at sign-off). The flow's timer read the worst hold about
+0.1 ps better than the sign-off command on S11, and 2.0 ps better on S7,
+which is why the ECO stage works to 10 ps. The ECO round and its figures
+are in the record of run S11.
 
 Power
 -----
@@ -208,18 +213,18 @@ limit of the specification is 3% on each rail (21 mV at TT). The block's figures
 below are measured from ideal supplies at its M9 pins, so the drop of your grid
 down to those pins adds to them. No split of the limit between the levels is
 fixed yet. If 3% is to cover both levels, your grid has 0.83% of VDD (5.8 mV)
-left against the pre-route figure, or 1.49% against the sign-off figure.
+left against the pre-route figure, or 1.46% against the sign-off figure.
 
 ==============================  ================================================  ===
 Figure                          Value                                             Run
 ==============================  ================================================  ===
-Static drop, sign-off ``ir``    VDD 1.51% (10.6 mV), VSS 1.34% (9.4 mV), on the   S8
+Static drop, sign-off ``ir``    VDD 1.54% (10.7 mV), VSS 1.34% (9.4 mV), on the   S11
                                 routed block at the power of the ``workload``
                                 testbench run
-Static drop before routing      VDD 2.17% (15.16 mV), VSS 2.04% (14.27 mV), on    S7
+Static drop before routing      VDD 2.17% (15.18 mV), VSS 2.04% (14.27 mV), on    S11
                                 the clock tree database at a 20% toggle rate and
                                 3 mW a macro above its Liberty power
-Power at TT (estimate)          78.1 mW on the ``workload`` run                   S8
+Power at TT (estimate)          78.0 mW on the ``workload`` run                   S11
 ==============================  ================================================  ===
 
 Scan
@@ -233,22 +238,23 @@ leaf net, keeping its flops and ends, so that fewer hops cross clock leaves (in
 P16, 2,368 such hops fell to 697). Restitching changes the order inside a
 chain, not its length.
 
-In S7 the 4,837 flops formed clk chains of 681 flops (chains 0, 2 and 4) or
-682 flops (chains 1, 3, 5 and 6) and an aclk chain of 66.
+In S11 the 4,881 scan flops (the 4,837 of the design and 44 spare flops)
+formed a clk chain of 687 flops (chain 0), six clk chains of 688 flops
+(chains 1 to 6) and an aclk chain of 66.
 
 The kit's scan flop (SDFH) has only an inverted output, and each hop of a
 chain inverts. The scan outputs are driven through buffers. A chain of n flops returns its
-input after n shift cycles, inverted when n is odd. Chain 7, at 66 flops in S7,
-returns true data, and a clk chain of 681 flops returns inverted data. The scan
+input after n shift cycles, inverted when n is odd. In S11 chain 0, at 687
+flops, returns inverted data, and chains 1 to 7 return true data. The scan
 shift simulation (``make scan-shift``) traces each chain on the final netlist
 and prints its length and polarity, and you should take both from its report
-on the netlist that you receive. S7 and S8 passed it with all eight chains.
+on the netlist that you receive. S11 passed it with all eight chains.
 
 To shift, you hold ``scan_en`` at 1 and clock ``clk`` and ``aclk`` together at
 up to 100 MHz, with a 10 ns period and rising edges together, as
 ``constraints/rename_unit_shift.sdc`` assumes. Every clock gate is open while
 ``scan_en`` is high. Present ``scan_in`` and sample ``scan_out`` within the
-5 ns shift budget. S7's longest chain of 682 flops loads in 6.8 µs. Capture
+5 ns shift budget. S11's longest chains of 688 flops load in 6.9 µs. Capture
 with ``scan_en`` at 0 is the functional mode. The reset capture registers are
 on the chains, so after a shift you must apply both resets before functional
 use.
@@ -287,34 +293,35 @@ Instances                   Cell        Connections
 All cells are LVT (``_ASAP7_75t_L``). The gates, the tie cells and the tie
 nets are dont_touch, and so must stay in your flow. The spare flops sit on
 scan chains 0 to 6 among the other ``clk`` flops, so they shift with them
-and count in the chain lengths below. An unused spare flop captures 0.
+and count in the chain lengths of the Scan section. An unused spare flop
+captures 0.
 
-These are the clusters of S9, each two rows of 0.27 µm:
+These are the clusters of S11, each two rows of 0.27 µm:
 
 =======  =======================  ==========  ==========  ==============
 Cluster  Region                   x (µm)      y (µm)      Cells
 =======  =======================  ==========  ==========  ==============
 c00      retire stage             14.4–18.3   11.1–11.6   16
 c01      retire stage             44.3–48.2   11.1–11.6   16
-c02      retire stage             74.4–78.3   10.5–11.6   16
+c02      retire stage             74.4–78.2   10.5–11.6   16
 c03      retire stage             104.3–108.2 10.0–10.5   16
 c04      operand read             134.4–138.2 8.9–9.5     16
 c05      operand read             164.4–168.3 8.9–9.5     16
-c06      operand read             194.4–198.2 8.9–9.5     16
+c06      operand read             194.3–198.2 8.9–9.5     16
 c07      east allocators          224.4–228.3 11.1–11.9   16
 c08      rename stage             14.4–18.3   31.1–31.6   16
 c09      rename stage             44.3–48.2   31.1–31.6   16
-c10      rename stage             74.4–78.3   31.1–31.9   16
+c10      rename stage             74.4–78.2   31.1–31.9   16
 c11      west end of macro row    89.4–93.3   31.1–31.6   16
 c12      operand read             156.3–160.2 31.1–31.6   16
 c13      east allocators          224.4–228.3 31.1–31.6   16
 c14      rename stage             14.4–18.3   51.0–51.6   16
 c15      rename stage             44.3–48.2   51.0–51.6   16
-c16      rename stage             74.4–78.3   51.0–51.8   16
+c16      rename stage             74.4–78.2   51.0–51.8   16
 c17      register map             104.3–108.2 51.0–51.8   16
 c18      register map             134.4–138.2 51.0–51.8   16
 c19      register map             164.4–168.3 51.0–51.8   16
-c20      register map             194.4–198.2 51.0–51.8   16
+c20      register map             194.3–198.2 51.0–51.8   16
 c21      register map             224.4–228.3 51.0–51.8   16
 =======  =======================  ==========  ==========  ==============
 
@@ -374,21 +381,21 @@ netlist with its SPEF and cannot be applied to the abstract. Set ``::clock_tree_
 to 1 before you read them, so that the clocks are propagated, or the budgets
 count from the ideal clock edge.
 
-S8 wrote every view from its final database and read each back
+S11 wrote every view from its final database and read each back
 (``make views-check``): the abstract and the three timing models by OpenROAD,
 each with its 1,442 signal pins compared with the netlist's, a parent that
 holds the block linked and timed with the SS model, the GDS by KLayout
-(161 cells on 43 layers, top cell ``rename_unit`` spanning the die), and the
-netlist, linked to the SS cells, with the SPEF (55,647 nets, every driven
+(186 cells on 43 layers, top cell ``rename_unit`` spanning the die), and the
+netlist, linked to the SS cells, with the SPEF (54,907 nets, every driven
 net with a load annotated) and the ``func`` and ``shift`` SDCs by the timer.
-The ``flow`` SDC is written but not timed back. The models carry S8's
+The ``flow`` SDC is written but not timed back. The models carry S11's
 signed-off timing, its hold margin included.
 
 Known misses
 ------------
 
-The sign-off command passes the block on S8 (``SIGNOFF PASS``: setup
-+17.7 ps at SS, hold +7.9 ps at FF against the configuration's goal of 6 ps,
+The sign-off command passes the block on S11 (``SIGNOFF PASS``: setup
++0.4 ps at SS, hold +9.9 ps at FF against the configuration's goal of 6 ps,
 slew and capacitance within the Liberty limits, routing, DRC, LVS, clocks,
 static drop, power, gate-level simulation, equivalence, the RTL comparison
 and the ECO's ``frozen`` comparison with the routed database), and so do the
@@ -398,7 +405,7 @@ release bars. One of the project's own checks misses its target, and
 =====================  ====================================================================  =======
 Item                   Figure                                                                Run
 =====================  ====================================================================  =======
-Parasitic correlation  Layer classes within 4.9%, but 66.2% of the nets over 20 µm within    S8
+Parasitic correlation  Layer classes within 4.1%, but 63.8% of the nets over 20 µm within    S11
                        15% against 90%. Three fits missed it, since the global route's
                        lengths and the capacitance per µm of long nets each spread by
                        about 15% (Rename unit specification, section Parasitic
@@ -407,15 +414,17 @@ Parasitic correlation  Layer classes within 4.9%, but 66.2% of the nets over 20 
 
 Weaknesses that pass but that you should know of:
 
-- The worst slew, 309.2 ps at SS against 320 ps, lies on
-  ``gen_alloc[2].u_bank_allocator._2020_/C``, whose driver, the repair
-  buffer ``fanout12872``, the ECO stage moved from LVT to SLVT (S7, S8).
-- The worst setup paths at SS (+17.7 ps) rest on the typical-only macro
-  model where they pass through a macro, and are estimates there.
+- The worst slew, 315.6 ps at SS against 320 ps, lies on
+  ``u_register_map._513_/B``, which the inverter ``u_register_map._191_``
+  (INVx1, LVT) drives together with four other inputs (S11).
+- Setup at SS is met by 0.4 ps (S11), on the path from
+  ``u_axi_regs.reserve_active[0]`` into the register map. The worst setup
+  paths rest on the typical-only macro model where they pass through a
+  macro, and are estimates there.
 - The hold margin is the block's own, at FF with the block's budgets and
   drivers. A parent that drives an input with less delay than the budget's
   minimum of 0, or whose clock reaches the block's registers more than the
-  block's 37.7 ps port skew apart, eats into it.
+  block's 39.2 ps port skew (S11) apart, eats into it.
 
 Until S4 the ECO stage ran no repair on extracted wires (on S4 its reroute
 stalled at 3,995 violations), and S4 ended at -84.1 ps of setup and 1,361
@@ -423,5 +432,7 @@ slew pins. Since S5 the flow repairs to margins before routing, and the ECO
 stage swaps cells on failing setup paths and the drivers of nets over the
 slew limit to a faster Vt, which changes no wire; on S7 it swapped 15 cells
 for setup (-10.2 ps to +19.7 ps) and one driver for slew (12 pins to none).
-Since S8 it also repairs hold with slower Vt swaps and new buffers, rerouted
-to no router violation, which gave the block its hold margin.
+Since S8 it also repairs hold with slower Vt swaps and new cells, rerouted
+to no router violation, which gives the block its hold margin. S11 started
+the stage at +1.7 ps of setup with no slew violation, so its swaps were all
+for hold.

@@ -749,8 +749,8 @@ repair pads their inputs.
 
 Hold repair, at the tree, at global route and in the ECO stage, may use the
 kit's HB delay cells, which the flow's list of cells to avoid (pattern
-``*xp*``) bars from every other step. One HB4xp67 gives about the delay of three BUFx2 in 1.4
-times the area. The writeback ports' registers in the south edge band need
+``*xp*``) bars from every other step. One HB4xp67 gives about the delay of
+three BUFx2 in 1.4 times the area. The writeback ports' registers in the south edge band need
 the most hold delay: on S10's placement, the tree's hold repair put 390 BUFx2
 into the band at x = 226 to 242 µm, which held 98.3% of its area in cells in
 its worst 5 µm window, and the ECO's hold buffers could not be routed there.
@@ -1085,6 +1085,13 @@ endpoint had that change is not part of this table. The 1st percentile of
 that change (-52.0 ps) lies inside the margin. Runs S5 and S7, whose stages
 up to the ECO stage are those of S8, also passed with all 15,522 (S7:
 +19.7 ps at sign-off, before the hold repair took 2.0 ps of it).
+
+On S11, the signed-off run of release 1.3 and a full pass from synthesis,
+all 15,453 endpoints that met both margins (of 16,078) meet at sign-off,
+whose worst slack is +0.4 ps. The change from the clock tree to sign-off is
+larger there than on S8 (median -8.3 ps, 1st percentile -110.1 ps, worst
+-160.0 ps; from placement -35.0, -249.7 and -343.5 ps). The cause of the
+larger change was not examined.
 
 On run S4, which had no repair on extracted wires and no repair to margins
 before routing, 73 of the 15,393 endpoints that met both margins missed at
