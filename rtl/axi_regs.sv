@@ -5,6 +5,7 @@ module axi_regs #(
 ) (
   // AXI4-Lite slave
   input  logic         aclk,
+  input  logic         aresetn,
   input  logic         axi_reset,
   input  logic         axi_ports_open,
   input  logic         axi_awvalid,
@@ -138,8 +139,10 @@ module axi_regs #(
   // Answer write
   assign write_bvalid_next = write_commit || (axi_bvalid && !axi_bready);
 
+  // Drop a waiting response from the first edge that samples aresetn active,
+  // two edges ahead of the reset register, so that no valid is high in reset.
   always_ff @(posedge aclk) begin
-    if (axi_reset) begin
+    if (axi_reset || !aresetn) begin
       axi_bvalid <= 1'b0;
       axi_bresp <= OKAY;
     end else if (write_commit) begin
@@ -183,14 +186,12 @@ module axi_regs #(
   assign read_valid_next = (axi_rvalid && !axi_rready) || read_take;
 
   always_ff @(posedge aclk) begin
-    if (axi_reset) begin
+    if (axi_reset || !aresetn) begin
       axi_rvalid <= 1'b0;
       axi_rdata <= '0;
       axi_rresp <= OKAY;
-      axi_arready <= 1'b0;
     end else begin
       axi_rvalid <= read_valid_next;
-      axi_arready <= axi_ports_open && !read_valid_next;
       if (read_take) begin
         axi_rdata <= read_data;
         axi_rresp <= read_response;
@@ -198,6 +199,14 @@ module axi_regs #(
         axi_rdata <= '0;
         axi_rresp <= OKAY;
       end
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (axi_reset) begin
+      axi_arready <= 1'b0;
+    end else begin
+      axi_arready <= axi_ports_open && !read_valid_next;
     end
   end
 

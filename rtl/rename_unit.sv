@@ -356,6 +356,7 @@ module rename_unit #(
     .NUM_TAGS (NUM_TAGS)
   ) u_axi_regs (
     .aclk           (aclk),
+    .aresetn        (aresetn),
     .axi_reset      (axi_reset),
     .axi_ports_open (axi_ports_open),
     .axi_awvalid    (axi_awvalid),

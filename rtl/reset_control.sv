@@ -30,12 +30,14 @@ module reset_control #(
   end
 
   // Hold clk logic in reset
-  // Entry waits for the readies to fall, four edges after capture, while
-  // release follows the capture register at the next edge. Each unit takes
-  // its own copy of the register, so that no reset net spans the block.
+  // Entry waits for the readies to fall and needs all four samples active,
+  // so that an assertion soon after a release still enters four edges after
+  // capture. Release follows the capture register at the next edge. Each
+  // unit takes its own copy of the register, so that no reset net spans the
+  // block.
   for (genvar copy = 0; copy < COPIES; copy++) begin : gen_clk_reset
     always_ff @(posedge clk) begin
-      clk_reset[copy] <= !rst_n_capture && !rst_n_delay[2];
+      clk_reset[copy] <= !rst_n_capture && rst_n_delay == 3'b000;
     end
   end
 

@@ -51,11 +51,12 @@ module tag_free_list #(
   logic [8:0]          free_total;
 
   assign restore = recovery_stage[1];
+  assign remaining = buffer_count - {1'b0, take_count};
 
-  // Fill the buffer only with room for four tags
+  // Fill the buffer when four tags fit after this cycle's take
   // Refill waits for the restore in recovery, so the buffer is full again
   // after two cycles of picks.
-  assign push_enable = buffer_count <= 4'd4 && !clk_reset && !recovery_stage[0] && !recovery_stage[1];
+  assign push_enable = remaining <= 4'd4 && !clk_reset && !recovery_stage[0] && !recovery_stage[1];
 
   // Pick the lowest free tag of each quarter
   // The search runs in groups of eight and then over the groups, which keeps
@@ -110,8 +111,6 @@ module tag_free_list #(
     end
     push_count = push_enable ? count : 3'd0;
   end
-
-  assign remaining = buffer_count - {1'b0, take_count};
 
   always_comb begin
     for (int entry = 0; entry < 8; entry++) begin
