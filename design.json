@@ -53,13 +53,13 @@
     "plusargs": [
       "+test=workload",
       "+test=workload3",
+      "+test=rate",
       "+test=random",
       "+test=reserve",
       "+test=flush",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_core_ports",
-      "+test=reset_axi_ports",
       "+test=protocol",
       "+test=axi",
       "+test=starve"

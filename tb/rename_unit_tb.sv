@@ -134,6 +134,12 @@ module rename_unit_tb;
   int probe_groups = 0;
   bit closing = 1'b0;
 
+  // Workload destination masks
+  bit mixed_dsts = 1'b0;
+  bit [3:0] dst_plan[$];
+  int dsts_generated = 0;
+  int dst_counts[SLOTS + 1];
+
   wb_mode_e wb_mode = WB_OFF;
   int wb_percent = 100;
   int wb_oldest_percent = 60;
@@ -223,6 +229,8 @@ module rename_unit_tb;
   int measured_renamed = 0;
   int measured_reads = 0;
   int measured_grants = 0;
+  int measured_groups = 0;
+  int measured_ready = 0;
 
   // Position and destinations so far of the instruction that is retiring
   int retire_position = 0;
@@ -420,14 +428,36 @@ module rename_unit_tb;
     return request;
   endfunction
 
+  function automatic bit [3:0] random_mask(int ones);
+    bit [3:0] mask;
+    do
+      mask = 4'($urandom_range(15));
+    while ($countones(mask) != ones);
+    return mask;
+  endfunction
+
+  function automatic bit [3:0] workload_mask();
+    bit [3:0] mask = 4'b1111;
+    if (dst_plan.size() > 0)
+      mask = dst_plan.pop_front();
+    else if (mixed_dsts)
+      for (int slot = 0; slot < SLOTS; slot++)
+        mask[slot] = chance(75);
+    return mask;
+  endfunction
+
   // Generate decode groups
   function automatic decode_group make_group();
     decode_group group = new();
     int banks[8] = '{0, 0, 1, 1, 2, 2, 3, 3};
     bit probe = probe_groups > 0;
+    bit [3:0] dst_mask = 4'b1111;
+    int dsts = 0;
     group.id = group_count++;
     if (probe)
       probe_groups--;
+    if (gen_mode == GEN_WORKLOAD && !probe)
+      dst_mask = workload_mask();
     shuffle(banks);
     for (int slot = 0; slot < SLOTS; slot++) begin
       bit draw = chance(slot_percent);
@@ -460,8 +490,9 @@ module rename_unit_tb;
       end
       case (gen_mode)
         GEN_WORKLOAD: begin
-          group.dst_valid[slot] = 1'b1;
-          group.dst[slot] = 4 * $urandom_range(7) + slot;
+          int dst_number = 4 * $urandom_range(7) + slot;
+          group.dst_valid[slot] = dst_mask[slot];
+          group.dst[slot] = dst_mask[slot] ? dst_number : 0;
           for (int source = 0; source < 2; source++) begin
             group.src_valid[slot][source] = 1'b1;
             group.src[slot][source] = 4 * $urandom_range(7) + banks[2 * slot + source];
@@ -507,6 +538,13 @@ module rename_unit_tb;
       closing = 1'b0;
       dec_on = 1'b0;
     end
+
+    // Count destinations for the workload's streams
+    for (int slot = 0; slot < SLOTS; slot++)
+      dsts += group.uop_valid[slot] && group.dst_valid[slot];
+    dsts_generated += dsts;
+    if (measuring)
+      dst_counts[dsts]++;
     return group;
   endfunction
 
@@ -944,11 +982,7 @@ module rename_unit_tb;
 
   // Spread the micro-ops over a random ret_valid mask of their number
   function automatic void gap_beat(retire_beat beat);
-    int mask;
-    do
-      mask = $urandom_range(15, 1);
-    while ($countones(4'(mask)) != beat.ops.size());
-    beat.slots = 4'(mask);
+    beat.slots = random_mask(beat.ops.size());
   endfunction
 
   // Note the place from which each micro-op of the beat commits, and count
@@ -1927,6 +1961,10 @@ module rename_unit_tb;
     drive_resets(t);
     ren_ready = chance(ren_percent);
     ren_last_taken = ren_valid && ren_ready;
+    if (measuring) begin
+      measured_groups += ren_valid && ren_ready;
+      measured_ready += dec_ready;
+    end
     if (ren_valid && ren_ready)
       take_renamed(t);
     drive_retire(t);
@@ -2031,6 +2069,22 @@ module rename_unit_tb;
     ret_percent = 75;
     ret_whole = 1'b0;
     port_percent = '{100, 100, 100, 100};
+  endtask
+
+  // Rename a group in every cycle, write every result back at once and
+  // retire as soon as possible
+  task automatic workload_traffic(int size, bit mixed);
+    dec_on = 1'b1;
+    gen_mode = GEN_WORKLOAD;
+    mixed_dsts = mixed;
+    instr_size = size;
+    dec_percent = 100;
+    ren_percent = 100;
+    wb_mode = WB_SLOT;
+    iss_mode = ISS_WORKLOAD;
+    ret_on = 1'b1;
+    ret_percent = 100;
+    ret_whole = 1'b0;
   endtask
 
   // Retire everything in flight, then let the free queue empty
@@ -2158,43 +2212,126 @@ module rename_unit_tb;
     measured_renamed = 0;
     measured_reads = 0;
     measured_grants = 0;
+    measured_groups = 0;
+    measured_ready = 0;
+    foreach (dst_counts[count])
+      dst_counts[count] = 0;
   endtask
 
-  task automatic report_rates(string suffix);
-    real renamed = real'(measured_renamed) / measured_cycles;
-    real reads = real'(measured_reads) / measured_cycles;
-    real grants = real'(measured_grants) / measured_cycles;
-    measuring = 1'b0;
-    $display("FIGURE rename%s_gps %.3f", suffix, renamed / period_ns);
-    $display("FIGURE reads%s_per_cycle %.3f", suffix, reads);
-    $display("FIGURE allocations%s_per_cycle %.3f", suffix, grants);
-    $display("[%0d] measured %0d cycles: %.3f renames, %.3f reads, %.3f allocations per cycle",
-             cycle, measured_cycles, renamed, reads, grants);
-    if (renamed < 4.0 || reads < 8.0 || grants < 4.0)
-      fail($sformatf("sustained rate %.3f renames, %.3f reads, %.3f allocations per cycle, 4, 8 and 4 are expected",
-                     renamed, reads, grants));
-  endtask
-
-  // Runs
-  task automatic test_workload(int size);
-    dec_on = 1'b1;
-    gen_mode = GEN_WORKLOAD;
-    instr_size = size;
-    dec_percent = 100;
-    ren_percent = 100;
-    wb_mode = WB_SLOT;
-    iss_mode = ISS_WORKLOAD;
-    ret_on = 1'b1;
-    ret_percent = 100;
-    ret_whole = 1'b0;
-    wait_cycles(150);
+  // Measure rounds of 250 cycles, each with the counters read
+  task automatic measure_rounds(int rounds);
     start_measure();
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < rounds; round++) begin
       read_counters();
       wait_cycles(250);
     end
-    report_rates(size == 3 ? "3" : "");
+    measuring = 1'b0;
+  endtask
+
+  function automatic real per_cycle(int events);
+    return real'(events) / measured_cycles;
+  endfunction
+
+  // Runs
+  // Renames and reads are measured on groups in which three micro-ops in
+  // four have a destination. Allocations are measured on groups of four
+  // destinations once a group of one to three has left the destination count
+  // off a multiple of four, so that the picked-tag buffer never holds a
+  // multiple of four tags.
+  task automatic test_workload(int size);
+    string suffix = size == 3 ? "3" : "";
+    real renamed;
+    real reads;
+    real four_renamed;
+    real grants;
+    int offset;
+    int dsts_before;
+    workload_traffic(size, 1'b1);
+    wait_cycles(150);
+
+    // Mixed destinations
+    measure_rounds(6);
+    renamed = per_cycle(measured_renamed);
+    reads = per_cycle(measured_reads);
+    $display("[%0d] mixed stream, %0d cycles: %.3f renames and %.3f reads per cycle", cycle, measured_cycles, renamed, reads);
+    $display("[%0d] mixed stream groups with 0 to 4 destinations: %0d %0d %0d %0d %0d", cycle,
+             dst_counts[0], dst_counts[1], dst_counts[2], dst_counts[3], dst_counts[4]);
+    foreach (dst_counts[count])
+      if (dst_counts[count] == 0)
+        fail($sformatf("the mixed stream has no group of %0d destinations", count));
+
+    // Four destinations after an offset
+    mixed_dsts = 1'b0;
+    do
+      offset = $urandom_range(3, 1);
+    while ((dsts_generated + offset) % SLOTS == 0);
+    dst_plan.push_back(random_mask(offset));
+    dsts_before = dsts_generated + offset;
+    wait_cycles(30);
+    measure_rounds(2);
+    four_renamed = per_cycle(measured_renamed);
+    grants = per_cycle(measured_grants);
+    $display("[%0d] four-destination stream after %0d destinations (%0d past a multiple of four), %0d cycles: %.3f renames and %.3f allocations per cycle",
+             cycle, dsts_before, dsts_before % SLOTS, measured_cycles, four_renamed, grants);
+
+    // Figures
+    $display("[%0d] rename%s_gps and reads%s_per_cycle come from the mixed stream, allocations%s_per_cycle from the four-destination stream",
+             cycle, suffix, suffix, suffix);
+    $display("FIGURE rename%s_gps %.3f", suffix, renamed / period_ns);
+    $display("FIGURE reads%s_per_cycle %.3f", suffix, reads);
+    $display("FIGURE allocations%s_per_cycle %.3f", suffix, grants);
+    if (renamed < 4.0 || reads < 8.0)
+      fail($sformatf("mixed stream sustains %.3f renames and %.3f reads per cycle, 4 and 8 are expected", renamed, reads));
+    if (four_renamed < 4.0 || grants < 4.0)
+      fail($sformatf("four-destination stream after an offset of %0d sustains %.3f renames and %.3f allocations per cycle, 4 and 4 are expected",
+                     dsts_before % SLOTS, four_renamed, grants));
     drain();
+  endtask
+
+  // Present a few lead groups and then a steady body of groups, and check
+  // that one group leaves on ren_ in every cycle with dec_ready high. Each
+  // case starts from a full picked-tag buffer, which an empty flush refills.
+  task automatic rate_case(string what, bit [3:0] lead[$], bit [3:0] body[$]);
+    int start = cycle;
+    int body_groups = 48;
+    foreach (lead[index])
+      dst_plan.push_back(lead[index]);
+    for (int index = 0; index < body_groups; index++)
+      dst_plan.push_back(body[index % body.size()]);
+    dec_on = 1'b1;
+
+    // Measure once eight body groups are taken
+    while (dst_plan.size() > body_groups - 8 && cycle - start < 200)
+      @(posedge clk);
+    start_measure();
+    wait_cycles(32);
+    measuring = 1'b0;
+    $display("[%0d] %s: %0d groups left on ren_ and dec_ready was high in %0d of %0d cycles",
+             cycle, what, measured_groups, measured_ready, measured_cycles);
+    if (measured_groups != measured_cycles || measured_ready != measured_cycles)
+      fail($sformatf("%s: %0d groups left on ren_ and dec_ready was high in %0d of %0d cycles, one group and dec_ready high in every cycle are expected",
+                     what, measured_groups, measured_ready, measured_cycles));
+
+    // Refill the buffer
+    dst_plan.delete();
+    drain();
+    flush_now(1'b1);
+    wait_cycles(8);
+  endtask
+
+  task automatic test_rate();
+    workload_traffic(0, 1'b0);
+    dec_on = 1'b0;
+    rate_case("four destinations", '{}, '{4'b1111});
+    rate_case("a group with destinations 0111, then four destinations", '{4'b0111}, '{4'b1111});
+    rate_case("one destination, then four destinations", '{4'b0100}, '{4'b1111});
+    rate_case("two destinations, then four destinations", '{4'b1001}, '{4'b1111});
+    rate_case("one and two destinations, then four destinations", '{4'b0001, 4'b0110}, '{4'b1111});
+    rate_case("three destinations alone", '{}, '{4'b0111, 4'b1011, 4'b1101, 4'b1110});
+    rate_case("no destination, then three destinations", '{4'b0000}, '{4'b1110});
+    read_counters();
+    read_levels();
+    axi_wait();
   endtask
 
   task automatic test_random();
@@ -3536,6 +3673,7 @@ module rename_unit_tb;
     case (test_name)
       "workload": test_workload(0);
       "workload3": test_workload(3);
+      "rate": test_rate();
       "random": begin
         // Allow for the map sweep, at most 150 rounds of about 110 cycles
         cycle_limit = 20000;
@@ -3548,12 +3686,14 @@ module rename_unit_tb;
         test_flush();
       end
       "reset_core": test_reset_core();
-      "reset_axi": test_reset_axi();
+      "reset_axi": begin
+        test_reset_axi();
+        test_reset_axi_traffic();
+      end
       "reset_core_ports": begin
         test_reset_core_traffic();
         test_reset_core_first();
       end
-      "reset_axi_ports": test_reset_axi_traffic();
       "protocol": test_protocol();
       "axi": test_axi();
       "starve": test_starve();
