@@ -167,8 +167,12 @@ module rename_unit_tb;
   bit aresetn_next = 1'b0;
 
   // Reset tracking
+  // The release before the latest assertion is kept, because an assertion
+  // may follow a release by one cycle while that release's windows are open.
   int core_low = 0;
   int core_high = NEVER;
+  int core_high_before = -1000;
+  bit held_history[MAX_CYCLES];
   int axi_low = 0;
   int axi_high = NEVER;
 
@@ -183,6 +187,15 @@ module rename_unit_tb;
   bit release_flush = 1'b0;
   micro_op reset_results[PORTS][$];
   int window_presented[string];
+
+  // Reads and results around an assertion soon after a release
+  localparam int AGAIN_TAG = 7;
+  bit again_on = 1'b0;
+  int again_ports[int];
+  int again_tags[$];
+  bit [1:0] again_answers[int];
+  micro_op again_results[$];
+  int again_cycles[$];
 
   // Decode and rename state
   decode_group presented = null;
@@ -346,7 +359,7 @@ module rename_unit_tb;
   // Answers to results and reads stay judged through a core reset while the
   // bench presents them there
   function automatic bit judge_ports(int t);
-    return judge(t) || (reset_ports != RESET_PORTS_OFF && t >= JUDGE_FROM && !skip_checks);
+    return judge(t) || ((reset_ports != RESET_PORTS_OFF || again_on) && t >= JUDGE_FROM && !skip_checks);
   endfunction
 
   function automatic bit recovering(int t);
@@ -662,7 +675,9 @@ module rename_unit_tb;
     end
     if (!judge_ports(t))
       return;
-    model.expect_reads(requests, t - 4, core_unjudged(t - 3), valid, replay, data, data_known);
+    model.expect_reads(requests, t - 4, held_history[clip(t - 3)], valid, replay, data, data_known);
+    if (again_on && requests[0] != null)
+      again_answers[t - 4] = {opr_valid[0], opr_replay[0]};
     for (int slot = 0; slot < READ_SLOTS; slot++) begin
       read_request request = requests[slot];
       bit [63:0] seen = opr_data[64*slot +: 64];
@@ -760,11 +775,12 @@ module rename_unit_tb;
 
   // Check readies held low by resets and recovery
   function automatic void check_readies(int t);
-    bit core_axi_low = t >= core_low + 4 && t <= core_high_now() + 3;
+    bit core_release = t <= core_high_before + 3;
+    bit core_axi_low = (t >= core_low + 4 && t <= core_high_now() + 3) || core_release;
     bit own_axi_low = t >= axi_low + 4 && t <= axi_high_now() + 5;
     if (t < JUDGE_FROM)
       return;
-    if (dec_ready && t >= core_low + 2 && t <= core_high_now() + 3)
+    if (dec_ready && ((t >= core_low + 2 && t <= core_high_now() + 3) || core_release))
       fail($sformatf("dec_ready is high %0d cycles after rst_n was sampled low", t - core_low));
     if (dec_ready && recovering(t))
       fail($sformatf("dec_ready is high in cycle %0d of flush recovery", t - flush_at));
@@ -1477,6 +1493,20 @@ module rename_unit_tb;
   endfunction
 
   // Core reset traffic
+  // Result that writes back the tag that reset left on a register
+  function automatic micro_op reset_result(int arch, int port);
+    micro_op op = new();
+    op.reset_tag = 1'b1;
+    op.has_dst = 1'b1;
+    op.last = 1'b1;
+    op.dst = arch;
+    op.tag = arch;
+    op.seq = 0;
+    op.value = random64();
+    op.wb_port = port;
+    return op;
+  endfunction
+
   // Pick two registers for each port, whose reset tags the port writes back
   function automatic void plan_reset_results();
     int registers[$];
@@ -1485,18 +1515,22 @@ module rename_unit_tb;
     registers.shuffle();
     for (int port = 0; port < PORTS; port++) begin
       reset_results[port].delete();
-      for (int index = 0; index < 2; index++) begin
-        micro_op op = new();
-        op.reset_tag = 1'b1;
-        op.has_dst = 1'b1;
-        op.last = 1'b1;
-        op.dst = registers.pop_front();
-        op.tag = op.dst;
-        op.seq = 0;
-        op.value = random64();
-        op.wb_port = port;
-        reset_results[port].push_back(op);
-      end
+      for (int index = 0; index < 2; index++)
+        reset_results[port].push_back(reset_result(registers.pop_front(), port));
+    end
+  endfunction
+
+  // Read the reset tag on slot 0 in every cycle, and present results of
+  // other reset tags on as many ports as the cycle is planned for
+  function automatic void present_again(int t);
+    present_read(t, 0, request_for(AGAIN_TAG));
+    if (!again_ports.exists(t))
+      return;
+    for (int port = 0; port < again_ports[t]; port++) begin
+      micro_op op = reset_result(again_tags.pop_front(), port);
+      present_result(t, port, op);
+      again_results.push_back(op);
+      again_cycles.push_back(t);
     end
   endfunction
 
@@ -1882,6 +1916,7 @@ module rename_unit_tb;
       rst_n = rst_n_next;
       if (!rst_n_next) begin
         core_low = t;
+        core_high_before = core_high;
         core_high = NEVER;
         $display("[%0d] rst_n low", t);
       end else begin
@@ -1936,6 +1971,7 @@ module rename_unit_tb;
   // Check outputs, then drive inputs, between edges
   function automatic void monitor(int t);
     bit held = core_unjudged(t);
+    held_history[clip(t)] = held;
     check_writeback(t);
     model.reset_hold = held;
     model.step();
@@ -1973,6 +2009,8 @@ module rename_unit_tb;
     if (reset_ports == RESET_PORTS_WINDOW && t == core_low + 4)
       fill_entry_results(t);
     drive_issue(t);
+    if (again_on)
+      present_again(t);
     if (t % 2 == 0)
       drive_axi(t);
 
@@ -3184,6 +3222,105 @@ module rename_unit_tb;
     check_edges('{"aresetn AXI4-Lite in the first cycle of reset", "aresetn AXI4-Lite in the first ready cycle after reset"});
   endtask
 
+  // Assert rst_n again one, two and three cycles after a release. The clk
+  // logic runs from the cycle after edge 1 of the release until edge 4 of
+  // the new assertion, and decides reads and results in their cycle 1.
+  task automatic test_reset_again();
+    traffic_off();
+    wait_cycles(8);
+    for (int gap = 1; gap <= 3; gap++) begin
+      string what = $sformatf("rst_n inactive for %0d cycles", gap);
+      string read_misses = "";
+      string result_misses = "";
+      int release_at;
+      int again_at;
+      int final_at;
+      int served = 0;
+      int replays = 0;
+      int grants = 0;
+      int refusals = 0;
+
+      if (gap == 1)
+        what = "rst_n inactive for 1 cycle";
+
+      // Reset and release
+      rst_n_next = 1'b0;
+      wait_cycles(10);
+      rst_n_next = 1'b1;
+      release_at = cycle + 1;
+      again_at = release_at + gap;
+
+      // Plan a fresh reset tag for every result
+      // Port 0 alone covers the two cycles whose results are refused, so
+      // that the 31 tags last.
+      again_ports.delete();
+      again_tags.delete();
+      again_answers.delete();
+      again_results.delete();
+      again_cycles.delete();
+      for (int arch = 0; arch < ARCH_REGS; arch++)
+        if (arch != AGAIN_TAG)
+          again_tags.push_back(arch);
+      again_tags.shuffle();
+      for (int c = release_at; c <= again_at + 4; c++)
+        again_ports[c] = c == release_at || c == again_at + 4 ? 1 : PORTS;
+      again_on = 1'b1;
+
+      // Assert again
+      wait_cycles(gap);
+      rst_n_next = 1'b0;
+      wait_cycles(10);
+      rst_n_next = 1'b1;
+      final_at = cycle + 1;
+      wait_cycles(12);
+      again_on = 1'b0;
+      if (core_high_before != release_at || core_low != again_at || core_high != final_at)
+        fail($sformatf("%s: rst_n rose in cycle %0d, fell in %0d and rose in %0d, planned %0d, %0d and %0d",
+                       what, core_high_before, core_low, core_high, release_at, again_at, final_at));
+
+      // Compare every answer with the table
+      foreach (again_answers[presented]) begin
+        int decided = presented + 1;
+        bit running = (decided >= release_at + 2 && decided <= again_at + 4) || decided >= final_at + 2;
+        bit [1:0] answer = again_answers[presented];
+        string word = "replayed";
+        if (answer == 2'b10)
+          word = "served";
+        served += answer == 2'b10;
+        replays += answer == 2'b01;
+        if (answer != {running, !running})
+          read_misses = {read_misses, $sformatf(" %0d %s,", presented - release_at, word)};
+      end
+      foreach (again_results[index]) begin
+        micro_op op = again_results[index];
+        int decided = again_cycles[index] + 1;
+        bit running = decided >= release_at + 2 && decided <= again_at + 4;
+        string word = "refused";
+        if (op.granted)
+          word = "granted";
+        grants += op.granted;
+        refusals += op.refused;
+        if (op.granted != running || op.refused == running)
+          result_misses = {result_misses, $sformatf(" %0d on port %0d %s,", again_cycles[index] - release_at, op.wb_port, word)};
+      end
+      $display("[%0d] %s: the clk logic runs from cycle 2 to %0d after the release, %0d reads of tag %0d served and %0d replayed, %0d results granted and %0d refused",
+               cycle, what, gap + 4, served, AGAIN_TAG, replays, grants, refusals);
+      if (read_misses != "")
+        fail($sformatf("%s: reads of tag %0d answered against the table, by cycles after the release:%s",
+                       what, AGAIN_TAG, read_misses.substr(0, read_misses.len() - 2)));
+      if (result_misses != "")
+        fail($sformatf("%s: results answered against the table, by cycles after the release:%s",
+                       what, result_misses.substr(0, result_misses.len() - 2)));
+    end
+
+    // Rename and retire after the last release
+    random_traffic();
+    wait_cycles(150);
+    read_levels();
+    read_counters();
+    drain();
+  endtask
+
   // Read one register alone and compare it with the value that the interface gives
   task automatic expect_register(bit [11:0] addr, int value, string name);
     axi_read(addr);
@@ -3685,7 +3822,10 @@ module rename_unit_tb;
         cycle_limit = 20000;
         test_flush();
       end
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_again();
+      end
       "reset_axi": begin
         test_reset_axi();
         test_reset_axi_traffic();
