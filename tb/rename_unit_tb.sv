@@ -290,6 +290,7 @@ module rename_unit_tb;
   int axi_ready_percent = 100;
   bit hold_bready = 1'b0;
   bit hold_rready = 1'b0;
+  bit [2:0] axi_entry_readies = '0;
   depth_write_t depth_writes[$];
   int accepted_dst_history[MAX_CYCLES];
   bit idle_history[MAX_CYCLES];
@@ -787,8 +788,14 @@ module rename_unit_tb;
     if ((core_axi_low || own_axi_low) && (axi_awready || axi_wready || axi_arready))
       fail($sformatf("AXI4-Lite ready is high during %s reset (awready %0b wready %0b arready %0b)",
                      core_axi_low ? "core" : "AXI4-Lite", axi_awready, axi_wready, axi_arready));
-    if (t >= axi_low + 8 && t <= axi_high_now() + 3 && (axi_bvalid || axi_rvalid))
-      fail("an AXI4-Lite response is valid while aresetn holds the slave in reset");
+
+    // Responses are dropped from the aclk cycle after aresetn edge 0 until the slave runs again
+    if (t == axi_low + 2)
+      axi_entry_readies = {axi_awready, axi_wready, axi_arready};
+    if (t >= axi_low + 2 && t <= axi_high_now() + 3 && t % 2 == 0
+        && (axi_bvalid || axi_rvalid || axi_bresp != 0 || axi_rresp != 0 || axi_rdata != 0))
+      fail($sformatf("in the aclk cycle after aresetn edge %0d, axi_bvalid %0b axi_bresp %0d axi_rvalid %0b axi_rresp %0d axi_rdata %h, all zero are expected while aresetn holds the slave",
+                     (t - axi_low - 2) / 2, axi_bvalid, axi_bresp, axi_rvalid, axi_rresp, axi_rdata));
   endfunction
 
   // Count a transfer in the first cycle of a reset, and one in the first
@@ -3523,22 +3530,41 @@ module rename_unit_tb;
     expect_register(ADDR_RESERVE, next_value, "RESERVE after the AXI4-Lite reset");
   endtask
 
+  // Leave a write response, a read response or both waiting
+  task automatic leave_responses(bit write, bit read, bit [11:0] read_addr, int value);
+    int start = cycle;
+    axi_wait();
+    hold_bready = write;
+    hold_rready = read;
+    if (write)
+      axi_write(ADDR_RESERVE, value, 4'b1111, 0, 0, read);
+    if (read)
+      axi_read(read_addr);
+    do
+      @(posedge clk);
+    while (!((b_wait || !write) && (reads_waiting.size() > 0 || !read)) && cycle - start < 100);
+    wait_cycles(2);
+  endtask
+
+  // Write and read RESERVE first after an AXI4-Lite reset
+  task automatic first_after_axi_reset(int value);
+    hold_bready = 1'b0;
+    hold_rready = 1'b0;
+    axi_write(ADDR_RESERVE, value, 4'b1111, 0, 0, 1'b1);
+    axi_read(ADDR_RESERVE);
+    axi_wait();
+    $display("[%0d] first write after aresetn taken at aclk edge %0d of the release", cycle, axi_release_edge(w_edge));
+    check_paired_read("first access after aresetn, the written depth is reset", RESET_DEPTH);
+    expect_register(ADDR_RESERVE, value, "RESERVE after the AXI4-Lite reset");
+  endtask
+
   // Leave a write response and a read response waiting, then enter a reset.
   // Through a core reset the write response is taken while the logic is
   // held and the read response after the release.
   task automatic responses_reset(bit core, int value, int next_value = 0);
-    int start = cycle;
     int taken = -1;
     bit withdrawn = 1'b0;
-    axi_wait();
-    hold_bready = 1'b1;
-    hold_rready = 1'b1;
-    axi_write(ADDR_RESERVE, value, 4'b1111, 0, 0, 1'b1);
-    axi_read(ADDR_RESERVE);
-    do
-      @(posedge clk);
-    while (!(b_wait && reads_waiting.size() > 0) && cycle - start < 100);
-    wait_cycles(2);
+    leave_responses(1'b1, 1'b1, ADDR_RESERVE, value);
     if (core)
       $display("[%0d] write and read responses waiting, entering a core reset", cycle);
     else
@@ -3546,14 +3572,7 @@ module rename_unit_tb;
 
     if (!core) begin
       axi_reset_traffic(24);
-      hold_bready = 1'b0;
-      hold_rready = 1'b0;
-      axi_write(ADDR_RESERVE, next_value, 4'b1111, 0, 0, 1'b1);
-      axi_read(ADDR_RESERVE);
-      axi_wait();
-      $display("[%0d] first write after aresetn taken at aclk edge %0d of the release", cycle, axi_release_edge(w_edge));
-      check_paired_read("first access after aresetn, the written depth is reset", RESET_DEPTH);
-      expect_register(ADDR_RESERVE, next_value, "RESERVE after the AXI4-Lite reset");
+      first_after_axi_reset(next_value);
       return;
     end
 
@@ -3609,6 +3628,41 @@ module rename_unit_tb;
     axi_wait();
     drain();
     check_edges('{"rst_n AXI4-Lite in the first ready cycle after reset", "aresetn AXI4-Lite in the first ready cycle after reset"});
+  endtask
+
+  // Hold aresetn low for 16 to 24 aclk cycles with responses waiting. The
+  // readies of a channel that has nothing waiting are still high in the
+  // aclk cycle after edge 0, since they fall only after edge 1.
+  task automatic dropped_responses(bit write, bit read, bit [11:0] read_addr, string what);
+    int length = $urandom_range(24, 16);
+    leave_responses(write, read, read_addr, 4 + $urandom_range(12));
+    $display("[%0d] %s waiting, aresetn low for %0d aclk cycles", cycle, what, length);
+    axi_reset_traffic(2 * length);
+    $display("[%0d] readies in the aclk cycle after aresetn edge 0: awready %0b wready %0b arready %0b", cycle,
+             axi_entry_readies[2], axi_entry_readies[1], axi_entry_readies[0]);
+    if (!read && !axi_entry_readies[0])
+      fail($sformatf("%s waiting: axi_arready is low in the aclk cycle after aresetn edge 0, it falls after edge 1", what));
+    if (!write && axi_entry_readies[2:1] != 2'b11)
+      fail($sformatf("%s waiting: axi_awready %0b axi_wready %0b in the aclk cycle after aresetn edge 0, they fall after edge 1",
+                     what, axi_entry_readies[2], axi_entry_readies[1]));
+    first_after_axi_reset(4 + $urandom_range(12));
+  endtask
+
+  task automatic test_reset_axi_responses();
+    bit [11:0] grants_addr = ADDR_COUNTERS + 4 * EV_GRANTS;
+    set_depth(8);
+    random_traffic();
+    wait_cycles(100);
+    dropped_responses(1'b1, 1'b0, 0, "write response");
+    dropped_responses(1'b0, 1'b1, ADDR_RESERVE, "RESERVE read response");
+    dropped_responses(1'b0, 1'b1, grants_addr, "GRANTS read response");
+    dropped_responses(1'b1, 1'b1, ADDR_RESERVE, "write and RESERVE read responses");
+    dropped_responses(1'b1, 1'b1, grants_addr, "write and GRANTS read responses");
+    wait_cycles(40);
+    read_levels();
+    read_counters();
+    axi_wait();
+    drain();
   endtask
 
   task automatic test_protocol();
@@ -3829,6 +3883,7 @@ module rename_unit_tb;
       "reset_axi": begin
         test_reset_axi();
         test_reset_axi_traffic();
+        test_reset_axi_responses();
       end
       "reset_core_ports": begin
         test_reset_core_traffic();
