@@ -72,9 +72,9 @@ than your own registers, so that the block's registers and yours see one edge.
 ========================================================  ========================  ===
 Figure                                                    Value                     Run
 ========================================================  ========================  ===
-``clk`` mean register arrival at SS, sign-off            321.1 ps                  S11
-``aclk`` mean register arrival at SS, sign-off           302.7 ps                  S11
-``clk`` mean register arrival at FF, sign-off            186.4 ps                  S11
+``clk`` mean register arrival at SS, sign-off             321.1 ps                  S11
+``aclk`` mean register arrival at SS, sign-off            302.7 ps                  S11
+``clk`` mean register arrival at FF, sign-off             186.4 ps                  S11
 ``clk`` register leaves at SS after the clock tree        mean 312.3 ps, 252.8 to   S11
                                                           339.8 ps
 ``aclk`` register leaves at SS, before the root delay     mean 87.6 ps              S3
@@ -99,11 +99,12 @@ the ``clk`` logic keeps running.
 A reset must stay active for at least eight cycles of its clock. The readies of
 a port fall before the logic behind it enters reset, and rise only after that
 logic has left it, so no port takes a transfer while its logic is in reset. The
-AXI4-Lite readies rise only when both domains are out of reset. The documents
-fix no order between the two resets, and either can be applied alone in
-mid-traffic. At power-up, and after every scan shift, you must apply both. The
-cycle of each event is given in the Rename unit interface description, section
-Resets.
+AXI4-Lite readies rise only when both domains are out of reset. At power-up
+and after every scan shift, ``aresetn`` must be active from at least three
+``aclk`` cycles before ``rst_n`` is released, since the ``clk`` logic follows
+the written depth as soon as it runs. After that, either reset can be applied
+alone, in any order and in mid-traffic. The cycle of each event is given in the
+Rename unit interface description, section Resets.
 
 Port budgets
 ------------
@@ -256,8 +257,8 @@ up to 100 MHz, with a 10 ns period and rising edges together, as
 ``scan_en`` is high. Present ``scan_in`` and sample ``scan_out`` within the
 5 ns shift budget. S11's longest chains of 688 flops load in 6.9 µs. Capture
 with ``scan_en`` at 0 is the functional mode. The reset capture registers are
-on the chains, so after a shift you must apply both resets before functional
-use.
+on the chains, so after a shift you must apply both resets, in the order given
+in Clocks and resets, before functional use.
 
 Both sign-off modes hold ``scan_en`` constant, so its own paths to the flops
 are timed only in the flow's constraints (``constraints/rename_unit_flow.sdc``),
@@ -298,32 +299,32 @@ captures 0.
 
 These are the clusters of S11, each two rows of 0.27 µm:
 
-=======  =======================  ==========  ==========  ==============
-Cluster  Region                   x (µm)      y (µm)      Cells
-=======  =======================  ==========  ==========  ==============
-c00      retire stage             14.4–18.3   11.1–11.6   16
-c01      retire stage             44.3–48.2   11.1–11.6   16
-c02      retire stage             74.4–78.2   10.5–11.6   16
-c03      retire stage             104.3–108.2 10.0–10.5   16
-c04      operand read             134.4–138.2 8.9–9.5     16
-c05      operand read             164.4–168.3 8.9–9.5     16
-c06      operand read             194.3–198.2 8.9–9.5     16
-c07      east allocators          224.4–228.3 11.1–11.9   16
-c08      rename stage             14.4–18.3   31.1–31.6   16
-c09      rename stage             44.3–48.2   31.1–31.6   16
-c10      rename stage             74.4–78.2   31.1–31.9   16
-c11      west end of macro row    89.4–93.3   31.1–31.6   16
-c12      operand read             156.3–160.2 31.1–31.6   16
-c13      east allocators          224.4–228.3 31.1–31.6   16
-c14      rename stage             14.4–18.3   51.0–51.6   16
-c15      rename stage             44.3–48.2   51.0–51.6   16
-c16      rename stage             74.4–78.2   51.0–51.8   16
-c17      register map             104.3–108.2 51.0–51.8   16
-c18      register map             134.4–138.2 51.0–51.8   16
-c19      register map             164.4–168.3 51.0–51.8   16
-c20      register map             194.3–198.2 51.0–51.8   16
-c21      register map             224.4–228.3 51.0–51.8   16
-=======  =======================  ==========  ==========  ==============
+=======  =======================  ===========  ==========  ==============
+Cluster  Region                   x (µm)       y (µm)      Cells
+=======  =======================  ===========  ==========  ==============
+c00      retire stage             14.4–18.3    11.1–11.6   16
+c01      retire stage             44.3–48.2    11.1–11.6   16
+c02      retire stage             74.4–78.2    10.5–11.6   16
+c03      retire stage             104.3–108.2  10.0–10.5   16
+c04      operand read             134.4–138.2  8.9–9.5     16
+c05      operand read             164.4–168.3  8.9–9.5     16
+c06      operand read             194.3–198.2  8.9–9.5     16
+c07      east allocators          224.4–228.3  11.1–11.9   16
+c08      rename stage             14.4–18.3    31.1–31.6   16
+c09      rename stage             44.3–48.2    31.1–31.6   16
+c10      rename stage             74.4–78.2    31.1–31.9   16
+c11      west end of macro row    89.4–93.3    31.1–31.6   16
+c12      operand read             156.3–160.2  31.1–31.6   16
+c13      east allocators          224.4–228.3  31.1–31.6   16
+c14      rename stage             14.4–18.3    51.0–51.6   16
+c15      rename stage             44.3–48.2    51.0–51.6   16
+c16      rename stage             74.4–78.2    51.0–51.8   16
+c17      register map             104.3–108.2  51.0–51.8   16
+c18      register map             134.4–138.2  51.0–51.8   16
+c19      register map             164.4–168.3  51.0–51.8   16
+c20      register map             194.3–198.2  51.0–51.8   16
+c21      register map             224.4–228.3  51.0–51.8   16
+=======  =======================  ===========  ==========  ==============
 
 A change that uses a spare clears the dont_touch of the spare and of its tie
 net, takes the spare's inputs off the tie net, and connects the spare. A

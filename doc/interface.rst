@@ -71,9 +71,9 @@ Port                  Dir  Width  Meaning
 Renamed micro-ops (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-====================  ===  =====  ===================================================
+====================  ===  =====  ===============================================================
 Port                  Dir  Width  Meaning
-====================  ===  =====  ===================================================
+====================  ===  =====  ===============================================================
 ``ren_valid``         out  1      A renamed group is presented
 ``ren_ready``         in   1      The scheduler takes the group in this cycle
 ``ren_uop_valid``     out  4      Slot holds a micro-op
@@ -83,10 +83,10 @@ Port                  Dir  Width  Meaning
 ``ren_src2_valid``    out  4      Copy of ``dec_src2_valid``
 ``ren_dst_tag``       out  4x8    New tag of the destination
 ``ren_dst_valid``     out  4      Copy of ``dec_dst_valid``
-``ren_dst``           out  4x5    Copy of ``dec_dst``, for retirement
+``ren_dst``           out  4x5    Copy of ``dec_dst``, also without a destination, for retirement
 ``ren_seq``           out  4x8    Sequence number, for micro-ops with a destination
 ``ren_last``          out  4      Copy of ``dec_last``
-====================  ===  =====  ===================================================
+====================  ===  =====  ===============================================================
 
 Operand read (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,7 +245,8 @@ deadlock rests on four rules:
 
 1. R is at least 4, because the oldest instruction can retire only when all of
    its micro-ops (up to four) hold registers.
-2. A refused micro-op is replayed on a lane whose bank is not empty.
+2. A refused micro-op is replayed on a lane whose bank is not empty, and no
+   ready result waits for ever behind younger ones.
 3. The effective depth never rises above what the free registers can back.
 4. The execution side issues the sources of the oldest micro-op that is still
    waiting for operands on read slots 0 and 1, because slots 0 and 1 always win
@@ -356,7 +357,10 @@ Each domain has its own reset, captured in a register beside its pin. The
 counts below take edge 0 as the first rising edge of the domain's clock at which
 the reset is sampled active, and edge 0 of a release as the first edge at which
 it is sampled inactive. A reset must stay active for at least eight cycles of
-its clock.
+its clock. At power-up and after every scan shift, ``aresetn`` must be active
+from at least three ``aclk`` cycles before ``rst_n`` is released, since the
+``clk`` logic follows W as soon as it runs. After that, either reset can be
+applied alone, in any order.
 
 ``rst_n``
 ~~~~~~~~~
@@ -367,6 +371,7 @@ Event                                  Cycle
 ``dec_ready`` low                      from the cycle after ``clk`` edge 1
 AXI4-Lite readies low                  from the cycle after ``clk`` edge 3 at the latest
 ``clk`` logic held in reset            from the cycle after ``clk`` edge 4
+``ren_valid`` low                      from the cycle after ``clk`` edge 5
 ``clk`` logic runs again               from the cycle after ``clk`` edge 1 of the release
 AXI4-Lite readies may rise             from the first ``aclk`` cycle after ``clk`` edge 3 of the release
 ``dec_ready`` may rise                 from the cycle after ``clk`` edge 3 of the release
@@ -391,6 +396,7 @@ or the data has been taken completes once the readies rise again.
 =====================================  ===========================================
 Event                                  Cycle
 =====================================  ===========================================
+``axi_bvalid`` and ``axi_rvalid`` low  from the cycle after ``aclk`` edge 0
 AXI4-Lite readies low                  from the cycle after ``aclk`` edge 1
 ``aclk`` registers held in reset       from the cycle after ``aclk`` edge 2
 ``aclk`` registers run again           from the cycle after ``aclk`` edge 1 of the release
@@ -398,10 +404,11 @@ AXI4-Lite readies may rise             from the cycle after ``aclk`` edge 2 of t
 =====================================  ===========================================
 
 While ``aresetn`` is active the slave and the written configuration take their
-reset values (W = 4). A response that waits on ``axi_b`` or ``axi_r`` when the
-``aclk`` registers enter reset is dropped, and so is a write of which only the
-address or the data has been taken. The effective depth then follows W by the rules of
-Reservation. The ``clk`` logic keeps running.
+reset values (W = 4). No response is given from ``aclk`` edge 0 until the
+slave runs again. A response that waits on ``axi_b`` or ``axi_r`` at that edge
+is dropped, and so is a write of which only the address or the data has been
+taken. The effective depth then follows W by the rules of Reservation. The
+``clk`` logic keeps running.
 
 AXI4-Lite registers
 -------------------
@@ -423,13 +430,13 @@ cycle after the edge at which ``axi_bready`` takes the response.
 the response is taken, so a read is taken at most every second ``aclk`` cycle.
 Bits that the table does not name read as zero.
 
-=======  ===================  ====  ============================================
+=======  ===================  ====  ======================================================================
 Address  Name                 Type  Contents
-=======  ===================  ====  ============================================
+=======  ===================  ====  ======================================================================
 0x000    CONFIG               RO    bits 8:0 ``NUM_TAGS``
 0x004    RESERVE              RW    bits 4:0 written depth W, reset 4
 0x008    RESERVE_ACTIVE       RO    bits 4:0 effective depth R
-0x00C    FREE_TAGS            RO    bits 8:0 tags in the free vector
+0x00C    FREE_TAGS            RO    bits 8:0 free tags, not counting the up to eight in the picked-tag buffer
 0x010    BANK_FREE            RO    bits 8b+5:8b free count F of bank b
 0x100    RENAMED_UOPS         RO    micro-ops transferred on ``ren_``
 0x104    DECODED_GROUPS       RO    groups transferred on ``dec_``
@@ -440,12 +447,14 @@ Address  Name                 Type  Contents
 0x118    RETIRED_UOPS         RO    micro-ops applied by retirement
 0x11C    FLUSHES              RO    flushes taken
 0x120    PROTOCOL_ERRORS      RO    protocol errors
-=======  ===================  ====  ============================================
+=======  ===================  ====  ======================================================================
 
 The counters are 32 bits wide, wrap, count in ``clk`` and are cleared only by
 ``rst_n``. A counter read returns every event that happened at least three
 ``clk`` cycles before the edge that took the read address, and none that
-happened after it.
+happened after it. A read of RESERVE_ACTIVE or BANK_FREE returns R or F as it
+stands in the ``clk`` cycle that ends at the edge that takes the read address,
+and a read of FREE_TAGS the count of the cycle before.
 
 Scan
 ----
@@ -455,4 +464,5 @@ output, so each hop inverts. A chain of n flip-flops returns its input after n
 shift cycles, inverted when n is odd. Chains 0 to 6 are clocked by ``clk`` and
 chain 7 by ``aclk``, and all clock gates are open while ``scan_en`` is high.
 The reset capture registers of both domains are on the chains, so after a
-shift both resets must be applied before functional use.
+shift both resets must be applied, in the order given in Resets, before
+functional use.

@@ -228,8 +228,10 @@ Cycle  Work
        output buffer.
 =====  ==============================================================
 
-The tag free list picks free tags a cycle ahead into a small buffer, so the
-rename cycle only takes them. A group is renamed whole, and waits in the decode
+The tag free list picks free tags a cycle ahead into a buffer of eight, so the
+rename cycle only takes them. Four picks are added in every cycle in which four
+more tags fit after that cycle's take, which keeps four destinations a cycle
+whatever the mix of groups. A group is renamed whole, and waits in the decode
 buffer until the picked-tag buffer holds a tag for each of its destinations.
 ``dec_ready`` is a register output and ``ren_ready`` arrives from a register,
 so both ends keep two-entry skid buffers to run at full rate.
