@@ -1242,12 +1242,20 @@ You select a run with ``+test=NAME``.
    * - Run
      - Content
    * - ``workload``
-     - Sustained four renames, eight conflict-free reads and four allocations
-       per cycle. Prints ``FIGURE rename_gps``, ``FIGURE reads_per_cycle`` and
+     - Sustained four renames and eight conflict-free reads per cycle on
+       groups of mixed destination counts (each slot has a destination with
+       a chance of 3 in 4, and every count from 0 to 4 occurs), then four
+       allocations per cycle on four-destination groups that follow a group
+       of fewer, so that the count of renamed destinations is off a multiple
+       of four. Prints ``FIGURE rename_gps``, ``FIGURE reads_per_cycle`` and
        ``FIGURE allocations_per_cycle``, and gives the activity for power.
    * - ``workload3``
-     - Three-micro-op instructions with beats that end inside instructions,
-       at four renames per cycle
+     - The same with three-micro-op instructions and beats that end inside
+       instructions
+   * - ``rate``
+     - One group per cycle with ``dec_ready`` high over 32 cycles after a
+       group of 0 to 3 destinations is followed by four-destination groups,
+       and with three-destination groups alone
    * - ``random``
      - Random traffic with bank conflicts, refusals, replays and the
        same-cycle bypass, then a map sweep: rounds of renames and writebacks
@@ -1264,9 +1272,15 @@ You select a run with ``+test=NAME``.
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic, with transfers in the first cycle of
        reset and the first cycle after it. Both maps and the counters are
-       checked against the reset state.
+       checked against the reset state. Then ``rst_n`` asserted again one,
+       two and three cycles after a release, with a read of a committed tag
+       and results in every cycle, each answer checked against the
+       interface's ``rst_n`` table.
    * - ``reset_axi``
-     - ``aresetn`` alone in mid-traffic, with the same transfers
+     - ``aresetn`` alone in mid-traffic, with the same transfers. Then write
+       and read responses waiting when ``aresetn`` is asserted, which must be
+       dropped from the ``aclk`` cycle after edge 0 with their payloads zero.
+       Then the cases below.
    * - ``reset_core_ports``
      - ``rst_n`` alone in mid-traffic, with results, operand reads and retire
        beats presented in every cycle of the entry and release windows, a
@@ -1275,7 +1289,7 @@ You select a run with ``+test=NAME``.
        and reads of reset tags, an ignored beat followed by the first beat
        taken (one micro-op, or a flush), the held group, and a RESERVE write
        with a read of RESERVE at one edge.
-   * - ``reset_axi_ports``
+   * - ``reset_axi`` (continued)
      - An AXI4-Lite write of which only the address or only the data was
        taken, and responses waiting on ``axi_b`` and ``axi_r``, through
        ``rst_n``, which keeps them, and through ``aresetn``, which drops
