@@ -466,7 +466,8 @@ for {set round 1} {$round <= $design(eco_rounds)} {incr round} {
     # hold buffers and resizes no cell on the setup side.
     if {[dict get $figures slew] > 0 || [dict get $figures capacitance] > 0} {
         eco_step "round $round repair_design" {
-            repair_nets
+            set_max_fanout $design(max_fanout) [current_design]
+            repair_design -slew_margin $design(eco_slew_margin) -cap_margin $design(eco_cap_margin)
             buffer_slow_nets $design(slow_net_buffer) eco_slow_net
         }
     }

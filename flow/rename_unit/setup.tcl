@@ -131,6 +131,13 @@ set design(eco_setup_margin) 25
 # and slower on the paths under the hold margin, ahead of the rounds. A swap
 # changes no wire (see flow/lib/eco.tcl), so it needs no reroute.
 set design(eco_vt_rounds) 4
+# Slew and capacitance margins of the ECO's repair_design in percent. The ECO
+# times the extracted wires, so it repairs to the limits themselves. With the
+# placement stages' 20%, S12's first ECO buffered 101 nets for 9 pins over
+# the limits, rerouted 327 nets and left 1,293 router markers that twenty
+# router rounds and a second pass did not reduce.
+set design(eco_slew_margin) 0
+set design(eco_cap_margin) 0
 # Free sites on each side of every cell that an ECO round adds,
 # while it is legalized among the locked cells (see flow/lib/eco.tcl)
 set design(eco_padding) 2
