@@ -21,8 +21,8 @@ FAULTS = {
     ),
     "lost-reset": (
         "rtl/axi_regs.sv",
-        "    if (axi_reset) begin\n      axi_bvalid <= 1'b0;\n",
-        "    if (axi_reset) begin\n",
+        "    if (axi_reset || !aresetn) begin\n      axi_bvalid <= 1'b0;\n",
+        "    if (axi_reset || !aresetn) begin\n",
     ),
     "initial-value": (
         "rtl/axi_regs.sv",
