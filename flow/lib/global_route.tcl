@@ -46,6 +46,19 @@ global_route -start_incremental -congestion_iterations 10 -allow_congestion
 detailed_placement
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $flow(reports)/congestion_repaired.rpt
 
+# Repair slew again after setup and hold repair
+# Neither checks the slew of the nets that it changes against the routed
+# estimate. In S12 a hold cell (HB4xp67) from this stage drove a load 30 um
+# away at 605 ps on the extracted route, and an INVx1 drove loads 70 um apart
+# at 463 ps. Rerouting such nets through the south edge band in the ECO
+# stage left 299 router markers that three passes did not reduce.
+estimate_parasitics -global_routing
+repair_nets
+buffer_slow_nets $design(slow_net_buffer) grt_late_slow_net
+global_route -start_incremental -congestion_iterations 10 -allow_congestion
+detailed_placement
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $flow(reports)/congestion_slew_repaired.rpt
+
 report_stage global_route global_routing
 save_stage global_route
 stage_end
