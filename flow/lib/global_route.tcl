@@ -51,13 +51,22 @@ global_route -end_incremental -congestion_iterations 10 -allow_congestion -conge
 # estimate. In S12 a hold cell (HB4xp67) from this stage drove a load 30 um
 # away at 605 ps on the extracted route, and an INVx1 drove loads 70 um apart
 # at 463 ps. Rerouting such nets through the south edge band in the ECO
-# stage left 299 router markers that three passes did not reduce.
+# stage left 299 router markers that three passes did not reduce. This
+# repair goes only to the limits, since at the margins of the first one it
+# buffered the critical release net and lost 139 ps of setup, and the setup
+# and hold repair after it keep the buffers that it adds.
 estimate_parasitics -global_routing
-repair_nets
-buffer_slow_nets $design(slow_net_buffer) grt_late_slow_net
+repair_design -slew_margin 0 -cap_margin 0
 global_route -start_incremental -congestion_iterations 10 -allow_congestion
 detailed_placement
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $flow(reports)/congestion_slew_repaired.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $design(route_setup_margin) -repair_tns 100 -skip_buffer_removal
+repair_hold $design(hold_margin)
+global_route -start_incremental -congestion_iterations 10 -allow_congestion
+detailed_placement
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $flow(reports)/congestion_rerepaired.rpt
+report_check_types -max_slew -max_capacitance -violators
 
 report_stage global_route global_routing
 save_stage global_route
