@@ -1035,9 +1035,13 @@ loads and slew and capacitance repaired 20% inside their limits. Those repair
 margins come from run S4, whose worst paths lost 26 to 52 ps on the wire to
 far loads of nets with 48 to 89 loads and 2 to 17 ps on each other stage
 between global route and extraction (the comparison is in the S5 run
-record). What extraction still finds is repaired by the ECO stage, which
+record). Setup and hold repair at global route do not check the slew of the
+nets that they change, so the stage repairs slew once more after them, to
+the limits alone, and repeats setup and hold repair without removing its
+buffers. What extraction still finds is repaired by the ECO stage, which
 swaps cells on the failing paths to a faster Vt; the flavours share their
-layout, so the swap changes no wire.
+layout, so the swap changes no wire. Its repair of slew and capacitance, on
+the extracted wires, goes to the limits alone.
 
 =====================  =========  =====
 Item not yet seen      Placement  CTS
