@@ -463,12 +463,15 @@ for {set round 1} {$round <= $design(eco_rounds)} {incr round} {
 
     # Repair only what fails
     # Each repair runs only when its figure fails, so that a hold round adds
-    # hold buffers and resizes no cell on the setup side.
+    # hold buffers and resizes no cell on the setup side. Nets that
+    # repair_design leaves over the limit get no buffer at their loads'
+    # centre here: on the release net from the retire stage to all four
+    # allocators, 136 um long, two such buffers cost S12 setup 26 ps, and the
+    # closing Vt swap serves those nets instead.
     if {[dict get $figures slew] > 0 || [dict get $figures capacitance] > 0} {
         eco_step "round $round repair_design" {
             set_max_fanout $design(max_fanout) [current_design]
             repair_design -slew_margin $design(eco_slew_margin) -cap_margin $design(eco_cap_margin)
-            buffer_slow_nets $design(slow_net_buffer) eco_slow_net
         }
     }
     # Repair setup and keep the buffers that it would remove
