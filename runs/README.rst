@@ -120,6 +120,15 @@ S11   detailed route, 17 rounds   drt       n/a         n/a        n/a          
 S11   ECO, 27 hold cells          eco       +0.4        0.0        +28.2 / +10.0                n/a       0        7,448
 S11   whole sign-off, PASS        signoff   +0.4        n/a        +28.2 / +9.9                 n/a       0        7,448
 M2    spare pair (trial)          eco       +0.4        n/a        n/a / +9.9                   n/a       0        7,448
+S12   release 1.4, clock tree     cts       +13.8       0.0        +25.4 / +10.1                n/a       n/a      7,347
+S12   global route, b3121f0       grt       -15.8       -53.7      +10.1 / +8.8                 0         n/a      7,436
+S12   ECO, 20% margin, stopped    eco       n/a         n/a        n/a                          n/a       1,293    not kept
+S12   ECO at limits, stopped      eco       n/a         n/a        n/a                          n/a       299      not kept
+S12   late slew repair, 20%       grt       -154.4      -1,692.9   -3.6 / -22.1                 0         n/a      not kept
+S12   global route, f4e7d01       grt       +23.1       0.0        +10.1 / +10.2                0         n/a      7,439
+S12   detailed route, 17 rounds   drt       n/a         n/a        n/a                          n/a       0        7,439
+S12   ECO, centre buffers         eco       -19.3       -66.3      +9.5 / +9.4                  n/a       0        7,453
+S12   ECO, 2ceca9f                eco       +14.1       0.0        +8.6 / +9.6                  n/a       0        7,450
 ====  ==========================  ========  ==========  =========  ===========================  ========  =======  ==========
 
 Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,
@@ -133,8 +142,8 @@ Records: ``b1-bench.rst`` (B1 to B3), ``p1-placed-160.rst``,
 ``s6-repeat.rst`` (also the slew Vt swap test), ``s7-full-pass.rst``,
 ``e1-eco-trials.rst`` (E1 to E6), ``s8-release.rst`` (also H1),
 ``h2-hot-spot.rst`` (H2 and H3), ``s9-release.rst``, ``m1-spare-eco.rst``,
-``s10-release.rst``, ``s11-release.rst`` (also G1 and G2) and
-``m2-spare-eco.rst``. E3, E5, E7 and
+``s10-release.rst``, ``s11-release.rst`` (also G1 and G2),
+``m2-spare-eco.rst`` and ``s12-release.rst``. E3, E5, E7 and
 S10's ECO stage were stopped with violations left (their DRC column); E1 to E4 ran on S7's
 routed database without the stage's Vt swaps, so their setup is that of S7
 before them. ``signoff.csv`` holds the figures that the sign-off command
