@@ -29,18 +29,33 @@ one spare inverter pair into a net of S11's final database and rerouted only
 the four changed nets, to no router violation; its trial sign-off keeps
 `base_layers` and `logic` frozen against the final database and passes.
 
+The RTL at the head of `main` is release 1.4, which is not yet signed off.
+It mends three faults of release 1.3 (commit b3121f0): the picked-tag buffer
+now refills on the room left after the cycle's take, so groups of fewer than
+four destinations no longer halve the rename rate; an `rst_n` assertion one to
+three cycles after a release now enters reset four edges after capture, as
+the interface's table gives; and `axi_bvalid` and `axi_rvalid` now fall from
+the `aclk` cycle after `aresetn` edge 0. Each has a bench run that fails on
+release 1.3's RTL and passes on release 1.4's. Run S12 (record
+`runs/s12-release.rst`) laid release 1.4 out and routed it clean, but its
+ECO stage, changed twice during the run, ended with setup and hold met
+(+14.1 ps and +8.6 ps), and the sign-off command then failed it on two slew
+pins, one ECO cell moved by a site and a late clock leaf in the operand read.
+The layout figures below are therefore still those of release 1.3.
+
 Releases 1.0 (1a0a4bd, `v1.0`), 1.1 (6d152f7, `v1.1`) and 1.2 (1742439,
 `v1.2`, run S8) stay buildable from their commits.
 
 ## Targets against results
 
-Figures come from run S11 (record `runs/s11-release.rst`): `make signoff
+Release 1.4's figures from S12 follow the table. The table's figures come
+from run S11 (record `runs/s11-release.rst`): `make signoff
 THREADS=8 ROUTE_THREADS=14 RECORD=1` in a fresh clone of commit e7fe166 with
 an empty `build/` and the locked limits beside it (1 h 27 min), then
 `signoff run signoff/rename_unit.toml --release` on the same build
 (`SIGNOFF PASS`, 30 passed, 9 min). `runs/signoff.csv` holds S11's figures.
-`.ci/run` (`make ci`) passed on a clean checkout of commit 50fbc7c with an
-empty `HOME` (`ci: 6 passed, 0 failed`, 11 min), and on 8be78dd before it. There is
+`.ci/run` (`make ci`) passed on a clean checkout of commit 830febf with an
+empty `HOME` (`ci: 6 passed, 0 failed`, 13 min), and on 50fbc7c before it. There is
 one level, so the sign-off command's flat timing is the sign-off timing. The
 macro has a typical-only Liberty view, so every timing figure that includes
 a macro path is an estimate. S11 ran on a machine about 1.7 to 1.9 times as
@@ -51,7 +66,7 @@ stage times do not compare with earlier runs'.
 |---|---|---|---|
 | Core clock, 800 MHz at SS | setup met (uncertainty 37 ps, 5% OCV) | +0.4 ps (estimate) | +17.7 ps |
 | Hold at SS and FF | met, goal at least 6 ps at FF | +9.9 ps at FF, +28.2 ps at SS; goal passes | +7.9 ps at FF |
-| Sustained rename rate | 3.2 G renames/s | 3.2 | 3.2 |
+| Sustained rename rate | 3.2 G renames/s | 3.2 on four-destination groups only; release 1.4's bench, on mixed destination counts: 3.2 (release 1.3's RTL: 2.479) | 3.2 |
 | Operand reads, allocations per cycle | 8 and 4 | 8.0 and 4.0 | 8.0 and 4.0 |
 | Placed cells | about 50,000 | 51,927 after placement, 53,584 after the clock tree, 54,204 at global route, 54,231 after the ECO (352 spares among them) | 51,490, 54,242, 54,679, 54,738 |
 | Outline | die at most 15,441 um2 | 15,440 um2; 63.8% at the end | 15,440 um2; 63.5% |
@@ -72,6 +87,19 @@ stage times do not compare with earlier runs'.
 | Mutants, coverage | 85% and 70%; 90% | 96.7%, 95.0%; 99.7% lines, 98.5% branches | same |
 | Whole sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (29 passed), release bars `SIGNOFF PASS` (30 passed) | `SIGNOFF PASS` |
 
+S12 (release 1.4, record `runs/s12-release.rst`) laid out commit b3121f0's
+RTL and ended at commit 2ceca9f, rerunning the flow from each stage that a
+commit changed. `signoff run signoff/rename_unit.toml --release` on its
+final database gives `SIGNOFF FAIL` with 27 checks passed: setup +14.1 ps at
+SS and hold +8.6 ps, DRC, LVS, IR drop, power (78.4 mW), goals (3.2 G
+renames/s on the mixed stream, 8 reads and 4 allocations per cycle) and the
+rest pass, and three fail. `electrical` finds two pins over the 320 ps slew
+limit (331.2 and 330.0 ps, the inputs of two wire buffers on long nets).
+`frozen` finds one cell that the ECO stage resized and its legalization moved
+by one site. `clocks` finds a leaf in the operand read with 111.0 ps of clock
+slew at TT, whose port registers take their clock up to 128.7 ps from the
+mean (port skew limit 62.5 ps). All three stand in `signoff/pending`.
+
 Stage times of S11 in seconds: synthesis 75 (file times, technology set-up
 included), floorplan 53, global placement 264, repair 137, detailed
 placement 72, clock tree 347, global route 326, detailed route 2,177, ECO
@@ -81,6 +109,16 @@ the rest of the 5,218 s.
 ## Status
 
 Closed:
+- The three RTL faults of release 1.3 that release 1.4 mends (commit
+  b3121f0), each with a bench run that fails on release 1.3's RTL: the
+  workload run measures renames and reads on a stream of mixed destination
+  counts and allocations on four-destination groups after a group of fewer
+  (release 1.3: 2.479 G renames/s and 2.0 allocations per cycle), the `rate`
+  run needs one group a cycle after groups of 0 to 3 destinations (release
+  1.3: 16 groups in 32 cycles), `reset_core` asserts `rst_n` one, two and
+  three cycles after a release, and `reset_axi` drops waiting responses at
+  `aresetn` edge 0. The bench passes on release 1.4 (twelve runs; mutants
+  96.7% and 95.0%, coverage 99.7% of lines and 98.6% of branches).
 - Block specification, interface description, integration guide and design
   review table (`doc/`), with each review case tied to its run. The
   specification's floorplan, clock tree and power grid sections describe the
@@ -145,6 +183,18 @@ Closed:
   (trial M1 on S9, trial M2 on S11, the release's own base).
 
 Open:
+- Release 1.4 is not signed off (S12, `SIGNOFF FAIL` on `electrical`,
+  `frozen` and `clocks`, listed in `signoff/pending`). The late clock leaf
+  of the operand read is S9's failure again on a new placement: the clock
+  tree stage's move of far flops to a nearer leaf did not serve it. The two
+  slew pins are on long nets that the ECO stage's `repair_design` at the
+  limits passes over; the buffer at the loads' centre that the stage used
+  before cost the critical release net (136 um, retire stage to the east
+  allocator) 26 ps of setup. The moved cell was resized in the ECO's second
+  round and is not locked during its legalization. The ECO's reroutes moved
+  setup on that net by up to 35 ps (+6.5 ps on the extracted route, -14.0 ps
+  after round 1, +14.1 ps after round 2). None of this was tried again after
+  S12.
 - Setup at SS is met by 0.4 ps on S11 (S8: +17.7 ps). The global route
   left +25.2 ps, and extraction read +1.7 ps before the ECO stage, on paths
   into the register map (the worst from the AXI block's `reserve_active`).
@@ -228,7 +278,9 @@ The project needs these tools, as installed on the machine:
 `scripts/eco_trial.tcl` (a reroute trial on a routed database),
 `scripts/route_markers.py` (a summary of the router's markers) and
 `scripts/eco_window.tcl` (a picture of one window with its markers) made the
-records of the ECO trials; each says in its header how it is run.
+records of the ECO trials; each says in its header how it is run. The
+metal-only spare change (`make spare-eco`, `make spare-eco-signoff`) last ran
+on S11's final database, at commit 50fbc7c, and not on S12's.
 
 `build/` holds every result. Make it a link to a folder under `/var/cache`
 on a working machine. Every stage reruns when the content of its inputs
