@@ -37,10 +37,11 @@ three cycles after a release now enters reset four edges after capture, as
 the interface's table gives; and `axi_bvalid` and `axi_rvalid` now fall from
 the `aclk` cycle after `aresetn` edge 0. Each has a bench run that fails on
 release 1.3's RTL and passes on release 1.4's. Run S12 (record
-`runs/s12-release.rst`) laid release 1.4 out and routed it clean, but its
-ECO stage, changed twice during the run, ended with setup and hold met
-(+14.1 ps and +8.6 ps), and the sign-off command then failed it on two slew
-pins, one ECO cell moved by a site and a late clock leaf in the operand read.
+`runs/s12-release.rst`) laid release 1.4 out and routed it clean. After
+three changes to the global route and ECO stages during the run, the ECO
+stage ended with setup and hold met (+14.1 ps and +8.6 ps), and the sign-off
+command then failed the result on two slew pins, one ECO cell moved by a
+site and a late clock leaf in the operand read.
 The layout figures below are therefore still those of release 1.3.
 
 Releases 1.0 (1a0a4bd, `v1.0`), 1.1 (6d152f7, `v1.1`) and 1.2 (1742439,
