@@ -171,6 +171,14 @@ Failed items:
                              mean 0.3154; 256 of 1591 port registers over
    clocks slew/func/TT       110.99 ps (at most 60), u_operand_read.lookup_tag[38]/CLK; 7 of 4881 pins over
 
+``make signoff`` ended with the same three failures (``SIGNOFF FAIL``, 26
+passed; its ``record`` item did not apply, so ``runs/signoff.csv`` still holds
+S11's figures). Of the project's own checks beside it, only the parasitic
+correlation failed, as listed in ``signoff/pending`` (5,449 of 8,671 nets
+over 20 um within 15%, 62.8%); the scan shift (eight chains, 298 s), the
+four-state run, the Vt share (SLVT 0.7% of 54,371 cells), the outline and the
+stage margins (all 15,298 endpoints meet) passed.
+
 The goals pass on the bench of release 1.4, whose rename rate comes from the
 mixed destination stream: ``bench_rename_gps`` 3.2, 8 reads and 4
 allocations per cycle.
