@@ -55,8 +55,8 @@ THREADS=8 ROUTE_THREADS=14 RECORD=1` in a fresh clone of commit e7fe166 with
 an empty `build/` and the locked limits beside it (1 h 27 min), then
 `signoff run signoff/rename_unit.toml --release` on the same build
 (`SIGNOFF PASS`, 30 passed, 9 min). `runs/signoff.csv` holds S11's figures.
-`.ci/run` (`make ci`) passed on a clean checkout of commit 830febf with an
-empty `HOME` (`ci: 6 passed, 0 failed`, 13 min), and on 50fbc7c before it. There is
+`.ci/run` (`make ci`) passed on a clean checkout of commit 9d9e6c0 with an
+empty `HOME` (`ci: 6 passed, 0 failed`, 12 min), and on 830febf before it. There is
 one level, so the sign-off command's flat timing is the sign-off timing. The
 macro has a typical-only Liberty view, so every timing figure that includes
 a macro path is an estimate. S11 ran on a machine about 1.7 to 1.9 times as
