@@ -92,9 +92,10 @@ mean register arrivals of the two clocks lie 19.2 ps apart at SS at sign-off
 5 ps in S4.
 
 Both resets are active low and must arrive already synchronized to their
-clocks by the core's reset controller. The block captures each in one register
+clocks by the core's reset controller. The block captures each in a register
 beside its pin (``u_reset_control.rst_n_capture`` and
-``u_reset_control.aresetn_capture``) and contains no reset synchronizer.
+``u_reset_control.aresetn_capture``), and ``aresetn`` also clears the AXI4-Lite
+response registers directly. The block contains no reset synchronizer.
 ``rst_n`` resets every ``clk`` state register, both maps, the free lists and the
 event counters, and the written configuration keeps its values. ``aresetn``
 resets the AXI4-Lite slave and the written configuration (RESERVE to 4), and
@@ -144,7 +145,8 @@ Ports                              Clock  In (ns)  Out (ns)  Share  Registers be
 ``rst_n``                          clk    0.500              40%    ``u_reset_control.rst_n_capture``
 ``axi_``                           aclk   1.250    1.250     100%   ``u_axi_regs``, whose readies and responses are
                                                                     registers (50% of the 2.5 ns ``aclk`` period)
-``aresetn``                        aclk   1.250              100%   ``u_reset_control.aresetn_capture``
+``aresetn``                        aclk   1.250              100%   ``u_reset_control.aresetn_capture`` and the
+                                                                    response registers of ``u_axi_regs``
 ``scan_in``, ``scan_out`` 0 to 6   clk    0.500    0.500     40%    First and last flop of chains 0 to 6
 ``scan_in[7]``, ``scan_out[7]``    aclk   0.500    0.500     40%    First and last flop of chain 7
 =================================  =====  =======  ========  =====  ===================================================
