@@ -62,8 +62,9 @@ Run S14 rebuilt commit 94a8a0b from an empty `build/` in a fresh clone
 (`make signoff THREADS=8 ROUTE_THREADS=14`, then the release bars): every
 stage report and the final netlist and DEF equal S13's, both runs of the
 command gave `SIGNOFF PASS` (30 passed), and `make signoff` ended with exit 0.
-`.ci/run` (`make ci`) passed on a clean checkout of commit ca4426b with an
-empty `HOME` (`ci: 6 passed, 0 failed`, 11 min), and on 8df5e10 before it. There is
+`.ci/run` (`make ci`) passed on a clean checkout of commit 0b570eb with an
+empty `HOME` (`ci: 6 passed, 0 failed`, 12 min), and on ca4426b and 8df5e10
+before it. There is
 one level, so the sign-off command's flat timing is the sign-off timing. The
 macro has a typical-only Liberty view, so every timing figure that includes
 a macro path is an estimate. S13 ran on a machine about a fifth slower than
